@@ -1,0 +1,459 @@
+.. ============================================================================
+.. interface.rst : ports, words, registers and ordering of casement_sre
+.. ============================================================================
+
+==========================================
+CASEMENT-SRE interface specification
+==========================================
+
+1 Overview
+==========
+
+``casement_sre`` tracks, for every open message of one NIC port, which
+packets of a 256-packet window have been placed in host memory and which
+have been flushed to persistence. It reports the placed map to the transmit
+scheduler as SACKs, and it releases FLUSH and ATOMIC_WRITE responses once
+every earlier packet of the message is persistent. This document gives all
+that is seen at the ports and registers, fully enough to verify the block
+from. Numbers that the testbench needs are given here once.
+
+The block has ``NUM_BANKS`` banks (8 in the delivered build, 5 to 9 allowed)
+of 64 messages each. A message is named by a 10-bit identifier
+``msg_id = {bank[3:0], slot[5:0]}``. An identifier whose bank field is
+``NUM_BANKS`` or more is rejected and counted.
+
+A PSN is a 24-bit packet sequence number. Arithmetic on PSNs is modulo
+2^24 throughout.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Every input is captured by a
+register and every output is driven from a register. All data ports are
+timed on ``clk_core`` except the register port, which is on ``clk_cfg``.
+
+==================  =====  =====  =========  =====================================
+Port                Dir    Width  Clock      Function
+==================  =====  =====  =========  =====================================
+clk_core            in     1                 core clock, 952 ps
+clk_cfg             in     1                 register port clock, 5 ns
+rst_core_n          in     1      async      core reset, active low
+rst_cfg_n           in     1      async      register port reset, active low
+arr_valid           in     1      clk_core   arrival valid
+arr_ready           out    1      clk_core   arrival ready
+arr_data            in     128    clk_core   arrival word (section 3.1)
+plc_valid           in     1      clk_core   placement valid
+plc_ready           out    1      clk_core   placement ready
+plc_data            in     64     clk_core   placement word (section 3.2)
+fls_valid           in     1      clk_core   flush completion valid
+fls_ready           out    1      clk_core   flush completion ready
+fls_data            in     64     clk_core   flush completion word (section 3.2)
+sack_valid          out    1      clk_core   SACK valid
+sack_ready          in     1      clk_core   SACK ready
+sack_data           out    320    clk_core   SACK word (section 3.3)
+rsp_valid           out    1      clk_core   response valid
+rsp_ready           in     1      clk_core   response ready
+rsp_data            out    64     clk_core   response word (section 3.4)
+cfg_req             in     1      clk_cfg    register request
+cfg_we              in     1      clk_cfg    write when 1
+cfg_addr            in     16     clk_cfg    byte address
+cfg_wdata           in     32     clk_cfg    write data
+cfg_ack             out    1      clk_cfg    register acknowledge
+cfg_rdata           out    32     clk_cfg    read data, valid while cfg_ack is 1
+scan_en             in     1      shift      scan shift enable
+scan_mode           in     1      static     test mode
+scan_in             in     16     shift      scan chain inputs
+scan_out            out    16     shift      scan chain outputs
+==================  =====  =====  =========  =====================================
+
+2.1 Streaming handshake
+-----------------------
+
+The five streaming interfaces use valid and ready. A word is transferred on
+a rising edge of ``clk_core`` at which both are 1. ``valid`` must not depend
+on ``ready``. A source that raises ``valid`` may hold or withdraw it, and
+the engine never withdraws ``sack_valid`` or ``rsp_valid`` or changes their
+data until the word is taken. A transfer is called accepted in the cycle
+that ends with that edge, which is cycle 0 for the latency figures of
+section 6.
+
+2.2 Register port handshake
+---------------------------
+
+The register port uses a four-phase handshake on ``clk_cfg``.
+
+1. The master drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``. They stay stable while ``cfg_req`` is 1.
+2. The block raises ``cfg_ack`` once the access is done. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is 1, and is 0 otherwise.
+3. The master lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The master raises no new request until it
+   has seen ``cfg_ack`` low.
+
+An access takes about 8 ``clk_cfg`` cycles, and longer when a message
+command waits for a bank (section 4.3).
+
+3 Words
+=======
+
+Bits not listed are ignored on inputs and 0 on outputs.
+
+3.1 Arrival word
+----------------
+
+The following table gives the fields of ``arr_data``. The engine uses only
+the fields shown. The request tag is carried by the arrival word but is not
+returned, because responses are cumulative and identified by PSN
+(section 5.4).
+
+=========  =====  =============================================
+Bits       Name   Meaning
+=========  =====  =============================================
+9:0        msg    message identifier
+33:10      psn    PSN of the packet
+37:34      op     opcode
+53:38      tag    request tag, not used by the engine
+=========  =====  =============================================
+
+The opcodes that the engine acts on are listed below. An arrival with any
+other opcode is accepted, counted in ``ARR_IGNORED`` and otherwise has no
+effect.
+
+======  ==============  ================================================
+op      Name            Action
+======  ==============  ================================================
+4'h8    FLUSH           marks its own PSN placed and flushed, without a
+                        SACK, and requests a response
+4'h9    ATOMIC_WRITE    requests a response; the PSN is placed and
+                        flushed by the events for its data
+======  ==============  ================================================
+
+3.2 Placement and flush completion words
+----------------------------------------
+
+``plc_data`` and ``fls_data`` have the same layout.
+
+=========  =====  =============================================
+Bits       Name   Meaning
+=========  =====  =============================================
+9:0        msg    message identifier
+33:10      psn    PSN of the packet
+=========  =====  =============================================
+
+3.3 SACK word
+-------------
+
+One SACK is sent for each accepted placement that is not dropped
+(section 5.2). Its map, commit PSN and flags come from one snapshot of the
+message, taken when the placement passes its bank.
+
+=========  ===========  ======================================================
+Bits       Name         Meaning
+=========  ===========  ======================================================
+255:0      map          placed map in slot order (below)
+279:256    commit       commit PSN: first PSN whose flush has not completed
+289:280    msg          message identifier
+313:290    psn          PSN of the placement that produced this SACK
+314        duplicate    the placement's slot was already placed
+315        late         the placement lay behind the commit PSN and wrote nothing
+319:316                 0
+=========  ===========  ======================================================
+
+Bit ``i`` of the map belongs to the PSN of the window whose low eight bits
+are ``i``: with ``base = {commit[23:8], 8'h00}``, that is ``base + i`` for
+``i >= commit[7:0]`` and ``base + 256 + i`` otherwise. The bit is 1 when
+that PSN has been placed (by a placement, a flush completion or a FLUSH
+request). The map reflects every update of the message that passed the
+placed pipeline before this placement, and this placement itself. The
+commit PSN reflects the flush completions that the scanner had committed
+when the placement read the message context. It may therefore lag the
+flushes already accepted at ``fls_data`` by a few cycles, and it never
+runs ahead of them.
+
+3.4 Response word
+-----------------
+
+=========  ===========  ======================================================
+Bits       Name         Meaning
+=========  ===========  ======================================================
+9:0        msg          message identifier
+33:10      psn          PSN of the request that is answered
+34         kind         0 FLUSH, 1 ATOMIC_WRITE
+58:35      commit       commit PSN when the response was released
+63:59                   0
+=========  ===========  ======================================================
+
+A response at PSN ``p`` of a message answers every request of that message
+at or before ``p`` that has not been answered yet (section 5.4).
+
+4 Registers
+===========
+
+Registers are 32 bits wide at byte addresses that are multiples of 4;
+``cfg_addr[1:0]`` are ignored. A read of an unmapped address returns 0 and
+a write to one is ignored. Every access is acknowledged.
+
+==========  ===============  =====  ===========================================
+Address     Name             Type   Content
+==========  ===============  =====  ===========================================
+16'h0000    ID               RO     32'h5352_4501
+16'h0004    PARAMS           RO     [3:0] NUM_BANKS, [15:8] messages per bank (64)
+16'h0010    CMD_PSN          RW     [23:0] opening PSN for the next open
+16'h0014    CMD              RW     write: [9:0] msg, [16] 1 open, 0 close;
+                                    read: [9:0] msg and [16] of the last
+                                    command, [31] last command rejected
+16'h0020    ARR_FORWARDED    RC     FLUSH and ATOMIC_WRITE arrivals accepted
+16'h0024    ARR_IGNORED      RC     arrivals with any other opcode
+16'h0028    BAD_ID           RC     events and commands with bank >= NUM_BANKS
+16'h002C    PLC_ACCEPTED     RC     placements accepted at the port
+16'h0030    FLS_ACCEPTED     RC     flush completions accepted at the port
+16'h0034    DROP_WINDOW      RC     events beyond the window
+16'h0038    DROP_CLOSED      RC     events for a closed message
+16'h003C    LATE             RC     placements and flushes behind the commit PSN
+16'h0040    SACK_SENT        RC     SACKs taken at the SACK port
+16'h0044    RSP_SENT         RC     responses taken at the response port
+==========  ===============  =====  ===========================================
+
+RC counters count up by one for each event, wrap at 2^32, read their
+value, and are cleared by any write. An event in the cycle of the clearing
+write is lost. Each counter is cleared by a core reset. ``CMD_PSN`` and the
+last-command fields of ``CMD`` reset to 0.
+
+4.1 Counting rules
+------------------
+
+``BAD_ID`` counts a rejected event at the port that accepted it, and a
+rejected command. ``DROP_WINDOW``, ``DROP_CLOSED`` and ``LATE`` count
+placements, flush completions and FLUSH or ATOMIC_WRITE requests in their
+bank. A FLUSH request behind the commit PSN is not counted in ``LATE``;
+it is answered at once. An event for a closed message counts in
+``DROP_CLOSED`` only.
+
+4.2 Message commands
+--------------------
+
+A write to ``CMD`` with bit 16 set opens the message ``msg`` at the PSN in
+``CMD_PSN``. The message's commit PSN becomes that PSN, its window starts
+there, nothing is placed or flushed and no response is pending. An open of
+a message that is already open starts it afresh. A write with bit 16 clear
+closes the message, and a pending response is dropped without a response.
+A command whose bank field is ``NUM_BANKS`` or more is rejected, counted
+in ``BAD_ID`` and acknowledged at once.
+
+4.3 Commands against traffic
+----------------------------
+
+The write to ``CMD`` is acknowledged when the command has taken effect in
+its bank. A command passes the bank's pipelines in order with the events
+for that bank. An open passes the placed pipeline first and then the
+flushed pipeline, so it waits behind placements that wait for SACK space.
+The acknowledge can therefore be delayed without bound while
+``sack_ready`` is held low.
+
+Events of the message accepted before the acknowledge may be treated as
+for the message before or after the command. Events accepted after the
+acknowledge see the command's result. The testbench sends no event for a
+message between the write of its command and the acknowledge.
+
+5 Message behaviour
+===================
+
+5.1 Window and commit
+---------------------
+
+Each open message has a commit PSN ``c``, the first PSN whose flush has not
+completed. Its window holds the 256 PSNs from ``c``. For an event at PSN
+``p`` let ``d = (p - c) mod 2^24``.
+
+==============================  ========================================
+Condition                       Class
+==============================  ========================================
+d < 256                         in the window
+d >= 2^24 - 256                 behind (late)
+otherwise                       beyond the window, dropped and counted
+==============================  ========================================
+
+The commit PSN advances to the first PSN of the window whose flush has not
+completed, each time a flush completion or a FLUSH request is merged. It
+never moves back.
+
+The class of an event is decided in its bank against the commit PSN that
+the bank holds for the message when the event is merged. That value can
+lack the advance made by the update of the same message just ahead of it
+(two cycles earlier). For traffic that keeps to section 5.3 this changes
+no outcome, because a PSN that such an advance brings into the window
+cannot have been placed yet.
+
+5.2 Placements
+--------------
+
+===================  ======================================================
+Class                Outcome
+===================  ======================================================
+closed message       dropped, ``DROP_CLOSED``, no SACK
+beyond the window    dropped, ``DROP_WINDOW``, no SACK
+behind               no change to the map, ``LATE``, SACK with late = 1
+in the window        PSN marked placed, SACK (duplicate = 1 if it was)
+===================  ======================================================
+
+A placement behind the commit PSN writes nothing, because its slot may
+already belong to the PSN 256 later. A flush completion marks its own PSN
+placed as well as flushed (section 5.3), so the map is right in the next
+lap even when the placement waited behind SACK back-pressure while the
+flush went ahead.
+
+5.3 Flush completions
+---------------------
+
+===================  ======================================================
+Class                Outcome
+===================  ======================================================
+closed message       dropped, ``DROP_CLOSED``
+beyond the window    dropped, ``DROP_WINDOW``
+behind               no change, ``LATE``
+in the window        PSN marked flushed and placed; the commit PSN advances
+===================  ======================================================
+
+The host flushes only placed packets, and presents a flush completion
+only after the placement of that PSN has been accepted at ``plc_data``.
+A repeated flush completion changes nothing.
+
+5.4 Requests and responses
+--------------------------
+
+FLUSH and ATOMIC_WRITE requests arrive at ``arr_data``. A FLUSH request
+first marks its own PSN as a flush completion would (section 5.3). Then a
+request at PSN ``r`` is handled by its class.
+
+===================  ======================================================
+Class                Outcome
+===================  ======================================================
+closed message       dropped, ``DROP_CLOSED``, no response
+beyond the window    dropped, ``DROP_WINDOW``, no response
+covered (r < c)      released at once
+in the window        held pending until the commit PSN passes ``r``
+===================  ======================================================
+
+Here ``c`` is the commit PSN after the request's own mark. A request is
+covered when it is behind the commit PSN. Each message holds up to two
+pending requests, the earliest ``E`` and the latest ``L`` by PSN. A new
+pending request replaces ``L`` if it is later than ``L``, becomes ``E`` (and
+the old ``E`` is answered with ``L``) if it is earlier than ``E``, and is
+answered with ``L`` if it lies between them. When only ``E`` is held, a
+later request becomes ``L`` and an earlier one becomes ``E`` with the old
+``E`` as ``L``. A request at the PSN of a held entry is answered with that
+entry, and the entry keeps its kind.
+
+When the commit PSN advances, the latest covered of ``E``, ``L`` and a
+covered new request is released as one response, and every covered entry
+is cleared. An uncovered ``L`` then becomes ``E``. Responses of one message
+therefore leave in increasing PSN order, and no PSN is answered twice. A
+request is answered by the first response of its message at or after its
+PSN. The earliest pending request is released within 10 cycles of the
+acceptance of the flush completion that covers it (section 6).
+
+5.5 Ordering between interfaces
+-------------------------------
+
+The table below states the outcome where requests can meet on one message
+or resource.
+
+======================================================  =========================================
+Case                                                    Outcome
+======================================================  =========================================
+placement and flush of one message in the same cycle    both take effect; order between them is free
+flush completion and FLUSH request of one message       both take effect; order between them is free
+two flushes of one message one or two cycles apart      the second sees the first's commit and
+                                                        pending state (no double response)
+FLUSH request while a gap-closing flush is in flight    the request sees the new commit PSN
+events to different banks                               independent; no order between banks
+SACKs of one message                                    leave in placement acceptance order
+SACKs of different banks                                order is free
+responses of one message                                increasing PSN
+responses of different banks                            order is free
+command against events of its message                   section 4.3
+register access against traffic                         counters may miss an event in the cycle
+                                                        of a clearing write
+======================================================  =========================================
+
+6 Throughput and latency
+========================
+
+Each bank retires one update of each bitmap every two cycles. With
+placements and flush completions spread evenly over the banks, the engine
+accepts one placement and one flush completion in every cycle and sends
+one SACK in every cycle while ``sack_ready`` is 1.
+
+Latency is counted in ``clk_core`` cycles from the acceptance edge to the
+edge at which the output word is first presented (``valid`` rises with the
+word), with every queue empty and every ready high.
+
+====================================  =======  =========================
+Path                                  Budget   Design value
+====================================  =======  =========================
+placement to its SACK                 8        6 or 7 (parity wait)
+flush completion to the response      10       8 or 9 (parity wait)
+====================================  =======  =========================
+
+7 Resets
+========
+
+Both resets are asserted and released asynchronously at the ports and
+pass a three-stage synchronizer with no asynchronous clear, so both edges
+act three clocks of their domain after the port changes. Every register
+is reset synchronously.
+
+7.1 Core reset
+--------------
+
+A core reset closes every message and clears the core pipelines,
+queues, counters and output valids. ``arr_ready``, ``plc_ready``,
+``fls_ready``, ``sack_valid`` and ``rsp_valid`` are 0 from the fourth
+``clk_core`` edge after ``rst_core_n`` falls until the reset ends. After
+the release each bank writes its 64 message contexts closed, one a cycle.
+The three ready outputs stay 0 until all banks have finished, which is at
+most 72 ``clk_core`` cycles after ``rst_core_n`` rises.
+
+The register port keeps running. The core side of the crossing keeps its
+acknowledge and read data through a core reset until the request falls.
+A request that it sees during the reset or the sweep waits until the sweep
+ends and is then carried out. An access in flight when the core reset
+begins (request seen, not yet acknowledged) is carried out after the
+sweep, so its command acts on the swept state.
+
+7.2 Register port reset
+-----------------------
+
+A register port reset clears the ``clk_cfg`` side of the crossing:
+``cfg_ack`` and ``cfg_rdata`` are 0 from the fourth ``clk_cfg`` edge after
+``rst_cfg_n`` falls until the reset ends, and a request is not accepted
+in that time. No message state, counter or register changes. An access
+that the core side is carrying out is finished there but not
+acknowledged, and the first request after the reset is carried out on its
+own, never answered with the old access's result.
+
+7.3 Minimum lengths
+-------------------
+
+==============  ===========================  =======================================
+Reset           Minimum low time             Reason
+==============  ===========================  =======================================
+rst_core_n      8 ``clk_core`` cycles         3 synchronizer stages, then every
+                                             pipeline stage cleared with margin
+rst_cfg_n       4 ``clk_cfg`` cycles          3 synchronizer stages, and the request
+                                             low long enough (over 2 core cycles)
+                                             for the core side to see it fall
+==============  ===========================  =======================================
+
+Both clocks run during a reset. The resets may be asserted together or
+alone, at any time, including in any cycle of a register access.
+
+8 Test mode
+===========
+
+With ``scan_mode`` at 1 the synchronized resets follow their ports
+directly and every clock gate is open. With ``scan_en`` at 1 the scan
+flops shift from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
+``clk_core`` registers and chain 15 the ``clk_cfg`` registers. In the RTL
+``scan_out`` is 0; the chains are stitched after placement. In functional
+use ``scan_en`` and ``scan_mode`` are tied to 0.
