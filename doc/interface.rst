@@ -244,11 +244,11 @@ in ``BAD_ID`` and acknowledged at once.
 ----------------------------
 
 The write to ``CMD`` is acknowledged when the command has taken effect in
-its bank. A command passes the bank's pipelines in order with the events
-for that bank. An open passes the placed pipeline first and then the
-flushed pipeline, so it waits behind placements that wait for SACK space.
-The acknowledge can therefore be delayed without bound while
-``sack_ready`` is held low.
+its bank. From the command's arrival until its context write, the bank
+issues no event from its queues. Updates already in the pipelines finish
+first, and flush marks keep running. An open passes the placed pipeline
+and then the flushed pipeline, and needs no SACK space, so ``sack_ready``
+held low does not delay the acknowledge.
 
 Events of the message accepted before the acknowledge may be treated as
 for the message before or after the command. Events accepted after the
@@ -346,10 +346,15 @@ entry, and the entry keeps its kind.
 
 When the commit PSN advances, the latest covered of ``E``, ``L`` and a
 covered new request is released as one response, and every covered entry
-is cleared. An uncovered ``L`` then becomes ``E``. Responses of one message
-therefore leave in increasing PSN order, and no PSN is answered twice. A
-request is answered by the first response of its message at or after its
-PSN. The earliest pending request is released within 10 cycles of the
+is cleared. An uncovered ``L`` then becomes ``E``. Responses released from
+pending entries therefore leave in increasing PSN order, and no pending
+PSN is answered twice. A request is answered by the first response of its
+message at or after its PSN.
+
+A request that is already covered when it arrives is answered at once with
+its own PSN and kind. Such a response can carry a lower PSN than an earlier
+response of the message (a repeated request, for example), because the
+context keeps no record of the PSNs already answered. The earliest pending request is released within 10 cycles of the
 acceptance of the flush completion that covers it (section 6).
 
 5.5 Ordering between interfaces
@@ -369,7 +374,8 @@ FLUSH request while a gap-closing flush is in flight    the request sees the new
 events to different banks                               independent; no order between banks
 SACKs of one message                                    leave in placement acceptance order
 SACKs of different banks                                order is free
-responses of one message                                increasing PSN
+responses of one message                                increasing PSN, but for covered requests
+                                                        (section 5.4)
 responses of different banks                            order is free
 command against events of its message                   section 4.3
 register access against traffic                         counters may miss an event in the cycle
@@ -435,15 +441,15 @@ own, never answered with the old access's result.
 7.3 Minimum lengths
 -------------------
 
-==============  ===========================  =======================================
-Reset           Minimum low time             Reason
-==============  ===========================  =======================================
-rst_core_n      8 ``clk_core`` cycles         3 synchronizer stages, then every
-                                             pipeline stage cleared with margin
-rst_cfg_n       4 ``clk_cfg`` cycles          3 synchronizer stages, and the request
-                                             low long enough (over 2 core cycles)
-                                             for the core side to see it fall
-==============  ===========================  =======================================
+==============  ======================  ==========================================
+Reset           Minimum low time        Reason
+==============  ======================  ==========================================
+rst_core_n      8 clk_core cycles       3 synchronizer stages, then every
+                                        pipeline stage cleared with margin
+rst_cfg_n       4 clk_cfg cycles        3 synchronizer stages, and the request
+                                        low long enough (over 2 core cycles)
+                                        for the core side to see it fall
+==============  ======================  ==========================================
 
 Both clocks run during a reset. The resets may be asserted together or
 alone, at any time, including in any cycle of a register access.

@@ -37,8 +37,8 @@ sre_router              1            input skid buffers, message check, opcode
                                      filter, steering over per-row event buses
 sre_bank                NUM_BANKS    event queues, placed and flushed pipelines,
                                      one-cycle bypass, context access, sweep
-sre_scanner             NUM_BANKS    lap decode, rotation to the commit slot,
-                                     first-gap search, pending-response update
+sre_scanner             NUM_BANKS    lap decode, first-gap search from the commit
+                                     slot, pending-response update
 sre_sack_builder        NUM_BANKS    bank SACK word and its two-entry queue
 sre_sack_collector      1            row merge in the east channel, east merge,
                                      output skid register
@@ -155,8 +155,8 @@ Cycle  Action
 1      router steers to the bank's row bus, bank queue
 2      R: flushed SRAM and context read (on its parity, else cycle 3)
 3      M: bypass, context forward, window class, merge; mark queued
-4      S1: lap decode and rotation to the commit slot
-5      S2: first-gap search, new commit PSN; W writes the word
+4      S1: lap decode and first-gap search from the commit slot
+5      S2: new commit PSN, context forward, pending compare; W writes the word
 6      S3: pending update, context write, release request
 7      release arbitration
 8      response output register
@@ -168,9 +168,13 @@ Marks are issued ahead of placements, so the mark of a PSN always reaches
 the placed SRAM before any placement that could see the commit PSN pass
 it. A placement 256 later can then never be overwritten by a late write.
 
-The scanner decodes the merged word against the current lap, rotates it
-so that the commit slot is bit 0, and finds the first clear bit ``g``
-(256 when every bit is set). The new commit PSN is ``commit + g``.
+The scanner decodes the merged word against the current lap and finds the
+first clear slot at or after the commit slot, wrapping past slot 255
+(``g`` slots on, 256 when every slot is set). The new commit PSN is
+``commit + g``. In place of a rotator, a thermometer mask splits the word
+at the commit slot and two find-first trees search the part from the
+commit slot to slot 255 and the part below it. This gives the same result
+for about a third of the cells of an eight-level rotator.
 
 4.4 Context forwarding
 ----------------------
@@ -182,7 +186,7 @@ bank are spaced two cycles apart. Three forwards keep it current.
 - In M, the word written in the cycle of its own read (the update four
   cycles ahead) replaces the copy read, when the slots match.
 - In S1, the commit PSN of the update two cycles ahead, registered at its
-  S2, replaces the copy for the rotation.
+  S2, replaces the copy for the search.
 - In S2, the whole word written by the update two cycles ahead replaces
   the copy, so the pending-response update in S3 sees its result.
 

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their coverage
+.. ============================================================================
+
+==============================
+CASEMENT-SRE design review
+==============================
+
+1 Scope
+=======
+
+The implementation plan was reviewed against the requirements before any
+design work, by reviewers who had no part in it and worked concrete cases
+through it. A second review of the plan added four cases. The plan and the
+specification were corrected for every finding. Each row below names the
+testbench run, protocol model or flow run that exercises the failing case.
+Bench runs are named by their plusargs, protocol models by their file
+under ``model/murphi``.
+
+2 First review
+==============
+
+The findings of the first review and their coverage are listed below.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+R1    high      Two flushes of one message back to back, or    FLUSH and ATOMIC_WRITE requests pass the       ``sre_pipeline.m``; bench ``test=review``
+                one apart, both saw the pending response and   flushed pipeline; the scanner's context        (back-to-back and one-apart flushes with a
+                released it twice. A FLUSH request behind a    write carries the commit PSN and the pending   pending response, a FLUSH request in each
+                gap-closing flush was never answered.          entries, and younger updates take the whole    cycle of a gap-closing flush)
+                                                               forwarded word (design specification 4.4).
+R2    high      A late ATOMIC_WRITE at PSN 150 replaced a      A covered request is released at once; a       ``sre_protocol.m``; bench ``test=review``
+                pending FLUSH at PSN 200, which was then       pending one is kept by PSN order, not by       (requests in reverse PSN order, covered and
+                never answered.                                arrival order (interface 5.4).                 uncovered)
+R3    high      Bitmaps were not written at open, so a slot    An open writes both words with the empty       bench ``test=review`` (close and reopen at a
+                reopened at a PSN of the other lap read every  pattern of the opening PSN before the message  PSN with bit 8 of either value, from random
+                packet as placed and flushed.                  accepts events (design specification 3.1).     SRAM contents); gate-level runs from random
+                                                                                                              starts
+R4    high      With ``sack_ready`` low the placed pipeline    A flush completion or FLUSH request marks its  ``sre_protocol.m``; bench ``test=review``
+                stalled, the commit PSN passed a queued        PSN placed through a mark that is issued       (long back-pressure while flushes continue,
+                placement, and its slot read placed in the     ahead of placements (design specification      then the next lap)
+                next lap.                                      4.3).
+R5    high      An acknowledge-request flag raised SACK        The flag is dropped; one SACK per data         bench ``test=workload``, figure
+                demand to 1.125 per cycle.                     placement only.                                ``placements_per_kcycle``
+R6    medium    R, M and W in consecutive cycles needed a      A hold stage puts W at R + 3, reads and        ``sre_pipeline.m``; bench ``test=review``
+                read and a write in one cycle of a             writes on opposite parities, placed SRAM on    (back-to-back updates to one bank and one
+                single-port SRAM.                              even cycles and flushed on odd.                message); coverage of the bypass select
+R7    medium    The context fields needed 67 to 75 bits.       Base PSN as bits 23:8, commit as a slot,       design specification 3.2; bench
+                                                               pending PSNs as 9-bit offsets (47 bits).       ``test=review`` (a request outside the window)
+R8    medium    A core reset just after the core raised its    The core side keeps acknowledge and read       bench ``test=resets`` (core reset landing in
+                acknowledge cleared it, and the register side  data through a core reset until the request    each core cycle of a register read and write)
+                returned cleared data.                         falls.
+R9    high      Both SACK buses of a row crossed the east      Each row's SACK and response traffic is        global route with no overflow and its
+                flushed SRAM on M6, 744 wires against 548      merged in the east tile's channel.             congestion map in the run record
+                usable tracks.
+R10   medium    Seven or nine banks do not fit two columns     The arrangement holds at 8 (and 6); another    trial synthesis run record choosing
+                at 61% and 3:2.                                count needs its own arrangement.               ``NUM_BANKS``
+R11   medium    Via stacks wider than two M7 tracks cut the    Reserved M7 tracks are obstructions made       floorplan check (no shape on a reserved M7
+                reserved M7 tracks.                            before the mesh; stacks are single cuts on     track) and the static drop run
+                                                               free tracks.
+R12   low       The memory table gave the 64x256 macro a bit   Whole words are written; the wrapper and       sign-off macro check
+                mask that it does not have.                    model have no mask port.
+====  ========  =============================================  =============================================  ==============================================
+
+3 Second review
+===============
+
+The four cases of the second review are listed below with their outcome.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+S1    high      A retransmitted placement of PSN p arrived     A placement behind the commit PSN writes       ``sre_protocol.m``; bench ``test=review``
+                after p + 256 was placed, wrote p's lap bit    nothing and still builds a SACK; each flush    (late duplicate after the next lap's
+                and made p + 512 read placed in the next lap.  marks its own PSN placed, so R4 stays fixed.   placement)
+S2    high      A FLUSH every 50 PSNs with persistence         Two pending entries per message, the earliest  ``sre_protocol.m``; bench ``test=review``
+                trailing by 80 PSNs replaced the single        and the latest; the earliest is released once  (periodic FLUSH requests, each response
+                pending response forever, so none left.        covered. Responses carry the PSN, not the      within 10 cycles of its covering flush)
+                                                               tag, so both fit the context word.
+S3    high      An asynchronous reset assertion reached the    Each reset passes a three-stage synchronizer   bench ``test=resets`` (core reset alone at
+                data inputs of synchronously reset registers   without asynchronous clear, so assertion is    random phases in mid-traffic); sign-off
+                untimed, and neighbours could see a false      also clocked; the minimum reset length counts  crossing check of the reset synchronizers
+                transfer.                                      its delay.
+S4    high      After a register-port reset, the acknowledge   The core side records a fall of the request    bench ``test=resets`` (register-port reset
+                of an old access blocked behind back-pressure  during an access, finishes it without          while an open waits behind back-pressure,
+                completed a new access that never ran.         acknowledging it, then serves the next one.    then a new access)
+====  ========  =============================================  =============================================  ==============================================
