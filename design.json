@@ -6,8 +6,15 @@
     "rtl/sre_reset_sync.sv",
     "rtl/sre_clock_gate.sv",
     "rtl/sre_queue.sv",
+    "rtl/sre_round_robin.sv",
+    "rtl/sre_input_skid.sv",
+    "rtl/sre_output_skid.sv",
+    "rtl/sre_event_counter.sv",
+    "rtl/sre_event_lane.sv",
     "rtl/sre_sram_64x256.sv",
     "rtl/sre_rf_64x64.sv",
+    "rtl/sre_bank_event_queue.sv",
+    "rtl/sre_bank_out_queue.sv",
     "rtl/sre_scanner.sv",
     "rtl/sre_sack_builder.sv",
     "rtl/sre_bank.sv",
@@ -20,25 +27,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "casement_sre_tb",
-    "files": ["tb/casement_sre_tb.sv"],
+    "files": [
+      "tb/casement_sre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sre_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -225,9 +225,12 @@ last-command fields of ``CMD`` reset to 0.
 ``BAD_ID`` counts a rejected event at the port that accepted it, and a
 rejected command. ``DROP_WINDOW``, ``DROP_CLOSED`` and ``LATE`` count
 placements, flush completions and FLUSH or ATOMIC_WRITE requests in their
-bank. A FLUSH request behind the commit PSN is not counted in ``LATE``;
-it is answered at once. An event for a closed message counts in
-``DROP_CLOSED`` only.
+bank. A request behind the commit PSN is answered at once and is not
+counted in ``LATE``. An event for a closed message counts in
+``DROP_CLOSED`` only. A repeated flush completion that reaches its bank
+within two cycles of the advance that passed its PSN may be classed in
+the window (section 5.1) and then changes nothing and is not counted in
+``LATE``. Counters lag their events by up to three cycles.
 
 4.2 Message commands
 --------------------
