@@ -71,7 +71,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/casement_sre/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -17,7 +17,7 @@ every earlier packet of the message is persistent. This document gives all
 that is seen at the ports and registers, fully enough to verify the block
 from. Numbers that the testbench needs are given here once.
 
-The block has ``NUM_BANKS`` banks (8 in the delivered build, 5 to 9 allowed)
+The block has ``NUM_BANKS`` banks (5 in the delivered build, 5 to 9 allowed)
 of 64 messages each. A message is named by a 10-bit identifier
 ``msg_id = {bank[3:0], slot[5:0]}``. An identifier whose bank field is
 ``NUM_BANKS`` or more is rejected and counted.

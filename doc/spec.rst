@@ -20,10 +20,19 @@ CASEMENT-SRE interface specification, which this document does not repeat.
 
 The block is one flat level, ``casement_sre``, built on ASAP7 for
 1.05 GHz. ``NUM_BANKS`` banks of 64 messages each hold the message state,
-so the delivered build with 8 banks tracks 512 messages. Each bank keeps a
+so the delivered build with 5 banks tracks 320 messages. Each bank keeps a
 placed and a flushed bitmap word of 256 bits per message in two 64x256
 single-port SRAMs and a 64-bit context word per message in a 64x64
 register file.
+
+The bank count was set by the first synthesis. The plan expected about
+80,000 placed instances at 8 banks. Synthesis gave 110,600 cells at 8
+banks and 84,234 at 6, about 13,200 a bank, so 8 banks would place about
+142,000 instances. Five banks come nearest the planned size (about 71,000
+synthesized and 92,000 placed with taps), and their arrangement of three
+tile rows with one tile position left to logic fits the 3:2 outline at
+61% (CASEMENT-SRE floorplan and clocking specification). The engine then
+holds 15 SRAMs.
 
 2 Units
 =======

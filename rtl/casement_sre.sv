@@ -5,7 +5,7 @@
 module casement_sre
   import sre_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 5
 ) (
   // Clocks and resets
   input  logic          clk_core,
