@@ -1,0 +1,270 @@
+.. ============================================================================
+.. floorplan.rst : floorplan, supply and clocking of casement_sre
+.. ============================================================================
+
+=================================================
+CASEMENT-SRE floorplan and clocking specification
+=================================================
+
+1 Design
+========
+
+``casement_sre`` is laid out as one flat level. The banks are tiles in two
+columns, even banks west and odd banks east, one row of tiles for each pair
+of banks. With an odd bank count the east position of the top row holds
+logic instead of a tile. A tile holds the bank's placed SRAM, a logic channel with the
+context register file at its north end, and the flushed SRAM. The router
+and the input registers sit in a west band, the SACK collector, the release
+unit and the output registers in an east band, and the register block, the
+clock-domain crossing and the reset synchronizers in a south band. The
+units themselves are described in the CASEMENT-SRE design specification,
+section 2.
+
+Signals route on M1 to M7, with one M7 track in three kept free for the
+buses of the level above. The supply mesh uses M8 and M9. The figures below
+are those of the delivered build with ``NUM_BANKS`` = 5, in three rows of
+tiles. The flow stops with an error where the rows of tiles leave less than
+10 um for the south band or for either side band.
+
+2 Outline
+=========
+
+The core area is the synthesized cell area plus the macro area over the
+starting utilization of 61%, with the width 1.5 times the height. The
+height is rounded to a multiple of 2.16 um, which is a whole number of cell
+rows (0.27 um) and of M4 tracks (0.048 um), so that the SRAMs flush with
+the north edge have their pins on tracks. The die adds 2.16 um on each side.
+The derivation for the delivered build is given in the following table.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+Synthesized cell area              9,981 um2 (cell footprints, before scan)
+Macro area                         16,731 um2 (10 x 1,556.1 + 5 x 234.1)
+Core area, target                  (9,981 + 16,731) / 0.61 = 43,790 um2
+Core height                        sqrt(43,790 / 1.5) = 170.9, used 170.64 um
+Core width                         1.5 x 170.64 = 255.96 um
+Core area, used                    43,677 um2 (61.2% starting utilization)
+Die                                260.28 x 174.96 um, 45,539 um2
+=================================  ==========================================
+
+3 Tiles and bands
+=================
+
+A tile is 111.36 um wide and one SRAM (46.8 um) tall. Its channel is
+44.86 um wide, so that the tile width is exactly ten pitches of the M9
+strap pairs (section 6) and both columns line up with the mesh. The rows
+of tiles abut and the top row is flush with the core's north edge, since
+rows of cells shorter than 14 um beside a macro get no taps. The macros
+are listed below, with x measured from the core's west edge.
+
+======================  ===========  ================  ===========================
+Macro                   Orientation  Position in tile  Pins
+======================  ===========  ================  ===========================
+placed SRAM (64x256)    MY           x = 0             east edge, facing the channel
+flushed SRAM (64x256)   R0           x = 78.11 um      west edge, facing the channel
+context file (64x64)    R0           channel centre,   west edge, into the channel
+                                     north end
+======================  ===========  ================  ===========================
+
+The bands take what the tiles leave, as listed in the following table.
+The split between the west and east bands (45% west) follows their logic,
+since the east band carries the 320-bit SACK merge and output registers.
+The side bands are narrow at 5 banks, and the free tile position next to
+the east band takes the logic that they cannot hold.
+
+==============  ===================================  ========================================
+Area            Extent (core coordinates)            Content
+==============  ===================================  ========================================
+west band       x 0 to 14.96 um                      router, input registers and skid buffers
+tile column 0   x 14.96 to 126.32, y 30.24 to top    banks 0, 2 and 4
+tile column 1   x 126.32 to 237.68, y 30.24 to       banks 1 and 3
+                123.84 um
+free tile       x 126.32 to 237.68, y 123.84 to      logic of the east band and the banks
+                170.64 um                            nearby
+east band       x 237.68 to 255.96 um                SACK collector, release unit, outputs
+south band      y 0 to 30.24 um, full width          registers, crossing, reset synchronizers
+==============  ===================================  ========================================
+
+Rows of cells keep 2 um from every macro edge. The context file splits its
+channel's rows over its 28 um height into a west and an east part of about
+16 um each.
+
+4 Pins
+======
+
+Each interface sits on the edge that faces its neighbour, as the following
+table gives. The west and east edges use the horizontal layers M4 and M6,
+the south edge the vertical layer M5. No pin is placed on the north edge or
+within 5 um of a corner. Within its edge, each pin is placed near the logic
+that it feeds.
+
+==============================================  =======  ==========
+Ports                                           Edge     Layers
+==============================================  =======  ==========
+``arr_*``, ``plc_*``, ``fls_*``                 west     M4, M6
+``sack_*``, ``rsp_*``                           east     M4, M6
+``cfg_*``, ``clk_*``, ``rst_*``, ``scan_*``     south    M5
+==============================================  =======  ==========
+
+``clk_core`` enters at the middle of the south edge, between the two tile
+columns (x = 128.5 um on the die).
+
+5 Routing layers
+================
+
+5.1 M7 reservation
+------------------
+
+Every third M7 track, from the first one of the die, is blocked over the
+full height for the top level's buses: 1,356 of the 4,067 tracks. Each
+blockage is 10 nm wide on the track's centre line. A blockage of the full
+wire width would place every via landing on the neighbouring free tracks
+within its end-of-line window, and the mesh could then place none.
+
+The blockages are made right after the supply mesh. The mesh generator
+drops every via stack of a macro grid whose area holds a routing blockage,
+so they cannot be made first. The mesh keeps off the reserved tracks by
+construction instead: every M9 strap is centred on a free M7 track and its
+stacks are single cuts. A stack can still land on a reserved track where a
+row of cells ends under a strap, and those stacks (528 in the delivered
+build) are removed before the blockages are made. The grid is then checked
+to be connected.
+
+5.2 M6 over the SRAMs
+---------------------
+
+Only M6 crosses an SRAM east to west, since the SRAMs obstruct M1 to M4
+and M5 and M7 run north to south. A 46.8 um SRAM row holds 731 M6 tracks.
+Every supply stack on the SRAM's M4 stripes lands on M6, and with a stack
+on every stripe only 312 tracks stayed free of supply shapes and their
+spacing. Stacks are therefore kept on one stripe in three of each net,
+which leaves 592 tracks free. The crossings in each row of tiles need the
+following.
+
+=====================================  ==========================================  ======  =====
+Crossing                               Buses                                       Wires   Free
+=====================================  ==========================================  ======  =====
+east flushed SRAM                      row SACK bus, response bus                  about   592
+                                                                                   390
+the two SRAMs between the channels     west bank's SACK bus, east bank's event     about   592
+                                       bus, response bus                           490
+=====================================  ==========================================  ======  =====
+
+The global router counts 20% less room on M4 to M7, which leaves 474
+tracks at the crossings between the channels. That crossing is the tightest
+place of the layout, and its overflow is read at each global route.
+
+6 Supply mesh
+=============
+
+6.1 Structure
+-------------
+
+The cell rows have rails on M1 and M2. M9 carries vertical straps 1.6 um
+wide in VDD-VSS pairs, with the two straps of a pair 3.648 um apart
+(57 M7 tracks) and a pair every 11.136 um (174 tracks). Every strap centre
+lies on a free M7 track. The M9 straps are the block's supply pins. M8 runs
+parallel to the rails, so each rail is fed by a stack of single cuts (V2 to
+V8) under every M9 strap of its net. M8 straps (0.32 um) lie only over the
+macros, where they tie the M9 straps together. Over the rows, an M8 strap
+would cut off the rails of the other net beneath it from every stack.
+
+The SRAMs' M4 supply stripes are fed by single-cut stacks (V4 to V8) where
+an M9 strap crosses them, on one stripe in three (section 5.2). The context
+file stands under an M9 pair, so both of its supplies are crossed, and the
+next pairs fall on the row segments west and east of it.
+
+6.2 Static drop
+---------------
+
+The limit is 2.5% of 0.7 V, 17.5 mV on each rail. Resistances are the
+kit's estimation values: M1 70.4 and M2 46.2 ohm/um for the 18 nm rails
+(27.9 ohm/um in parallel), 17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2
+for V6 and V7 and 6.3 for V8. A rail stack (V2 to V8) is 80.7 ohm and an
+SRAM stripe stack (V4 to V8) 46.3 ohm. The M9 straps are the pins and are
+taken as drop-free.
+
+A rail is fed by its net's straps every L = 11.136 um and carries the
+current of one row height (0.27 um), i = J x 0.27 um, where J is the cell
+current per area. The worst drop, midway between two stacks, is
+
+``dV = i (r L^2 / 8 + L R_stack) = i (27.9 x 124.0 / 8 + 11.136 x 80.7) = i x 1,331 ohm um``
+
+With the cell power spread over the 26,946 um2 of rows, a budget of
+17.5 mV allows i = 13.1 uA/um, or 0.9 W of cell power at 0.7 V. The pitch
+is therefore set by the tiles (section 3), not by the drop. At 100 mW of
+cell power, for example, the rail drop is 1.9 mV, and the budget alone
+would allow a pitch of about 50 um.
+
+Each 64x256 SRAM draws 4 mW, 5.71 mA on each net. At least two VDD straps
+cross it, over 21 fed stripes, so at least 42 stacks share the current,
+136 uA each and 6.3 mV across a stack, plus about 0.7 mV along a stripe.
+Each 64x64 file draws 2 mW, 2.86 mA, through 19 stripes and one strap of
+each net, 150 uA and 7.0 mV a stack. Both stay under 17.5 mV. These figures
+are estimates from the macros' stated power; the sign-off drop analysis
+uses the workload's power and the kit's extraction resistances.
+
+7 Clocks
+========
+
+7.1 clk_core
+------------
+
+``clk_core`` enters at the middle of the south edge and is built as one
+tree of LVT buffers (BUFx4, BUFx8 and BUFx12, BUFx12 at the root), with
+sink clusters of up to 24 registers within 40 um and a skew bound of 30 ps.
+The tree reaches the three rows of tiles from the south through the gap
+between the two columns. The clock wires are estimated with M5's
+resistance and capacitance, since the tree routes on M4 to M7.
+
+The RTL holds 23 clock gates: one for each bank's placed and flushed
+pipelines, two for each bank's SACK queue, and one for each row register
+of the SACK collector. Each gate drives a subtree of its own, balanced
+against the ungated registers.
+
+7.2 SRAM clock pins
+-------------------
+
+The tree builder would put the SRAMs on a macro tree of their own, clocked
+well before the registers. Their clock pins are therefore taken off before
+the tree is built. Each SRAM then gets a clock buffer of its own, placed
+3 um outside its pin edge and fed from the input of the tree buffer nearest
+to its clock pin, one stage above the registers around it. The SRAM is so
+clocked slightly early, which gives hold margin on its inputs (50 ps at
+every corner) and takes as much from its read path. The buffer keeps the
+SRAM's 25 fF clock pin off the tree, whose stages were sized without it.
+Joined to the tree directly, the pins slowed a tree buffer to 229 ps, and
+the registers below it missed hold by 221 ps.
+
+7.3 clk_cfg
+-----------
+
+``clk_cfg`` reaches 79 registers of the register port's side of the
+crossing, all in the south band, through a small tree of its own.
+
+8 Scan
+======
+
+The plain flip-flops (DFFHQN) are replaced by muxed-D scan flip-flops of
+the same drive and threshold (SDFH) right after the floorplan. Both store
+the complement of D on QN, so the function is unchanged while ``scan_en``
+is low. ``scan_en`` joins every scan enable at the swap and gets a buffer
+tree of its own in placement repair.
+
+The chains are stitched by location after global placement. The flops are
+ordered in bands 8 um high from south to north, running west to east and
+back in turn, and cut into chains of equal length. The stages of each
+synchronizer stay together and in order, so that every stage feeds only
+the next one and no chain ends on a first stage. The chains of the
+delivered build are listed below.
+
+==========  ===============  ==============
+Chains      Registers        Flops a chain
+==========  ===============  ==============
+0 to 14     ``clk_core``     970 or 971
+15          ``clk_cfg``      79
+==========  ===============  ==============
+
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has only a QN
+output, so each chain inverts at every flop.

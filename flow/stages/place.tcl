@@ -1,0 +1,49 @@
+# ==============================================================================
+# place.tcl : placement stage with scan stitching and timing repair
+# ==============================================================================
+
+source flow/$::env(BLOCK)/setup.tcl
+open_stage floorplan
+tool_hook place
+set report_dir $::block(build)/place
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $::block(place_density)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/scan/stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Electrical and timing repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+
+# scan_en and scan_mode are held by case analysis in the functional mode, so
+# their nets are buffered only when asked for. This gives scan_en its own tree.
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::tech(setup_margin,place)
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+if {[report_threshold_mix] > $::tech(slvt_cap)} {
+  error "SLVT share over the cap of $::tech(slvt_cap)"
+}
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay max -format end -group_path_count 200 -digits 1 > $report_dir/setup_ends.rpt
+
+save_stage place
