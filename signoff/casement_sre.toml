@@ -33,3 +33,106 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Inserted after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are swapped and stitched by the layout flow after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["arr_data[38]", "arr_data[39]", "arr_data[40]", "arr_data[41]",
+           "arr_data[42]", "arr_data[43]", "arr_data[44]", "arr_data[45]",
+           "arr_data[46]", "arr_data[47]", "arr_data[48]", "arr_data[49]",
+           "arr_data[50]", "arr_data[51]", "arr_data[52]", "arr_data[53]",
+           "arr_data[54]", "arr_data[55]", "arr_data[56]", "arr_data[57]",
+           "arr_data[58]", "arr_data[59]", "arr_data[60]", "arr_data[61]",
+           "arr_data[62]", "arr_data[63]", "arr_data[64]", "arr_data[65]",
+           "arr_data[66]", "arr_data[67]", "arr_data[68]", "arr_data[69]",
+           "arr_data[70]", "arr_data[71]", "arr_data[72]", "arr_data[73]",
+           "arr_data[74]", "arr_data[75]", "arr_data[76]", "arr_data[77]",
+           "arr_data[78]", "arr_data[79]", "arr_data[80]", "arr_data[81]",
+           "arr_data[82]", "arr_data[83]", "arr_data[84]", "arr_data[85]",
+           "arr_data[86]", "arr_data[87]", "arr_data[88]", "arr_data[89]",
+           "arr_data[90]", "arr_data[91]", "arr_data[92]", "arr_data[93]",
+           "arr_data[94]", "arr_data[95]", "arr_data[96]", "arr_data[97]",
+           "arr_data[98]", "arr_data[99]", "arr_data[100]", "arr_data[101]",
+           "arr_data[102]", "arr_data[103]", "arr_data[104]", "arr_data[105]",
+           "arr_data[106]", "arr_data[107]", "arr_data[108]", "arr_data[109]",
+           "arr_data[110]", "arr_data[111]", "arr_data[112]", "arr_data[113]",
+           "arr_data[114]", "arr_data[115]", "arr_data[116]", "arr_data[117]",
+           "arr_data[118]", "arr_data[119]", "arr_data[120]", "arr_data[121]",
+           "arr_data[122]", "arr_data[123]", "arr_data[124]", "arr_data[125]",
+           "arr_data[126]", "arr_data[127]"]
+reason = "header fields and the request tag of an arrival, which the engine does not use; responses are identified by PSN"
+
+[[allow]]
+what   = "unread_input"
+names  = ["plc_data[34]", "plc_data[35]", "plc_data[36]", "plc_data[37]",
+           "plc_data[38]", "plc_data[39]", "plc_data[40]", "plc_data[41]",
+           "plc_data[42]", "plc_data[43]", "plc_data[44]", "plc_data[45]",
+           "plc_data[46]", "plc_data[47]", "plc_data[48]", "plc_data[49]",
+           "plc_data[50]", "plc_data[51]", "plc_data[52]", "plc_data[53]",
+           "plc_data[54]", "plc_data[55]", "plc_data[56]", "plc_data[57]",
+           "plc_data[58]", "plc_data[59]", "plc_data[60]", "plc_data[61]",
+           "plc_data[62]", "plc_data[63]",
+          "fls_data[34]", "fls_data[35]", "fls_data[36]", "fls_data[37]",
+           "fls_data[38]", "fls_data[39]", "fls_data[40]", "fls_data[41]",
+           "fls_data[42]", "fls_data[43]", "fls_data[44]", "fls_data[45]",
+           "fls_data[46]", "fls_data[47]", "fls_data[48]", "fls_data[49]",
+           "fls_data[50]", "fls_data[51]", "fls_data[52]", "fls_data[53]",
+           "fls_data[54]", "fls_data[55]", "fls_data[56]", "fls_data[57]",
+           "fls_data[58]", "fls_data[59]", "fls_data[60]", "fls_data[61]",
+           "fls_data[62]", "fls_data[63]"]
+reason = "bits above the message and PSN fields of placements and flush completions, reserved for the neighbours"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+           "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are word aligned, and no register holds write data above bit 23"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_sync.stage"]
+modes  = ["func"]
+reason = "core reset port, asynchronous, into its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_cfg_reset.u_sync.stage"]
+modes  = ["func"]
+reason = "register port reset, asynchronous, into its three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.core_ack"]
+reason = "four-phase request and acknowledge levels of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.hold_we", "u_cfg_cdc.hold_addr", "u_cfg_cdc.hold_wdata"]
+to     = ["u_cfg_cdc.access_write", "u_cfg_cdc.access_addr", "u_cfg_cdc.access_wdata"]
+reason = "access fields held by the register side while its request is up, taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.core_rdata"]
+to     = ["u_cfg_cdc.cfg_rdata"]
+reason = "read data held by the core side while its acknowledge is up, taken when the synchronized acknowledge rises"
