@@ -283,9 +283,14 @@ never moves back.
 The class of an event is decided in its bank against the commit PSN that
 the bank holds for the message when the event is merged. That value can
 lack the advance made by the update of the same message just ahead of it
-(two cycles earlier). For traffic that keeps to section 5.3 this changes
-no outcome, because a PSN that such an advance brings into the window
-cannot have been placed yet.
+(two cycles earlier). At the upper edge of the window this changes no
+outcome for traffic that keeps to section 5.3, because a PSN that such an
+advance brings into the window cannot have been placed yet. At the lower
+edge, an event that the advance has just left behind is handled as in the
+window (a repeated flush then changes nothing and is not counted), and an
+event that it has left more than a window behind is handled as behind (a
+request is then answered at once and counted nowhere, where a sequential
+order would drop it as beyond the window).
 
 5.2 Placements
 --------------
