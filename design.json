@@ -53,6 +53,7 @@
   "bench": {
     "top": "casement_sre_tb",
     "files": [
+      "tb/sre_tb_pkg.sv",
       "tb/casement_sre_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=basic",
+      "+test=review",
+      "+test=window",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6",
+      "+test=workload",
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",
