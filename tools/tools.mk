@@ -41,8 +41,25 @@ $(BUILD)/cts/$(BLOCK).odb: $(STAMPS)/cts.sha
 $(BUILD)/route/$(BLOCK).odb: $(STAMPS)/route.sha
 	$(call run_logged,route,$(PNR) flow/stages/route.tcl)
 
+$(BUILD)/eco/$(BLOCK).odb: $(STAMPS)/eco.sha
+	$(call run_logged,eco_func,ECO_MODE=func $(PNR) flow/stages/eco.tcl)
+	$(call run_logged,eco_shift,ECO_MODE=shift $(PNR) flow/stages/eco.tcl)
+
 $(BUILD)/final/$(BLOCK).def: $(STAMPS)/final.sha
 	$(call run_logged,final,$(PNR) flow/stages/final.tcl)
 
-$(BUILD)/views/$(BLOCK).lef: $(BUILD)/final/$(BLOCK).def
-	$(call run_logged,views,$(PNR) flow/stages/views.tcl)
+# One session for each corner, since a timing model written beside another
+# corner takes the slow clock-to-output.
+$(BUILD)/views/$(BLOCK).lef: $(BUILD)/final/$(BLOCK).def $(BUILD)/views/func.sdc flow/stages/views.tcl
+	$(call run_logged,views_ss,VIEW_CORNER=ss $(PNR) flow/stages/views.tcl)
+	$(call run_logged,views_ff,VIEW_CORNER=ff $(PNR) flow/stages/views.tcl)
+
+# ------------------------------------------------------------------------------
+# Gate of the routed layout
+# ------------------------------------------------------------------------------
+# The session lists its findings, and the gate holds them to signoff/pending.
+$(BUILD)/route/gate.tsv: $(BUILD)/route/$(BLOCK).odb flow/route_gate.tcl
+	$(call run_logged,gate,$(PNR) flow/route_gate.tcl)
+
+route-gate: $(BUILD)/route/gate.tsv
+	python3 scripts/route_gate.py --findings $< --pending signoff/pending --block $(BLOCK)
