@@ -13,13 +13,15 @@ NUM_BANKS ?= 5
 
 export BLOCK NUM_BANKS
 
-.PHONY: all synth floorplan place cts route final views early check-floorplan \
-        check-floorplan-bad picture signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
+        check-floorplan-bad picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
+        clean-flow FORCE
 
 all: final
 
 -include model/model.mk
 include tools/tools.mk
+-include verify.mk
 
 # ------------------------------------------------------------------------------
 # Inputs by stage
@@ -33,13 +35,15 @@ SYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(BLOCK_SETUP) constraints/func.sdc \
                     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan/swap.tcl \
                     flow/stages/floorplan.tcl
-PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl \
-                    $(wildcard tools/hooks/place.tcl)
-CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/stages/cts.tcl \
-                    $(wildcard tools/hooks/cts.tcl)
-ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl
-FINAL_INPUTS     := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stages/final.tcl \
-                    constraints/shift.sdc
+# Every layout stage reads the technology and block set-up and the hooks.
+HOOKS            := $(TECH) $(BLOCK_SETUP) $(wildcard tools/hooks/*.tcl)
+PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl $(HOOKS)
+CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/scan/order.tcl \
+                    flow/stages/cts.tcl $(HOOKS)
+ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl $(HOOKS)
+ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stages/eco.tcl \
+                    constraints/shift.sdc $(HOOKS)
+FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl $(HOOKS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -58,6 +62,7 @@ $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/place.sha:     $(PLACE_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/cts.sha:       $(CTS_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/route.sha:     $(ROUTE_INPUTS) FORCE ; $(stamp)
+$(STAMPS)/eco.sha:       $(ECO_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/final.sha:     $(FINAL_INPUTS) FORCE ; $(stamp)
 
 FORCE:
@@ -70,8 +75,31 @@ floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 place:     $(BUILD)/place/$(BLOCK).odb
 cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
+eco:       $(BUILD)/eco/$(BLOCK).odb
 final:     $(BUILD)/final/$(BLOCK).def
-views:     $(BUILD)/views/$(BLOCK).lef
+gds:       $(BUILD)/final/$(BLOCK).gds
+views:     $(BUILD)/final/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout streams the final DEF with the kit's cell layouts. The fake
+# memories have no layout and stay empty cells.
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef)
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	  $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The timing models are written from constraints without the driving cell,
+# which would otherwise be counted into every arc of the model.
+$(BUILD)/views/func.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -91,14 +119,101 @@ check-floorplan-bad:
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else echo "check_floorplan failed the bad layout, as it must"; fi
 
+# OpenROAD draws the placement and the final layout from their DEF files.
+# The congestion map is drawn from the global router's report, since a
+# second global route in OpenROAD took over half an hour.
 picture: $(BUILD)/place/$(BLOCK).odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE=place openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+pictures: picture $(BUILD)/final/$(BLOCK).def
+	python3 scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
+	  --def $(BUILD)/grt/$(BLOCK).def --out $(BUILD)/grt/congestion.png
+	QT_QPA_PLATFORM=offscreen PICTURE=final openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Own checks of the layout
+# ------------------------------------------------------------------------------
+# Stage margins, the correlation of global-route estimates with extraction,
+# and the floorplan, threshold, utilization and M7 targets on the routed DEF.
+# The SDC sets no clock-path transition limit, so no clock slew check runs.
+OWN     := build/own_checks
+MARGINS := python3 scripts/check_margins.py --build $(BUILD)
+CORRELATE = python3 scripts/correlate.py \
+  --estimated-capacitance $(1)/grt_capacitance.tsv --extracted-capacitance $(2)/extracted_capacitance.tsv \
+  --estimated-slack $(1)/grt_setup_slack.tsv --extracted-slack $(2)/extracted_setup_slack.tsv
+
+own-checks:
+	@mkdir -p $(OWN); status=0; \
+	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
+	echo "=== correlation"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco) || status=1; \
+	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(BUILD)/final/$(BLOCK).def \
+	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
+	exit $$status
+
+# Each own check must fail once on a broken copy of its input: a stage
+# margin missed by 1 ps, extracted wires 15% heavier, extracted slack 30 ps
+# worse, and a wire laid on a reserved M7 track. The correlation is broken
+# from an extraction held against itself, which must pass first.
+own-checks-bad:
+	@rm -rf $(OWN)/bad && mkdir -p $(OWN)/bad/flow/place $(OWN)/bad/flow/cts $(OWN)/bad/flow/grt \
+	  $(OWN)/bad/flow/final $(OWN)/bad/route $(OWN)/bad/eco
+	@for stage in place grt final; do cp $(BUILD)/$$stage/timing.tsv $(OWN)/bad/flow/$$stage/; done
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && $$2 == "ss" { $$3 = 39.0 } { print }' \
+	  $(BUILD)/cts/timing.tsv > $(OWN)/bad/flow/cts/timing.tsv
+	@if python3 scripts/check_margins.py --build $(OWN)/bad/flow; then \
+	  echo "check_margins passed a missed margin"; exit 1; \
+	else echo "check_margins failed a missed margin, as it must"; fi
+	@cp $(BUILD)/eco/extracted_capacitance.tsv $(OWN)/bad/route/grt_capacitance.tsv
+	@cp $(BUILD)/eco/extracted_setup_slack.tsv $(OWN)/bad/route/grt_setup_slack.tsv
+	@cp $(BUILD)/eco/extracted_capacitance.tsv $(BUILD)/eco/extracted_setup_slack.tsv $(OWN)/bad/eco/
+	@$(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco) > /dev/null || \
+	  { echo "correlate failed an extraction held against itself"; exit 1; }
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$3 = $$3 * 1.15 } { print }' \
+	  $(BUILD)/eco/extracted_capacitance.tsv > $(OWN)/bad/eco/extracted_capacitance.tsv
+	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco); then \
+	  echo "correlate passed heavier wires"; exit 1; \
+	else echo "correlate failed heavier wires, as it must"; fi
+	@cp $(BUILD)/eco/extracted_capacitance.tsv $(OWN)/bad/eco/
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$2 = $$2 - 30 } { print }' \
+	  $(BUILD)/eco/extracted_setup_slack.tsv > $(OWN)/bad/eco/extracted_setup_slack.tsv
+	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco); then \
+	  echo "correlate passed worse slack"; exit 1; \
+	else echo "correlate failed worse slack, as it must"; fi
+	@python3 scripts/reserve_violation.py $(BUILD)/final/$(BLOCK).def $(OWN)/bad/final.def
+	@if python3 scripts/check_floorplan.py --def $(OWN)/bad/final.def \
+	  --floorplan $(BUILD)/floorplan/$(BLOCK).def > $(OWN)/bad/check_floorplan.log; then \
+	  echo "check_floorplan passed a wire on a reserved track"; exit 1; \
+	else grep FAIL $(OWN)/bad/check_floorplan.log; echo "check_floorplan failed a wire on a reserved track, as it must"; fi
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-signoff: final views
-	signoff run $(CONFIG)
+# Every part runs, and the target fails if any part does.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT   := build/signoff/$(BLOCK)
+SIGNOFF_ARGS  ?=
+VERIFY_CHECKS := $(if $(wildcard verify.mk),scan-flush xprop equiv)
+
+signoff: $(BUILD)/final/$(BLOCK).gds views
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	for check in $(VERIFY_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the flow
+# ------------------------------------------------------------------------------
+# The full flow through detailed routing, its gate, the early sign-off run
+# on the placed DEF and the floorplan check.
+CI_EARLY := build/signoff_ci_early
+
+ci-flow: $(BUILD)/route/$(BLOCK).odb
+	@status=0; \
+	$(MAKE) --no-print-directory route-gate || status=1; \
+	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def --out $(CI_EARLY) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
+	exit $$status
 
 clean-flow:
-	rm -rf $(BUILD) $(EARLY)
+	rm -rf $(BUILD) $(EARLY) $(CI_EARLY) $(OWN)

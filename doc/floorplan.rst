@@ -53,10 +53,14 @@ Die                                260.28 x 174.96 um, 45,539 um2
 
 A tile is 111.36 um wide and one SRAM (46.8 um) tall. Its channel is
 44.86 um wide, so that the tile width is exactly ten pitches of the M9
-strap pairs (section 6) and both columns line up with the mesh. The rows
-of tiles abut and the top row is flush with the core's north edge, since
-rows of cells shorter than 14 um beside a macro get no taps. The macros
-are listed below, with x measured from the core's west edge.
+strap pairs (section 6) and both columns line up with the mesh. The top
+row of tiles is flush with the core's north edge, since rows of cells
+shorter than 14 um beside a macro get no taps. The rows of tiles stand
+0.096 um (two M4 pitches) apart. An SRAM's lowest pin lies 48 nm above its
+edge, and M4 asks 72 nm between a wire and the wide obstruction of the SRAM
+below, which abutting rows did not leave. Every SRAM origin lies on a whole
+number of M4 pitches, so that the pins sit on tracks. The macros are listed
+below, with x measured from the core's west edge.
 
 ======================  ===========  ================  ===========================
 Macro                   Orientation  Position in tile  Pins
@@ -66,6 +70,13 @@ flushed SRAM (64x256)   R0           x = 78.11 um      west edge, facing the cha
 context file (64x64)    R0           channel centre,   west edge, into the channel
                                      north end
 ======================  ===========  ================  ===========================
+
+The east column's placed SRAM abuts the west column's flushed SRAM
+exactly. Each is snapped to the cell site, and the 14 nm sliver that the
+two snaps left between them broke the spacing of their obstructions. The
+context file's origin is rounded down to a whole number of M4 pitches
+(0.032 um lower than the tile's north edge less its height), for the same
+reason as the SRAMs.
 
 The bands take what the tiles leave, as listed in the following table.
 The split between the west and east bands (45% west) follows their logic,
@@ -77,13 +88,13 @@ the east band takes the logic that they cannot hold.
 Area            Extent (core coordinates)            Content
 ==============  ===================================  ========================================
 west band       x 0 to 14.96 um                      router, input registers and skid buffers
-tile column 0   x 14.96 to 126.32, y 30.24 to top    banks 0, 2 and 4
-tile column 1   x 126.32 to 237.68, y 30.24 to       banks 1 and 3
-                123.84 um
+tile column 0   x 14.96 to 126.32, y 30.048 to top   banks 0, 2 and 4
+tile column 1   x 126.32 to 237.68, y 30.048 to      banks 1 and 3
+                123.744 um
 free tile       x 126.32 to 237.68, y 123.84 to      logic of the east band and the banks
                 170.64 um                            nearby
 east band       x 237.68 to 255.96 um                SACK collector, release unit, outputs
-south band      y 0 to 30.24 um, full width          registers, crossing, reset synchronizers
+south band      y 0 to 30.048 um, full width         registers, crossing, reset synchronizers
 ==============  ===================================  ========================================
 
 Rows of cells keep 2 um from every macro edge. The context file splits its
@@ -154,6 +165,10 @@ the two SRAMs between the channels     west bank's SACK bus, east bank's event  
 The global router counts 20% less room on M4 to M7, which leaves 474
 tracks at the crossings between the channels. That crossing is the tightest
 place of the layout, and its overflow is read at each global route.
+In the delivered build, 427 gcell edges exceed that cut capacity by 433
+tracks, each of them with tracks left, mostly at the SRAMs' pin edges
+beside the channels and in the south band. The detailed router closes with
+no violation.
 
 6 Supply mesh
 =============
@@ -229,13 +244,17 @@ against the ungated registers.
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well before the registers. Their clock pins are therefore taken off before
 the tree is built. Each SRAM then gets a clock buffer of its own, placed
-3 um outside its pin edge and fed from the input of the tree buffer nearest
-to its clock pin, one stage above the registers around it. The SRAM is so
-clocked slightly early, which gives hold margin on its inputs (50 ps at
-every corner) and takes as much from its read path. The buffer keeps the
-SRAM's 25 fF clock pin off the tree, whose stages were sized without it.
-Joined to the tree directly, the pins slowed a tree buffer to 229 ps, and
-the registers below it missed hold by 221 ps.
+3 um outside its pin edge and fed from the input of the parent of the leaf
+buffer nearest to its clock pin, two stages above the registers around it.
+The SRAM is so clocked about one stage early, which gives hold margin on
+its inputs (50 ps at every corner) and takes as much from the setup of its
+address and write data. The write-data registers of a bank hang on early
+leaves, so a buffer fed one stage above the leaf left the SRAM no earlier
+than they are, and three stages put it some 200 ps ahead and broke the
+setup of the address. The buffer keeps the SRAM's 25 fF clock pin off the
+tree, whose stages were sized without it. Joined to the tree directly, the
+pins slowed a tree buffer to 229 ps, and the registers below it missed hold
+by 221 ps.
 
 7.3 clk_cfg
 -----------
@@ -268,3 +287,35 @@ Chains      Registers        Flops a chain
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has only a QN
 output, so each chain inverts at every flop.
+
+Once the clock tree is built, the ``clk_core`` chains are cut again in the
+order of the tree: the leaves are taken depth first from the clock port,
+and the flops of a leaf from west to east. Most links then join two flops
+on one leaf, and the rest join sibling leaves, so a link's hold no longer
+pays the skew and derates of two distant subtrees. The chain lengths stay
+as listed, synchronizers stay whole, and each chain runs in the direction
+that brings its ends nearer to its ports. The wires from the chain ends to
+the scan ports are buffered afterwards. The ``clk_cfg`` chain keeps its
+order.
+
+9 Timing closure
+================
+
+Setup is read at SS and hold at SS and FF after every stage. Each stage
+must leave the setup margin given in the following table, which covers
+what the later stages are known to take.
+
+==================  ==============  ==============================================
+Stage               Setup margin    Covers
+==================  ==============  ==============================================
+placement           +70 ps          clock skew and the routing detours
+clock tree          +40 ps          routing detours and coupling
+global route        +20 ps          the detailed router's detours
+extraction          0 ps            nothing, the parasitics are final
+==================  ==============  ==============================================
+
+Hold is repaired at both corners to 10 ps of slack, against the error of
+the estimates on short paths, and hold repair may spend setup slack only
+down to the stage's margin. Scan shift is timed with its own constraints.
+Its hold is checked on the extracted layout, and the misses there are
+repaired by an ECO on the routed database.

@@ -8,3 +8,13 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 004,synth,5,9,0,,,,26302,70974,ad95ea3,slack by synthesis's estimate
 004,place,5,108.9,0.0,,,,28671,80486,ad95ea3,ideal clocks; 87314 placed instances with taps and macros
 005,cts,5,5.5,0.0,10.0,,,29459,89115,ad95ea3,SRAM clocks behind own buffers; 10612 hold buffers
+006,cts,5,13.3,0.0,10.3,,,28991,83808,275d1ed+,chains in tree order; SRAM clocks two stages above the leaves; 2450 hold buffers; hold repair spent setup
+006,cts,5,52.8,0.0,10.3,,,28992,83817,275d1ed+,hold repair keeps the 40 ps setup margin; 2450 hold buffers
+007,grt,5,26.2,0.0,10.4,688,,,,275d1ed+,overflow in tracks over the cut capacity; 0 over the track count
+007,route,5,26.2,0.0,10.4,688,,,,275d1ed+,stopped: DRT-0073 on 955 context-file pins off the M4 tracks
+007,route,5,26.2,0.0,10.4,688,38,,,275d1ed+,context files on tracks; SRAM obstructions 14 nm apart and rows abutting
+007,cts,5,40.9,0.0,11.7,,,28983,83637,275d1ed+,rows 0.096 um apart and SRAMs abutting; 2013 hold buffers
+007,grt,5,62.1,0.0,10.9,433,,,,275d1ed+,584 hold buffers at global route
+007,route,5,62.1,0.0,10.9,433,0,,,275d1ed+,detailed route 40 s; 445 uncounted markers against the M7 blockages
+008,extract,5,67.4,0.0,11.9,,0,,,275d1ed+,func before the ECO; shift hold -37.1 ps at SS
+008,final,5,34.4,0.0,13.8,433,0,29121,84896,275d1ed+,shift-mode ECO with 231 hold buffers; 91292 instances with taps and macros

@@ -24,8 +24,8 @@ foreach inst [$design getInsts] {
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-# clk_core enters at the middle of the south edge and fans out to the four
-# tile rows. The skew bound keeps the builder from trading skew for slack,
+# clk_core enters at the middle of the south edge and fans out to the rows
+# of tiles. The skew bound keeps the builder from trading skew for slack,
 # which the port budgets would pay for.
 clock_tree_synthesis \
   -buf_list $::tech(clock_buffers) \
@@ -37,12 +37,13 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own, fed from the input of the tree
-# buffer nearest to its clock pin, one stage above the registers around it.
-# The SRAM is so clocked about one wire early, which gives hold margin on
-# its inputs and costs the read path as much. The buffer keeps the SRAM's
+# Each SRAM gets a clock buffer of its own, fed from the input of the parent
+# of the leaf buffer nearest to its clock pin, two stages above the
+# registers around it. The SRAM is so clocked about one stage early, which
+# gives hold margin on its inputs (50 ps at every corner) and takes as much
+# from the setup of its address and write data. The buffer keeps the SRAM's
 # 25 fF clock pin off the tree, whose stages were sized without it.
-proc tree_buffers {net} {
+proc leaf_buffers {net} {
   set found {}
   set todo [list $net]
   while {[llength $todo]} {
@@ -51,18 +52,38 @@ proc tree_buffers {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
-      lappend found $inst
       set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend todo $output }
+      if {$output eq "NULL"} continue
+      lappend todo $output
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend found $inst
+          break
+        }
+      }
     }
   }
   return $found
 }
 
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set sram_lead_stages 2
 set macro_pins {}
+set leaves {}
 foreach pair $macro_clocks {
   lassign $pair iterm root
   dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+  if {![dict exists $leaves [$root getName]]} {
+    dict set leaves [$root getName] [leaf_buffers $root]
+  }
 }
 
 set index 0
@@ -71,7 +92,7 @@ dict for {key iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   set best_distance 1e30
-  foreach buffer [tree_buffers $root] {
+  foreach buffer [dict get $leaves [$root getName]] {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
@@ -80,6 +101,11 @@ dict for {key iterms} $macro_pins {
     }
   }
   set feed [expr {$best eq "" ? $root : [[$best findITerm A] getNet]}]
+  for {set stage 1} {$stage < $sram_lead_stages} {incr stage} {
+    set driver [tree_driver $feed]
+    if {$driver eq ""} break
+    set feed [[$driver findITerm A] getNet]
+  }
   set wanted {}
   foreach iterm $iterms {
     $iterm connect $feed

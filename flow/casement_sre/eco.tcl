@@ -1,16 +1,57 @@
 # ==============================================================================
 # eco.tcl : timing clean-up of casement_sre on extracted parasitics
 # ==============================================================================
-# Repairs what extraction shows beyond the global-route estimate, then
-# reroutes only the nets that the repair touched.
 
-extract_parasitics -ext_model_file $::tech(rcx_rules)
+# ------------------------------------------------------------------------------
+# Cells before the repair
+# ------------------------------------------------------------------------------
+set design [ord::get_db_block]
+set before {}
+foreach inst [$design getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Each repair runs only where its check misses, since a setup repair with
+# nothing to mend still rebuilds logic and strips the wires of what it
+# touches.
+proc misses {min_max} {
+  expr {[sta::worst_slack $min_max -corner ss] < 0 || [sta::worst_slack $min_max -corner ff] < 0}
+}
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::tech(setup_margin,final)
-repair_timing -hold -hold_margin $::tech(hold_margin)
+if {[misses -max]} {
+  repair_timing -setup -setup_margin $::tech(setup_margin,final)
+}
+if {[misses -min]} {
+  repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,final)
+}
+tool_hook repair_case
 detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::block(build)/final/drc_eco.rpt
 
-extract_parasitics -ext_model_file $::tech(rcx_rules)
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires, so that the
+# router lays it anew instead of keeping wires that miss the new pins.
+set touched {}
+foreach inst [$design getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::block(build)/eco/drc.rpt -verbose 1

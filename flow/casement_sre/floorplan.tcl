@@ -15,6 +15,8 @@ set sram_height  46.8
 set sram_width   33.25
 set rf_width     8.36
 set rf_height    28.0
+set m4_pitch     0.048
+set row_gap      0.096
 set south_least  10.0
 set band_least   10.0
 
@@ -36,12 +38,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the east position of the top row is left to logic.
 set tile_rows [expr {($banks + 1) / 2}]
 
+# The rows of tiles stand two M4 pitches apart. An SRAM's lowest pin lies
+# 48 nm above its edge, and a wire leaving it would otherwise come closer
+# than the 72 nm that M4 asks of the wide obstruction of the SRAM below.
+#
 # Height in steps of 2.16 um, which is a whole number of rows and of M4
 # tracks, so that the SRAM pins at the north edge sit on tracks.
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $margin) * $margin}]
 set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set south_band  [expr {$core_height - $tile_rows * $sram_height}]
+set south_band  [expr {$core_height - $tile_rows * $sram_height - ($tile_rows - 1) * $row_gap}]
 if {$south_band < $south_least} {
   error "core height $core_height um leaves $south_band um for the south band"
 }
@@ -112,17 +118,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   set column [expr {$bank % 2}]
   set row    [expr {$bank / 2}]
   set tile_x [expr {$core_x0 + $west_band + $column * $tile_width}]
-  set tile_y [expr {$core_y0 + $south_band + $row * $sram_height}]
+  set tile_y [expr {$core_y0 + $south_band + $row * ($sram_height + $row_gap)}]
 
   if {$master eq "fakeregfile_64x64"} {
     set centre [expr {$tile_x + $sram_width + $channel / 2}]
     set pair   [expr {round(($centre - $::floorplan(m9_pair_gap) / 2 - $m9_first) / $::floorplan(m9_pitch))}]
     set vdd_x  [expr {$m9_first + $pair * $::floorplan(m9_pitch)}]
     set x [snap [expr {$vdd_x + $::floorplan(m9_pair_gap) / 2 - $rf_width / 2}] $site_width]
-    set y [expr {$tile_y + $sram_height - $rf_height}]
+    # Its M4 pins lie on tracks only at a whole number of M4 pitches, so the
+    # file is moved down to the next one below the tile's north edge.
+    set y [expr {floor(($tile_y + $sram_height - $rf_height) / $m4_pitch) * $m4_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   } elseif {[string match *placed* $name]} {
-    place_macro -macro_name $name -location [list [snap $tile_x $site_width] $tile_y] -orientation MY -exact
+    # The east column's placed SRAM abuts the west column's flushed SRAM,
+    # whose snapped edge it takes, since a sliver between the two breaks
+    # the spacing of their obstructions.
+    set x [snap $tile_x $site_width]
+    if {$column == 1} {
+      set x [expr {[snap [expr {$tile_x - $tile_width + $sram_width + $channel}] $site_width] + $sram_width}]
+    }
+    place_macro -macro_name $name -location [list $x $tile_y] -orientation MY -exact
   } elseif {[string match *flushed* $name]} {
     set x [snap [expr {$tile_x + $sram_width + $channel}] $site_width]
     place_macro -macro_name $name -location [list $x $tile_y] -orientation R0 -exact

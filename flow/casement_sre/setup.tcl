@@ -76,3 +76,66 @@ proc save_stage {stage} {
 # Local density for global placement. The rows hold about a third of their
 # area in cells, so the placer keeps related logic together at this density.
 set ::block(place_density) 0.60
+
+# Detailed routing starts only within this much of meeting setup.
+set ::block(route_setup_allowance) 10
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+# Worst setup, total negative setup and worst hold slack at each corner, in
+# ps, printed and kept in the stage's timing.tsv for the margin check.
+proc report_stage_timing {stage} {
+  set dir $::block(build)/$stage
+  file mkdir $dir
+  set out [open $dir/timing.tsv w]
+  puts $out "stage\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps"
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack -max -corner $corner]
+    set tns   [sta::total_negative_slack -max -corner $corner]
+    set hold  [sta::worst_slack -min -corner $corner]
+    puts [format "Stage %s at %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner $setup $tns $hold]
+    puts $out [format "%s\t%s\t%.1f\t%.1f\t%.1f" $stage $corner $setup $tns $hold]
+  }
+  close $out
+}
+
+# Pin-box length, wire and total capacitance at SS of each signal net of
+# two or more pins, for the correlation of estimates with extraction.
+proc report_net_capacitance {file} {
+  set corner [sta::find_corner ss]
+  set out [open $file w]
+  puts $out "net\tlength_um\twire_ff\ttotal_ff"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} continue
+    set wire  [$sta_net wire_capacitance $corner max]
+    set total [$sta_net capacitance $corner max]
+    puts $out [format "%s\t%.2f\t%.3f\t%.3f" [$net getName] $length [expr {$wire * 1e15}] [expr {$total * 1e15}]]
+  }
+  close $out
+}
+
+# Setup slack at SS of every timing end, in ps.
+proc report_endpoint_slack {file} {
+  set out [open $file w]
+  puts $out "endpoint\tslack_ps"
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    puts $out [format "%s\t%.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $out
+}

@@ -25,7 +25,8 @@ buffer_ports
 
 # scan_en and scan_mode are held by case analysis in the functional mode, so
 # their nets are buffered only when asked for. This gives scan_en its own tree.
-repair_design -case_ports
+repair_design
+tool_hook repair_case
 detailed_placement
 
 estimate_parasitics -placement
@@ -41,8 +42,7 @@ if {[report_threshold_mix] > $::tech(slvt_cap)} {
   error "SLVT share over the cap of $::tech(slvt_cap)"
 }
 report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_stage_timing place
 report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 -digits 1 > $report_dir/setup_ends.rpt
 

@@ -5,6 +5,7 @@
 source flow/$::env(BLOCK)/setup.tcl
 open_stage cts
 set report_dir $::block(build)/route
+file mkdir $report_dir
 set ::clock_tree_built 1
 read_sdc $::block(sdc)
 
@@ -22,21 +23,39 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_report_file $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $::tech(setup_margin,grt)
-repair_timing -hold -hold_margin $::tech(hold_margin)
+repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,grt)
+tool_hook repair_case
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 
+# ASAP7's technology LEF has no antenna rules, so this finds nothing today;
+# it stays for a kit that has them.
+repair_antennas
+check_antennas
+
+# ------------------------------------------------------------------------------
+# Global-route reports
+# ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_stage_timing grt
 report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths_grt.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/hold_paths_grt.rpt
+report_net_capacitance $report_dir/grt_capacitance.tsv
+report_endpoint_slack $report_dir/grt_setup_slack.tsv
+save_stage grt
+
+# Detailed routing runs only on a design that nearly meets setup.
+if {[sta::worst_slack -max] < -$::block(route_setup_allowance)} {
+  error "setup misses by more than $::block(route_setup_allowance) ps after global routing"
+}
 
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+check_antennas
 
 save_stage route

@@ -214,6 +214,7 @@ proc report_threshold_mix {} {
 # Extraction and fill
 # ------------------------------------------------------------------------------
 set ::tech(rcx_rules)  $::tech(platform)/rcx_patterns.rules
-set ::tech(fill_cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                        DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                        DECAPx10_ASAP7_75t_R}
+# Fill goes in after routing, so it holds plain fillers of each threshold
+# flavour, which the gap's neighbours decide, and no decap cells, whose M1
+# could come too close to the routed wires.
+set ::tech(fill_cells) [concat {*}[lmap vt $::tech(vts) { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
