@@ -381,7 +381,7 @@ two flushes of one message one or two cycles apart      the second sees the firs
 FLUSH request while a gap-closing flush is in flight    the request sees the new commit PSN
 events to different banks                               independent; no order between banks
 SACKs of one message                                    leave in placement acceptance order
-SACKs of different banks                                order is free
+SACKs of different banks                                order is free, but fair (below)
 responses of one message                                increasing PSN, but for covered requests
                                                         (section 5.4)
 responses of different banks                            order is free
@@ -389,6 +389,12 @@ command against events of its message                   section 4.3
 register access against traffic                         counters may miss an event in the cycle
                                                         of a clearing write
 ======================================================  =========================================
+
+The SACK collector takes the two banks of a tile row in turn when both
+have a SACK waiting, and takes the rows in turn at the east merge. The
+release unit takes the banks in turn. A bank with a SACK or response
+waiting is therefore served within ``2 x rows + 2`` and ``NUM_BANKS + 2`` words of
+its interface respectively, however busy the other banks are.
 
 6 Throughput and latency
 ========================
