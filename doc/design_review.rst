@@ -47,18 +47,21 @@ R6    medium    R, M and W in consecutive cycles needed a      A hold stage puts
                 read and a write in one cycle of a             writes on opposite parities, placed SRAM on    (back-to-back updates to one bank and one
                 single-port SRAM.                              even cycles and flushed on odd.                message); coverage of the bypass select
 R7    medium    The context fields needed 67 to 75 bits.       Base PSN as bits 23:8, commit as a slot,       design specification 3.2; bench
-                                                               pending PSNs as 9-bit offsets (47 bits).       ``test=review`` (a request outside the window)
+                                                               pending PSNs as 9-bit offsets (47 bits).       ``test=review`` and ``test=window`` (requests
+                                                                                                              outside and at the edges of the window)
 R8    medium    A core reset just after the core raised its    The core side keeps acknowledge and read       bench ``test=resets`` (core reset landing in
                 acknowledge cleared it, and the register side  data through a core reset until the request    each core cycle of a register read and write)
                 returned cleared data.                         falls.
-R9    high      Both SACK buses of a row crossed the east      Each row's SACK and response traffic is        global route with no overflow and its
-                flushed SRAM on M6, 744 wires against 548      merged in the east tile's channel.             congestion map in the run record
-                usable tracks.
-R10   medium    Seven or nine banks do not fit two columns     The arrangement holds at 8 (and 6); another    trial synthesis run record choosing
-                at 61% and 3:2.                                count needs its own arrangement.               ``NUM_BANKS``
-R11   medium    Via stacks wider than two M7 tracks cut the    Reserved M7 tracks are obstructions made       floorplan check (no shape on a reserved M7
-                reserved M7 tracks.                            before the mesh; stacks are single cuts on     track) and the static drop run
-                                                               free tracks.
+R9    high      Both SACK buses of a row crossed the east      Each row's SACK and response traffic is        run 007: global route with no edge over its
+                flushed SRAM on M6, 744 wires against 548      merged in the east tile's channel.             track count, congestion map, detailed route
+                usable tracks.                                                                                with no violation
+R10   medium    Seven or nine banks do not fit two columns     The arrangement holds at 8 (and 6); another    runs 001 and 004: trial synthesis chose 5
+                at 61% and 3:2.                                count needs its own arrangement.               banks, whose three-row arrangement is derived
+                                                                                                              in the floorplan specification
+R11   medium    Via stacks wider than two M7 tracks cut the    Stacks are single cuts kept off the reserved   floorplan check (no shape on a reserved M7
+                reserved M7 tracks.                            tracks; the blockages are made after the       track) and the static drop run of the
+                                                               mesh, because the mesh generator drops every   sign-off
+                                                               stack inside a macro that holds one.
 R12   low       The memory table gave the 64x256 macro a bit   Whole words are written; the wrapper and       sign-off macro check
                 mask that it does not have.                    model have no mask port.
 ====  ========  =============================================  =============================================  ==============================================
@@ -85,4 +88,23 @@ S3    high      An asynchronous reset assertion reached the    Each reset passes
 S4    high      After a register-port reset, the acknowledge   The core side records a fall of the request    bench ``test=resets`` (register-port reset
                 of an old access blocked behind back-pressure  during an access, finishes it without          while an open waits behind back-pressure,
                 completed a new access that never ran.         acknowledging it, then serves the next one.    then a new access)
+====  ========  =============================================  =============================================  ==============================================
+
+4 Protocol models
+=================
+
+The two protocol models found three faults in the specification, listed
+below. Their traces are in the CASEMENT-SRE protocol models document.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+P1    medium    A repeated request, covered on arrival, is     Increasing order and single release are        ``sre_protocol.m``; reference model case;
+                answered again below an earlier response,      promised for pending entries only; a covered   bench runs accept a covered request's own
+                against the promised increasing order.         request gets its own response.                 response out of order
+L1    low       At the lower edge of the window the class      The interface specification states the         ``sre_pipeline.m``; bench counts ``LATE`` in
+                lacks the advance of the update just ahead.    outcome at both edges.                         a range for such events
+L2    medium    A request left more than a window behind by    S2 takes a request behind the forwarded        ``sre_pipeline.m``
+                the advance ahead would be held pending with   commit PSN as covered.
+                an offset that overflows.
 ====  ========  =============================================  =============================================  ==============================================
