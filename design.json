@@ -71,7 +71,8 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",
