@@ -71,12 +71,16 @@ detailed route time                                36 s            40 s
 The global router cuts the capacity of M2 by half, M3 by 30% and M4 to M7
 by 20%. Against that cut capacity 424 gcell edges stay over by 429 tracks,
 but every one of them has free tracks left, and the detailed router closed
-with no violation. Most of the excess lies in two places: the crossing over
-bank 4's flushed SRAM in the top row (x 90 to 130 um, 247 tracks in the
-first route), where bank 4's SACK and response traffic runs east to the
-free tile's logic, and the 2.16 um strip between the top row and the
-die's north edge, which takes what that crossing cannot. The congestion
-map is ``build/flow/casement_sre/grt/congestion.png``.
+with no violation. In the first route most of the excess lay at the
+crossing over bank 4's flushed SRAM in the top row (x 90 to 130 um, 247
+tracks), where bank 4's SACK and response traffic runs east to the free
+tile's logic, and in the 2.16 um strip between the top row and the die's
+north edge. With the rows apart it moved south: 277 of the tracks lie
+below y = 47 um, in the south band and along the channel-side pin edge of
+bank 0's flushed SRAM. The congestion map of the delivered route is
+``build/flow/casement_sre/grt/congestion.png``, drawn from the router's
+report, since a second global route in OpenROAD for the picture had not
+ended after 30 minutes.
 
 The router reports 445 further markers that it does not count (DRT-9916),
 the first a metal spacing on M7, between the supply stacks and the 10 nm

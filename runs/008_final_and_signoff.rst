@@ -79,13 +79,36 @@ run time, placement to GDS         about 5 minutes (55, 56, 69, 40, 15, 45 s)
 The shift-mode ECO took 33 ps of functional setup, since its hold repair
 worked against the shift period of 10 ns.
 
-5 Open
+5 Second sign-off
+=================
+
+``make signoff SIGNOFF_ARGS=--record`` on the delivered layout took 40
+minutes and passed 26 checks, slack among them (36 of 36 items), and
+failed two:
+
+::
+
+  FAIL  electrical   slew/func/SS: 58 pins over; worst g_bank[4].u_bank.u_release_queue.out_data[2]$_DFFE_PP_/SE 0.4947 ns (at most 0.32)
+  FAIL  ir           drop/VDD: 5.537 % (at most 2.5), 38.8 mV at g_bank[0].u_bank.u_context.u_macro
+  SIGNOFF FAIL casement_sre (not signed off): 26 passed; failed: ir, electrical
+
+The own checks that follow passed the stage margins, the capacitance
+correlation and the floorplan, threshold and M7 targets on the routed DEF,
+and failed the slack correlation. The scan flush, the four-state reset
+runs and both equivalence proofs passed.
+
+The slew repair of section 3 did not reach the remaining ``scan_en``
+misses. The worst net (``net800``, 25 fF of wire to six scan enables in
+banks 2 and 4) is driven by ``rebuffer800``, an INVx1 that setup repair put
+into the tree. Case analysis gives the net no slew, so neither the repair
+nor the flow's reports see it. With the case analysis lifted, the flow's
+timer reads 502 ps at the same pin, against sign-off's 495 ps.
+
+6 Open
 ======
 
 The static drop at the macros fails sign-off and has not been worked on.
 The slack correlation fails its own check: the extraction reads the worst
 ends 10.9 ps better than the global-route estimate at the median, and up to
 51.3 ps on ends of banks 0 and 4. The layout tool's estimate from the extraction
-rules was tried at global route and left 48 ends outside. The fixes of
-section 3 were checked with ``--only slack,electrical`` and not by a whole
-sign-off run.
+rules was tried at global route and left 48 ends outside.

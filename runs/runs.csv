@@ -18,3 +18,5 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 007,route,5,62.1,0.0,10.9,433,0,,,275d1ed+,detailed route 40 s; 445 uncounted markers against the M7 blockages
 008,extract,5,67.4,0.0,11.9,,0,,,275d1ed+,func before the ECO; shift hold -37.1 ps at SS
 008,final,5,34.4,0.0,13.8,433,0,29121,84896,275d1ed+,shift-mode ECO with 231 hold buffers; 91292 instances with taps and macros
+008,signoff,5,34.4,0.0,13.8,433,0,29121,84896,fbc8d4f,26 checks passed; failed ir and electrical (58 scan-enable slews); slack 36 of 36
+009,final,5,45.2,0.0,14.0,,0,,,fbc8d4f+,scan_en tree frozen after placement: scan-enable slew 796 ps; taken back
