@@ -32,14 +32,15 @@ if {$picture eq "place"} {
 # ------------------------------------------------------------------------------
 # Final layout
 # ------------------------------------------------------------------------------
-# Cells, macros and the top signal layer, M7, whose free and reserved
-# tracks are then seen; the lower layers would cover the cells.
+# Macros, the pins on their edges, the two upper signal layers (M5 across,
+# M6 along the rows) and the M9 straps of the supply mesh. The lower layers
+# and M7 would cover the macros at this size.
 if {$picture eq "final"} {
-  lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M8 Layers/M9 \
+  lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M7 Layers/M8 \
     Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8
 }
 
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image {*}$options -width 800 $stage_dir/layout.png
+save_image {*}$options -width 640 $stage_dir/layout.png
