@@ -139,7 +139,7 @@ xprop-bad: $(VERIFY_RTL) $(XPROP_BREAK)
 # Continuous integration
 # ------------------------------------------------------------------------------
 # ci-flow comes from the Makefile. .ci/run calls the same targets one by one.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS            ?=
 
 ci: ci-function ci-model ci-flow ci-equiv ci-scan ci-xprop
