@@ -136,11 +136,12 @@ within its end-of-line window, and the mesh could then place none.
 The blockages are made right after the supply mesh. The mesh generator
 drops every via stack of a macro grid whose area holds a routing blockage,
 so they cannot be made first. The mesh keeps off the reserved tracks by
-construction instead: every M9 strap is centred on a free M7 track and its
-stacks are single cuts. A stack can still land on a reserved track where a
-row of cells ends under a strap, and those stacks (528 in the delivered
-build) are removed before the blockages are made. The grid is then checked
-to be connected.
+construction instead: every M9 strap is centred on a free M7 track, its
+stacks are single cuts, and the stacks that are repeated over the macros
+(section 6.1) stand six tracks apart. A stack can still land on a reserved
+track where a row of cells ends under a strap, and those stacks (529 in the
+delivered build) are removed before the blockages are made. The grid is
+then checked to be connected.
 
 5.2 M6 over the SRAMs
 ---------------------
@@ -165,7 +166,7 @@ the two SRAMs between the channels     west bank's SACK bus, east bank's event  
 The global router counts 20% less room on M4 to M7, which leaves 474
 tracks at the crossings between the channels. That crossing is the tightest
 place of the layout, and its overflow is read at each global route.
-In the delivered build, 427 gcell edges exceed that cut capacity by 433
+In the delivered build, 477 gcell edges exceed that cut capacity by 489
 tracks, each of them with tracks left, mostly at the SRAMs' pin edges
 beside the channels and in the south band. The detailed router closes with
 no violation.
@@ -185,10 +186,16 @@ V8) under every M9 strap of its net. M8 straps (0.32 um) lie only over the
 macros, where they tie the M9 straps together. Over the rows, an M8 strap
 would cut off the rails of the other net beneath it from every stack.
 
-The SRAMs' M4 supply stripes are fed by single-cut stacks (V4 to V8) where
-an M9 strap crosses them, on one stripe in three (section 5.2). The context
-file stands under an M9 pair, so both of its supplies are crossed, and the
-next pairs fall on the row segments west and east of it.
+The macros' M4 supply stripes are fed by single-cut stacks (V4 to V8) where
+an M9 strap of their net crosses them, on one stripe in three of each SRAM
+(section 5.2) and on every stripe of the context file. Each such crossing
+holds five stacks, 0.384 um (six M7 tracks) apart along the strap, so the
+copies stay on free M7 tracks and their M8 patches keep their spacing. The
+four added stacks end in a plain V8 cut, since the strap-wide V8 pad of the
+first would stand out of the strap. The extra stacks take no further M6
+track, since they land on the M6 track of their stripe. The context file
+stands under an M9 pair, so both of its supplies are crossed, and the next
+pairs fall on the row segments west and east of it.
 
 6.2 Static drop
 ---------------
@@ -212,13 +219,14 @@ is therefore set by the tiles (section 3), not by the drop. At 100 mW of
 cell power, for example, the rail drop is 1.9 mV, and the budget alone
 would allow a pitch of about 50 um.
 
-Each 64x256 SRAM draws 4 mW, 5.71 mA on each net. At least two VDD straps
-cross it, over 21 fed stripes, so at least 42 stacks share the current,
-136 uA each and 6.3 mV across a stack, plus about 0.7 mV along a stripe.
-Each 64x64 file draws 2 mW, 2.86 mA, through 19 stripes and one strap of
-each net, 150 uA and 7.0 mV a stack. Both stay under 17.5 mV. These figures
-are estimates from the macros' stated power; the sign-off drop analysis
-uses the workload's power and the kit's extraction resistances.
+A macro's current enters its M4 stripes at their middle and runs along
+the stripe to the stacks. At the workload, a context file draws 7.8 mW
+(11.2 mA on each net, 2 mW of it the locked macro allowance) through 16 or
+17 fed stripes of each net, and an SRAM 7.0 mW (10.0 mA) through 17. With a
+single stack at each crossing, a stripe's path would be a 46.3 ohm stack and
+up to 9.3 ohm of stripe, and the context files would drop about 39 mV. Five
+stacks a crossing bring a context file's stripe to about 17 ohm and an
+SRAM's to about 17 ohm over its two crossings, some 12 mV and 10 mV.
 
 7 Clocks
 ========
@@ -269,7 +277,10 @@ The plain flip-flops (DFFHQN) are replaced by muxed-D scan flip-flops of
 the same drive and threshold (SDFH) right after the floorplan. Both store
 the complement of D on QN, so the function is unchanged while ``scan_en``
 is low. ``scan_en`` joins every scan enable at the swap and gets a buffer
-tree of its own in placement repair.
+tree of its own in placement repair. Case analysis holds ``scan_en`` and
+``scan_mode`` in both modes and hides the slew of their nets, so after
+every timing repair the electrical repair runs once more with the case
+values lifted. Before extraction it keeps 15% of the slew limit in hand.
 
 The chains are stitched by location after global placement. The flops are
 ordered in bands 8 um high from south to north, running west to east and

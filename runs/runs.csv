@@ -20,3 +20,6 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 008,final,5,34.4,0.0,13.8,433,0,29121,84896,275d1ed+,shift-mode ECO with 231 hold buffers; 91292 instances with taps and macros
 008,signoff,5,34.4,0.0,13.8,433,0,29121,84896,fbc8d4f,26 checks passed; failed ir and electrical (58 scan-enable slews); slack 36 of 36
 009,final,5,45.2,0.0,14.0,,0,,,fbc8d4f+,scan_en tree frozen after placement: scan-enable slew 796 ps; taken back
+010,grt,5,,,,489,,,,fbc8d4f+,477 gcell edges over the reduced capacity; five stacks at each macro crossing
+010,final,5,65.3,0.0,14.1,489,0,29204,86545,fbc8d4f+,shift-mode ECO with 511 hold buffers; scan_en repaired with the case lifted
+010,signoff,5,75.7,0.0,13.1,,0,,,fbc8d4f+,partial run; ir 1.67% VDD and 1.57% VSS; slew met (worst 287 ps); fails only on pending rows

@@ -331,7 +331,7 @@ def check_scan(report, placed):
                     ports.append(pin)
                 elif pin == "SI":
                     scan_inputs.append(inst)
-                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "CKINV", "HB")):
                     todo.append(net_of.get((inst, "Y")))
         return scan_inputs, ports
 

@@ -28,7 +28,7 @@ if {[misses -max]} {
 if {[misses -min]} {
   repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,final)
 }
-tool_hook repair_case
+repair_held_nets 0
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -101,3 +101,65 @@ foreach inst [$design getInsts] {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Repeated stacks over the macros
+# ------------------------------------------------------------------------------
+# One single-cut stack a stripe left 39 mV of static drop at the context
+# files, which draw about 11 mA through 16 stripes of each net. Each stack on
+# a macro stripe is therefore repeated every six M7 tracks along its strap,
+# which keeps every copy on a free M7 track and the M8 patches of two copies
+# apart. The copies end in a plain V8 cut, since the strap-wide pad of the
+# first stack's V8 would stand out of the strap.
+set stack_step    [ord::microns_to_dbu 0.384]
+set stack_offsets [list [expr {-2 * $stack_step}] [expr {-$stack_step}] $stack_step [expr {2 * $stack_step}]]
+set stack_inset   [ord::microns_to_dbu 0.2]
+set kit           [ord::get_db_tech]
+set plain_v8      [$kit findVia VIA89]
+
+set copies 0
+foreach inst [$design getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach net [list [$design findNet VDD] [$design findNet VSS]] {
+    foreach swire [$net getSWires] {
+      set boxes [$swire getWires]
+
+      set stacks {}
+      foreach wire $boxes {
+        if {![$wire isVia] || [[[via_of $wire] getBottomLayer] getName] ne "M4"} continue
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        lappend stacks [list $x $y]
+      }
+
+      foreach stack $stacks {
+        lassign $stack x y
+        set offsets {}
+        foreach dx $stack_offsets {
+          if {$x + $dx < [$box xMin] + $stack_inset || $x + $dx > [$box xMax] - $stack_inset} continue
+          lappend offsets $dx
+        }
+        foreach wire $boxes {
+          if {[$wire xMin] > $x || [$wire xMax] < $x || [$wire yMin] > $y || [$wire yMax] < $y} continue
+          if {[$wire isVia]} {
+            if {([$wire xMin] + [$wire xMax]) / 2 != $x || ([$wire yMin] + [$wire yMax]) / 2 != $y} continue
+            set via [via_of $wire]
+            if {[[$via getTopLayer] getName] eq "M9"} { set via $plain_v8 }
+            foreach dx $offsets {
+              odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
+            }
+            incr copies [llength $offsets]
+          } elseif {[$wire getWireShapeType] eq "DRCFILL"} {
+            foreach dx $offsets {
+              odb::dbSBox_create $swire [$wire getTechLayer] [expr {[$wire xMin] + $dx}] [$wire yMin] \
+                [expr {[$wire xMax] + $dx}] [$wire yMax] DRCFILL
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "Supply vias repeated over the macros: $copies"

@@ -81,6 +81,35 @@ set ::block(place_density) 0.60
 set ::block(route_setup_allowance) 10
 
 # ------------------------------------------------------------------------------
+# Nets held by case analysis
+# ------------------------------------------------------------------------------
+# Case analysis holds scan_en and scan_mode in both modes, and a held net
+# shows the repair no slew, so the scan_en tree kept slews of up to 0.5 ns.
+# Each repair therefore runs once more with the mode's case values lifted.
+# Before extraction it keeps a margin against the error of the estimates.
+set ::block(held_slew_margin) 15
+
+proc repair_held_nets {{margin ""}} {
+  if {$margin eq ""} { set margin $::block(held_slew_margin) }
+  set held {}
+  set sdc [open $::block(sdc)]
+  foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\w+)\]} $line -> value port]} {
+      dict set held $port $value
+    }
+  }
+  close $sdc
+
+  dict for {port value} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $margin
+  dict for {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Stage reports
 # ------------------------------------------------------------------------------
 # Worst setup, total negative setup and worst hold slack at each corner, in

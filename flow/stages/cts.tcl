@@ -24,7 +24,7 @@ repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setu
 
 # Setup repair rebuffers the scan_en tree, which case analysis leaves
 # untimed, so its slew is repaired again.
-tool_hook repair_case
+repair_held_nets
 detailed_placement
 check_placement
 

@@ -24,9 +24,9 @@ estimate_parasitics -placement
 buffer_ports
 
 # scan_en and scan_mode are held by case analysis in the functional mode, so
-# their nets are buffered only when asked for. This gives scan_en its own tree.
+# their nets are buffered with the case lifted. This gives scan_en its own tree.
 repair_design
-tool_hook repair_case
+repair_held_nets
 detailed_placement
 
 estimate_parasitics -placement

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $::tech(setup_margin,grt)
 repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,grt)
-tool_hook repair_case
+repair_held_nets
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
