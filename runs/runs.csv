@@ -23,3 +23,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 010,grt,5,,,,489,,,,fbc8d4f+,477 gcell edges over the reduced capacity; five stacks at each macro crossing
 010,final,5,65.3,0.0,14.1,489,0,29204,86545,fbc8d4f+,shift-mode ECO with 511 hold buffers; scan_en repaired with the case lifted
 010,signoff,5,75.7,0.0,13.1,,0,,,fbc8d4f+,partial run; ir 1.67% VDD and 1.57% VSS; slew met (worst 287 ps); fails only on pending rows
+011,signoff,5,75.7,0.0,13.1,489,0,29204,86545,74ad658,whole run SIGNOFF PASS; own slack correlation fails (34 ends)

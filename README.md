@@ -9,43 +9,45 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Final layout: SRAM tiles in three rows, M5 and M6 routing, M9 straps, pins on the west, east and south edges](doc/layout.png)
+![Final layout of run 010: SRAM tiles in three rows, M5 and M6 routing, M9 straps, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run passed 26 checks
-and failed two, the static drop at the context register files and the
-slew of the scan-enable tree. Both stand in `signoff/pending` with the
-other open items below.
+**Status: not signed off.** The last whole sign-off run (run 011, commit
+`74ad658`) gave `SIGNOFF PASS casement_sre: 28 passed`, and the project's
+own checks passed except one: the slack correlation between global route
+and extraction (34 of the 1,000 worst ends differ by more than 25 ps). That
+miss stands in `signoff/pending` with the other open items below.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of commit `fbc8d4f` (RTL at
-`ad95ea3`, run records 008 and 009), except where the table names another
-run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 10% on the
-SRAMs, whose Liberty is typical only, so every path through an SRAM is an
-estimate.
+The figures come from run 011, the whole sign-off run of commit `74ad658`
+(RTL frozen at `ad95ea3`), with its own checks, unless the table names
+another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and 10% on
+the SRAMs, whose Liberty is typical only, so every path through an SRAM is
+an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup at SS, functional | 952 ps, 30 ps uncertainty | +26.3 ps | sign-off, slack |
-| hold at SS and FF | 8 ps uncertainty | +33.4 ps SS, +13.7 ps FF | sign-off, slack |
-| scan shift at 100 MHz | setup and hold | +4.27 ns setup, +13.7 ps hold | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +102.3, +40.9, +62.1, +34.4 ps | runs 007 and 008 |
-| port budgets, drivers, loads | locked limits | met | sign-off, sdc and clocks |
-| outline | 3:2 at 61% | 255.96 x 170.64 um core, 61.2% at start, 66.7% final | sign-off, placement |
-| pin sides, macro orientation, M7 reservation | floorplan plan | met | `make check-floorplan`, own checks |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +75.7 / +184.5 / +236.2 ps | sign-off, slack |
+| hold at SS and FF | 8 ps uncertainty | +30.3 ps SS, +13.1 ps FF | sign-off, slack |
+| scan shift at 100 MHz | setup and hold | +4.20 ns setup, +13.1 ps hold | sign-off, slack |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +94.7, +50.1, +61.1, +65.3 ps | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (port skew 21 ps) | sign-off, sdc and clocks |
+| outline | 3:2 at 61% | 255.96 x 170.64 um core, 61.2% at start, 66.9% final | sign-off, placement |
+| pin sides, macro orientation, M7 reservation, chains | floorplan plan | met | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
-| static IR drop | 2.5% per rail | **5.54% VDD, 5.21% VSS** | sign-off, ir |
-| slew, capacitance, fanout | Liberty and SDC | **58 scan-enable pins over 320 ps at SS** | sign-off, electrical |
-| SLVT share | at most 25% | 6.0% | run 008 |
-| global-route capacitance against extraction | median within 10% | 0.972 (13,979 nets) | own check, run 008 |
-| slack against extraction, 1,000 worst | within 25 ps | **23 ends over** (largest 51.3 ps) | own check, run 008 |
+| static IR drop | 2.5% per rail | 1.67% VDD, 1.57% VSS | sign-off, ir |
+| slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
+| SLVT share | at most 25% | 4.9% | own check |
+| global-route capacitance against extraction | median within 10% | 0.979 (13,615 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst | within 25 ps | **34 ends over** (median 14.6, largest 41.8 ps) | own check |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 91,292 (84,896 cells, 6,381 taps, 15 macros) | sign-off, placement |
+| placed instances | about 80,000 | 92,941 (86,545 cells, 6,381 taps, 15 macros) | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 99.7% and 98.9% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | bench stress run, mutants |
-| power at the workload | recorded | 135.3 mW (TT) | sign-off, power |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
+| equivalence, scan shift, four-state reset | pass | pass (16 chains) | own checks |
+| power at the workload | recorded | 135.2 mW (TT) | sign-off, power |
 
 The bank count was set from the first synthesis: 8 banks gave 110,600
 synthesized cells and about 142,000 placed instances, so 5 banks were
@@ -56,18 +58,16 @@ The plan's 24 SRAMs are therefore 15.
 
 Closed: the specification, its review table and the two protocol models;
 the RTL, frozen at commit `ad95ea3` (outline 255.96 x 170.64 um core,
-260.28 x 174.96 um die, 43,677 um2 core area); the testbench, coverage and
-mutants; equivalence of the synthesized and final netlists to the RTL;
-scan shift through all 16 chains; timing at every corner and mode;
-routing, DRC and LVS.
+260.28 x 174.96 um die, 43,677 um2 core area); every check of the sign-off
+command; equivalence of the synthesized and final netlists to the RTL;
+scan shift through all 16 chains; the stage margins, SLVT share,
+utilization, M7 reservation and capacitance correlation.
 
-Open, each in `signoff/pending`:
-- the static drop at the context register files and SRAMs (5.5% against 2.5%);
-- the slew of the scan-enable tree at SS;
-- the slack correlation between global route and extraction (23 of 1,000 ends);
-- 427 global-route edges over the router's reduced capacity (none over the track count);
+Open, each in `signoff/pending` unless noted:
+- the slack correlation between global route and extraction (34 of 1,000 ends);
+- 477 global-route edges over the router's reduced capacity (none over the track count);
 - RTL assertions that fire before the reset has acted in a simulation from a random start state;
-- one surviving mutant (the release-queue count of bank 1), for which no port-level effect was found.
+- one surviving mutant, the release-queue count of bank 1, for which no port-level effect was found (within the sign-off bars, not in the pending list).
 
 ## Use
 
