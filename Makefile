@@ -14,14 +14,14 @@ NUM_BANKS ?= 5
 export BLOCK NUM_BANKS
 
 .PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
-        check-floorplan-bad picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
+        check-floorplan-bad layer-rc picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
         clean-flow FORCE
 
 all: final
 
--include model/model.mk
+include model/model.mk
 include tools/tools.mk
--include verify.mk
+include verify.mk
 
 # ------------------------------------------------------------------------------
 # Inputs by stage
@@ -29,14 +29,15 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 TECH        := flow/tech/asap7.tcl
+TECH_RC     := flow/tech/asap7_rc.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
 SYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
-FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(BLOCK_SETUP) constraints/func.sdc \
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc \
                     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan/swap.tcl \
                     flow/stages/floorplan.tcl
 # Every layout stage reads the technology and block set-up and the hooks.
-HOOKS            := $(TECH) $(BLOCK_SETUP) $(wildcard tools/hooks/*.tcl)
+HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) $(wildcard tools/hooks/*.tcl)
 PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl $(HOOKS)
 CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)
@@ -119,16 +120,38 @@ check-floorplan-bad:
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else echo "check_floorplan failed the bad layout, as it must"; fi
 
-# OpenROAD draws the placement and the final layout from their DEF files.
-# The congestion map is drawn from the global router's report, since a
-# second global route in OpenROAD took over half an hour.
+# Drawn from the DEF files, without the supply mesh. The congestion map is
+# drawn from the global router's report.
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(MACRO_LEFS)
+
 picture: $(BUILD)/place/$(BLOCK).odb
-	QT_QPA_PLATFORM=offscreen PICTURE=place openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/place/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --title placed --out $(BUILD)/place/layout.png > $(BUILD)/place/picture.log
 
 pictures: picture $(BUILD)/final/$(BLOCK).def
-	python3 scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
-	  --def $(BUILD)/grt/$(BLOCK).def --out $(BUILD)/grt/congestion.png
-	QT_QPA_PLATFORM=offscreen PICTURE=final openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	$(PYTHON_EXE) scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
+	  --def $(BUILD)/grt/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $(BUILD)/grt/congestion.png
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/final/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --title final --out $(BUILD)/final/layout.png > $(BUILD)/final/picture.log
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/final/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --show wires --width 1600 --title routed --out $(BUILD)/final/routed.png >> $(BUILD)/final/picture.log
+
+# ------------------------------------------------------------------------------
+# Wire RC of the estimates
+# ------------------------------------------------------------------------------
+# Fits each layer's RC to the extraction of the routed layout and rewrites
+# the technology table. It is run by hand after a layout change, and the
+# stages that read the table then run again.
+RC_DIR := build/layer_rc
+
+layer-rc: $(BUILD)/route/$(BLOCK).odb
+	@mkdir -p $(RC_DIR)
+	LENGTHS_OUT=$(RC_DIR)/estimate_lengths.tsv $(PNR) flow/analysis/estimate_lengths.tcl > $(RC_DIR)/lengths.log 2>&1 \
+	  || { tail -20 $(RC_DIR)/lengths.log; exit 1; }
+	python3 scripts/derive_layer_rc.py --def $(BUILD)/route/$(BLOCK).def --spef $(BUILD)/eco/func.spef \
+	  --lengths $(RC_DIR)/estimate_lengths.tsv --out flow/tech/asap7_rc.tcl --source "$(RC_SOURCE)"
 
 # ------------------------------------------------------------------------------
 # Own checks of the layout
@@ -192,7 +215,7 @@ own-checks-bad:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
-VERIFY_CHECKS := $(if $(wildcard verify.mk),scan-flush xprop equiv)
+VERIFY_CHECKS := scan-flush xprop equiv
 
 signoff: $(BUILD)/final/$(BLOCK).gds views
 	@status=0; \

@@ -26,7 +26,7 @@ if {[misses -max]} {
   repair_timing -setup -setup_margin $::tech(setup_margin,final)
 }
 if {[misses -min]} {
-  repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,final)
+  repair_timing -hold -hold_margin $::tech(hold_margin,final) -setup_margin $::tech(setup_margin,final)
 }
 repair_held_nets 0
 detailed_placement

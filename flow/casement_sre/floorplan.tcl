@@ -5,12 +5,13 @@
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Core area is the synthesized cell area plus the macro area at 61%
-# utilization, with the width 1.5 times the height.
-set utilization  0.61
-set aspect       1.5
-set site_width   0.054
+# The outline was fixed at RTL freeze: the synthesized cells and macros of
+# the frozen netlist at 61% utilization, with the width 1.5 times the height.
+# It no longer follows the netlist, so that the level above keeps its slot.
+set core_width   255.96
+set core_height  170.64
 set margin       2.16
+set site_width   0.054
 set sram_height  46.8
 set sram_width   33.25
 set rf_width     8.36
@@ -20,18 +21,9 @@ set row_gap      0.096
 set south_least  10.0
 set band_least   10.0
 
-set cell_area  0.0
-set macro_area 0.0
-set banks      0
+set banks 0
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "fakeregfile_64x64"} { incr banks }
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { incr banks }
 }
 
 # Two columns of tiles, one row for each pair of banks. With an odd count
@@ -41,13 +33,7 @@ set tile_rows [expr {($banks + 1) / 2}]
 # The rows of tiles stand two M4 pitches apart. An SRAM's lowest pin lies
 # 48 nm above its edge, and a wire leaving it would otherwise come closer
 # than the 72 nm that M4 asks of the wide obstruction of the SRAM below.
-#
-# Height in steps of 2.16 um, which is a whole number of rows and of M4
-# tracks, so that the SRAM pins at the north edge sit on tracks.
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $margin) * $margin}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set south_band  [expr {$core_height - $tile_rows * $sram_height - ($tile_rows - 1) * $row_gap}]
+set south_band [expr {$core_height - $tile_rows * $sram_height - ($tile_rows - 1) * $row_gap}]
 if {$south_band < $south_least} {
   error "core height $core_height um leaves $south_band um for the south band"
 }
@@ -62,8 +48,7 @@ initialize_floorplan -site $::tech(site) \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_kit_tracks
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, south band %.2f um" \
-  $cell_area $macro_area $core_width $core_height $south_band]
+puts [format "Outline: core %.2f x %.2f um, south band %.2f um" $core_width $core_height $south_band]
 
 # ------------------------------------------------------------------------------
 # Supply strap positions
@@ -167,7 +152,7 @@ set_io_pin_constraint -pin_names [ports_matching {sack_* rsp_*}]                
 set_io_pin_constraint -pin_names [ports_matching {clk_* rst_* cfg_* scan_*}]     -region bottom:*
 
 # The core clock enters at the middle of the south edge, below the tile
-# columns, so that its tree reaches the four tile rows evenly.
+# columns, so that its tree reaches the three tile rows evenly.
 place_pin -pin_name clk_core -layer M5 -force_to_die_boundary \
   -location [list [expr {$core_x0 + $west_band + $tile_width}] 0]
 

@@ -57,7 +57,10 @@ pdngen -failed_via_report $::block(build)/floorplan/failed_vias.rpt
 # Only M6 crosses an SRAM east to west, and a stack on every M4 supply stripe
 # leaves 312 of the 731 M6 tracks free over it. Stacks are kept on one stripe
 # in three of each net, which leaves 592 tracks free and still feeds each
-# SRAM through some 60 stacks a net.
+# SRAM through some 60 stacks a net. None is kept within 3 um of the pin
+# edge, where the wires to the pins and those crossing the SRAM meet, since
+# the stacks there left the global router one M6 track short.
+set pin_edge_clearance [ord::microns_to_dbu 3.0]
 proc via_of {wire} {
   set via [$wire getBlockVia]
   if {$via eq "NULL"} { set via [$wire getTechVia] }
@@ -69,6 +72,8 @@ set design [ord::get_db_block]
 foreach inst [$design getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
+  # The kit's SRAM has its pins on the west side of its own outline.
+  set pin_edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
   foreach net [list [$design findNet VDD] [$design findNet VSS]] {
     foreach swire [$net getSWires] {
       set boxes [$swire getWires]
@@ -89,7 +94,8 @@ foreach inst [$design getInsts] {
       foreach wire $boxes {
         set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
         set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-        if {$x < [$box xMin] || $x > [$box xMax] || ![dict exists $dropped $y]} continue
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {![dict exists $dropped $y] && abs($x - $pin_edge) >= $pin_edge_clearance} continue
         if {[$wire isVia]} {
           set via [via_of $wire]
           set single [expr {[$via getBottomLayer] ne [[ord::get_db_tech] findLayer M8] || [string match *_1_1_* [$via getName]]}]
@@ -121,6 +127,10 @@ set copies 0
 foreach inst [$design getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set pin_edge ""
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set pin_edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+  }
   foreach net [list [$design findNet VDD] [$design findNet VSS]] {
     foreach swire [$net getSWires] {
       set boxes [$swire getWires]
@@ -139,6 +149,7 @@ foreach inst [$design getInsts] {
         set offsets {}
         foreach dx $stack_offsets {
           if {$x + $dx < [$box xMin] + $stack_inset || $x + $dx > [$box xMax] - $stack_inset} continue
+          if {$pin_edge ne "" && abs($x + $dx - $pin_edge) < $pin_edge_clearance} continue
           lappend offsets $dx
         }
         foreach wire $boxes {

@@ -73,9 +73,12 @@ proc save_stage {stage} {
 # ------------------------------------------------------------------------------
 # Stage settings
 # ------------------------------------------------------------------------------
-# Local density for global placement. The rows hold about a third of their
-# area in cells, so the placer keeps related logic together at this density.
-set ::block(place_density) 0.60
+# Local density for global placement. Cells fill 46% of the rows' area
+# before the clock tree (run 004). At 0.60 the placer spread each bank over
+# about two channels, and the SRAM words of banks 0 and 4 crossed their
+# flushed SRAMs to reach logic beyond; at 0.70 a bank keeps nearer to its
+# SRAMs and that crossing no longer overflows (run 012).
+set ::block(place_density) 0.70
 
 # Detailed routing starts only within this much of meeting setup.
 set ::block(route_setup_allowance) 10

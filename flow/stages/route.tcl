@@ -14,11 +14,9 @@ read_sdc $::block(sdc)
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
 
-# M2 and M3 carry the cell pins, and the supply stacks take room on M4 to
-# M7, so their capacity is cut before the router counts tracks.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+dict for {layer adjustment} $::tech(grt_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_report_file $report_dir/congestion.rpt
 

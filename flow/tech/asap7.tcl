@@ -7,6 +7,7 @@
 # Kit
 # ------------------------------------------------------------------------------
 set ::tech(platform)  $::env(FLOW_HOME)/platforms/asap7
+set ::tech(dir)       [file dirname [file normalize [info script]]]
 set ::tech(lib_dir)   $::tech(platform)/lib/NLDM
 set ::tech(lef_dir)   $::tech(platform)/lef
 set ::tech(tech_lef)  $::tech(lef_dir)/asap7_tech_1x_201209.lef
@@ -78,6 +79,14 @@ set ::tech(macro_row_halo) {2 2}
 # Pins on the east and west edges use M4 and M6, on the north and south M5.
 set ::tech(pin_layers_horizontal) {M4 M6}
 set ::tech(pin_layers_vertical)   {M5}
+
+# Share of each layer's free tracks that the global router must leave,
+# measured on the routed layout by scripts/layer_usage.py. The router already
+# takes out the supply wires, the macros and the M7 reservation. What it does
+# not see are the detailed router's packing limit, which left about a tenth
+# of the free tracks empty in the densest 1% of 2.16 um squares (M6 15%,
+# M7 4%), and the pin pads of the cells on M2 (6%).
+set ::tech(grt_adjustment) {M2 0.16 M3 0.10 M4 0.10 M5 0.10 M6 0.15 M7 0.05}
 
 # Signals route on M2 to M7; M8 and M9 carry only the supply mesh.
 set ::tech(signal_layers) M2-M7
@@ -161,16 +170,17 @@ proc reserve_tracks {} {
 # Wire parasitics for estimates
 # ------------------------------------------------------------------------------
 proc set_kit_rc {} {
-  # Kit correlation for M1 to M7 and the vias.
+  # Kit values first, for M1 and for anything the fitted table leaves out
   source $::tech(platform)/setRC.tcl
 
   # M8 and M9 carry no value in the kit, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # The kit prices clock wires at 51 ohm/um. The tree routes on M5 and up,
-  # so it is estimated with M5's values.
-  set_wire_rc -clock -layer M5
+  # The kit's values came from other designs and over-priced this block's
+  # global-route estimate by 15 ps of setup at the median. The table is
+  # fitted to this block's extraction by scripts/derive_layer_rc.py.
+  source $::tech(dir)/asap7_rc.tcl
 }
 
 # ------------------------------------------------------------------------------
@@ -188,6 +198,9 @@ set ::tech(setup_margin,final) 0
 # Hold is repaired with 10 ps in hand at the fast corner, against the
 # estimate's error on short paths.
 set ::tech(hold_margin) 10
+# On extracted wires that error is gone. In shift mode the 10 ps made the
+# final repair pad about 500 ends that met hold, for two that missed.
+set ::tech(hold_margin,final) 0
 
 # ------------------------------------------------------------------------------
 # Reports
