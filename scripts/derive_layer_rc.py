@@ -142,13 +142,26 @@ def read_lengths(path):
     return table
 
 
-def fit(rows, columns, values):
-    """Least squares on the relative error, so that short and long nets
-    weigh alike; returns the values and the median of measured over fitted."""
+def read_cut_counts(prefix, cuts):
+    """Returns {net: {cut: count}} of the estimate, from SPEF files written
+    with 1 kohm on one cut layer and nothing elsewhere."""
+    counts = {}
+    for cut in cuts:
+        for net, (_, resistance) in read_spef(f"{prefix}.{cut}_ss.spef").items():
+            number = int(round(resistance / 1e3))
+            if number:
+                counts.setdefault(net, {})[cut] = number
+    return counts
+
+
+def fit(rows, columns, values, scale=None):
+    """Least squares on the error relative to scale (default the values), so
+    that short and long nets weigh alike; returns the values and the median
+    of measured over fitted."""
     matrix = numpy.array([[row.get(column, 0.0) for column in columns] for row in rows])
     target = numpy.array(values)
     used = [index for index in range(len(columns)) if matrix[:, index].sum() > 0]
-    weights = 1.0 / numpy.maximum(target, 1e-9)
+    weights = 1.0 / numpy.maximum(numpy.array(scale if scale is not None else values), 1e-9)
     solution, *_ = numpy.linalg.lstsq(matrix[:, used] * weights[:, None], target * weights, rcond=None)
     predicted = matrix[:, used] @ solution
     ratio = float(numpy.median(target / numpy.maximum(predicted, 1e-12)))
@@ -165,6 +178,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--spef", required=True, help="its extraction")
     parser.add_argument("--lengths", required=True, help="per-layer lengths of the global-route estimate")
+    parser.add_argument("--cut-spefs", help="prefix of the estimate's SPEF files that count its vias by cut layer")
     parser.add_argument("--out", required=True, help="Tcl table to write")
     parser.add_argument("--source", required=True, help="run that the table comes from, for its header")
     parser.add_argument("--routed-out", help="also writes the extraction's own values by routed length")
@@ -195,22 +209,42 @@ def main():
     physical_c, _ = fit(routed_rows, LAYERS, routed_c)
     physical_r, _ = fit(routed_rows, LAYERS + cuts, routed_r)
 
+    # Cuts of the estimate: the routed resistance of a cut, scaled by the
+    # routed over the estimated number of cuts, since the estimate places
+    # fewer vias than the router, which reaches every pin and jogs.
+    estimate_cut_r = {cut: physical_r.get(cut, 0.0) for cut in cuts}
+    cut_counts = read_cut_counts(args.cut_spefs, cuts) if args.cut_spefs else {}
+    cut_ratio = {}
+    if cut_counts:
+        for cut in cuts:
+            routed_total = sum(routes[net][2].get(cut, 0) for net in cut_counts if net in routes)
+            estimated_total = sum(counts.get(cut, 0) for counts in cut_counts.values())
+            if routed_total and estimated_total:
+                cut_ratio[cut] = routed_total / estimated_total
+                estimate_cut_r[cut] = physical_r.get(cut, 0.0) * cut_ratio[cut]
+
     # Estimate values: extraction against the estimate's own lengths, less
-    # the routed vias at their physical resistance
-    estimate_rows, estimate_c, estimate_r = [], [], []
+    # the vias at the estimate's cut values
+    estimate_rows, estimate_c, estimate_r, extracted_r = [], [], [], []
     for net, (kind, lengths) in estimated.items():
         if kind != "SIGNAL" or net not in extracted or net not in routes or sum(lengths.values()) < MIN_LENGTH_UM:
             continue
-        vias = routes[net][2]
-        via_r = sum(physical_r.get(cut, 0.0) * count for cut, count in vias.items())
+        if cut_counts:
+            vias = cut_counts.get(net, {})
+            via_r = sum(estimate_cut_r[cut] * count for cut, count in vias.items())
+        else:
+            via_r = sum(physical_r.get(cut, 0.0) * count for cut, count in routes[net][2].items())
         estimate_rows.append(lengths)
         estimate_c.append(extracted[net][0])
         estimate_r.append(max(extracted[net][1] - via_r, 0.0))
+        extracted_r.append(extracted[net][1])
     if len(estimate_rows) < 1000:
         print(f"FAIL  only {len(estimate_rows)} estimated nets matched the SPEF")
         return 1
     per_um_c, check_c = fit(estimate_rows, LAYERS, estimate_c)
-    per_um_r, check_r = fit(estimate_rows, LAYERS, estimate_r)
+    # With the estimate's own vias a net's remaining resistance can come near
+    # zero, so the error is then taken relative to the whole extracted value.
+    per_um_r, check_r = fit(estimate_rows, LAYERS, estimate_r, extracted_r if cut_counts else None)
     layers = [layer for layer in LAYERS if per_um_c.get(layer, 0.0) > 0 and per_um_r.get(layer, 0.0) > 0]
     if not layers:
         print("FAIL  no layer with a positive fit")
@@ -237,10 +271,15 @@ def main():
         for layer in layers:
             out.write(f"set_layer_rc -layer {layer} -resistance {per_um_r[layer] / 1e3:.4e} -capacitance {per_um_c[layer]:.4e}"
                       f"   ;# routed {physical_r[layer]:5.1f} ohm/um {physical_c[layer]:.3f} fF/um, {share(estimate_rows, layer):4.1f}% of wire\n")
-        out.write("\n# Cuts, from the routed vias\n")
+        if cut_ratio:
+            out.write("\n# Cuts: the routed resistance of a cut times the routed over the estimated\n")
+            out.write("# number of cuts on the layer, given in the comment\n")
+        else:
+            out.write("\n# Cuts, from the routed vias\n")
         for cut in cuts:
-            if physical_r.get(cut, 0.0) > 0:
-                out.write(f"set_layer_rc -via {cut} -resistance {physical_r[cut] / 1e3:.4e}\n")
+            if estimate_cut_r.get(cut, 0.0) > 0:
+                note = f"   ;# routed {physical_r[cut]:4.1f} ohm, {cut_ratio[cut]:.2f} routed cuts an estimated one" if cut in cut_ratio else ""
+                out.write(f"set_layer_rc -via {cut} -resistance {estimate_cut_r[cut] / 1e3:.4e}{note}\n")
         for kind, option in (("SIGNAL", "-signal"), ("CLOCK", "-clock")):
             r, c, text = wire_rc(kind)
             out.write(f"\n# Placement estimate of {kind.lower()} wires, weighted by routed length ({text})\n")

@@ -17,7 +17,7 @@ import json
 import statistics
 import sys
 
-from derive_layer_rc import LAYERS, read_lengths, read_routes, read_spef
+from derive_layer_rc import CUTS, LAYERS, read_cut_counts, read_lengths, read_routes, read_spef
 
 
 def load_paths(path):
@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--estimate-table", required=True, help="set_layer_rc table of the estimate")
     parser.add_argument("--routed-table", required=True, help="set_layer_rc table of the extraction, by routed length")
+    parser.add_argument("--cut-spefs", required=True, help="prefix of the estimate's SPEF files that count its vias")
     parser.add_argument("--worst", type=int, default=5, help="paths to print side by side")
     args = parser.parse_args()
 
@@ -79,6 +80,7 @@ def main():
     lengths = read_lengths(args.lengths)
     routes = read_routes(args.def_file)
     estimate_table, routed_table = read_table(args.estimate_table), read_table(args.routed_table)
+    cut_counts = read_cut_counts(args.cut_spefs, sorted(set(CUTS.values())))
 
     # Top level: clocks, setup time and data path
     keys = ("slack", "launch", "capture", "setup", "crpr", "data", "wire", "cell")
@@ -105,16 +107,15 @@ def main():
             terms = {}
             estimate_lengths = lengths[net][1]
             routed_lengths, vias = routes[net][1], routes[net][2]
-            layer_r_before = 0.0
             for layer in LAYERS:
                 r0, c0 = estimate_table.get(layer, (0.0, 0.0))
                 r1, c1 = routed_table.get(layer, (0.0, 0.0))
                 resistance_before = r0 * estimate_lengths.get(layer, 0.0)
-                layer_r_before += resistance_before
                 terms[f"R {layer}"] = (r1 * routed_lengths.get(layer, 0.0) - resistance_before) * weight_r
                 terms[f"C {layer}"] = (c1 * routed_lengths.get(layer, 0.0) - c0 * estimate_lengths.get(layer, 0.0)) * weight_c
             via_after = sum(routed_table.get(cut, (0.0, 0.0))[0] * count for cut, count in vias.items())
-            terms["R vias"] = (via_after - max(r_before - layer_r_before, 0.0)) * weight_r
+            via_before = sum(estimate_table.get(cut, (0.0, 0.0))[0] * count for cut, count in cut_counts.get(net, {}).items())
+            terms["R vias"] = (via_after - via_before) * weight_r
             modelled = sum(terms.values())
             for name, value in terms.items():
                 entry = attribution.setdefault(name, [0.0, 0.0])

@@ -18,7 +18,9 @@ dict for {layer adjustment} $::tech(grt_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $report_dir/congestion.rpt
+# The router keeps rerouting while overflow remains, instead of ending once
+# two rounds gain little.
+global_route -congestion_iterations 200 -congestion_report_file $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
