@@ -17,6 +17,12 @@ verify_comma := ,
 simulate = ( poppy sim --timescale 1ns/1ps -nospecify -I $(3) -f $(1) --top $(2) > $(4) 2>&1; \
   status=$$?; grep -E "PASS|FAIL|ERROR" $(4) | head -20; exit $$status )
 
+# $(call simulate_random_start,FILE_LIST,TOP,MODULE,SEED,PLUSARGS,LOG): a run
+# in which every instance of MODULE starts from random two-state values drawn
+# from SEED, as one shell command that fails when the run does.
+simulate_random_start = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) \
+  --two-state=random:$(4) --two-state-module $(3) $(5) > $(6) 2>&1
+
 # ------------------------------------------------------------------------------
 # Layout netlists
 # ------------------------------------------------------------------------------
