@@ -11,7 +11,9 @@ VERIFY_LIBERTY = $(shell printf '%s\n' 'source flow/$(BLOCK)/setup.tcl' \
   'puts [concat $$::tech(libs,ss) [lmap m $$::block(macros) {string cat $$::tech(lib_dir)/$$m.lib}]]' | tclsh)
 
 .PHONY: ci ci-function ci-model ci-equiv ci-scan ci-xprop equiv-synth equiv \
-        layout-netlist scan-flush scan-flush-bad xprop xprop-rtl xprop-netlist xprop-bad
+        layout-netlist scan-flush scan-flush-bad xprop xprop-rtl xprop-netlist xprop-bad \
+        random-start random-start-bad release-count-proof release-count-proof-bad \
+        ci-random-start ci-formal
 
 include tools/verify.mk
 
@@ -136,19 +138,111 @@ xprop-bad: $(VERIFY_RTL) $(XPROP_BREAK)
 	else echo "xprop failed the RTL without a reset, as it must"; fi
 
 # ------------------------------------------------------------------------------
+# Random start
+# ------------------------------------------------------------------------------
+# The bench from random two-state values in every register and memory of the
+# design, so that nothing is known before the reset has acted. Every run must
+# exit 0 and end in BENCH PASS.
+RANDOM_START       := $(VERIFY)/random-start
+RANDOM_START_SEEDS := 1 2 3 4
+RANDOM_START_TESTS := basic review
+RANDOM_START_BREAK := tests/cases/event_queue_double_credit.sed
+
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+random_start_files = printf '%s\n' $(VERIFY_RTL) tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(BENCH_FILES)
+
+random-start: $(VERIFY_RTL) $(BENCH_FILES)
+	@mkdir -p $(RANDOM_START)
+	@$(random_start_files) > $(RANDOM_START)/files.f
+	@status=0; \
+	for test in $(RANDOM_START_TESTS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START)/$$test-$$seed.log; \
+	    $(call simulate_random_start,$(RANDOM_START)/files.f,$(BENCH_TOP),$(BLOCK),$$seed,+test=$$test,$$log); \
+	    exit_code=$$?; \
+	    if [ $$exit_code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	      echo "test=$$test from random start $$seed: BENCH PASS"; \
+	    else \
+	      echo "test=$$test from random start $$seed: exit $$exit_code, see $$log"; \
+	      grep -m 5 -E "ERROR|FAIL" $$log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# An event queue that returns a credit for every arrival as well as for every
+# take overflows after reset. The run must fail on the queue's own check.
+random-start-bad: $(VERIFY_RTL) $(BENCH_FILES) $(RANDOM_START_BREAK)
+	@mkdir -p $(RANDOM_START)/bad
+	@sed -f $(RANDOM_START_BREAK) rtl/sre_bank_event_queue.sv > $(RANDOM_START)/bad/sre_bank_event_queue.sv
+	@if cmp -s rtl/sre_bank_event_queue.sv $(RANDOM_START)/bad/sre_bank_event_queue.sv; then \
+	  echo "$(RANDOM_START_BREAK) no longer changes the RTL"; exit 1; fi
+	@$(random_start_files) | sed 's|^rtl/sre_bank_event_queue.sv$$|$(RANDOM_START)/bad/sre_bank_event_queue.sv|' \
+	  > $(RANDOM_START)/bad/files.f
+	@log=$(RANDOM_START)/bad/review-1.log; \
+	if $(call simulate_random_start,$(RANDOM_START)/bad/files.f,$(BENCH_TOP),$(BLOCK),1,+test=review,$$log); then \
+	  echo "the random start passed an event queue that overflows"; exit 1; fi; \
+	if grep -m 1 -A 1 "event queue overflow" $$log; then \
+	  echo "the random start failed on the event queue overflow, as it must"; \
+	else \
+	  grep -m 5 -E "ERROR|FAIL" $$log; echo "the random start failed, but not on the event queue overflow"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Release count proof
+# ------------------------------------------------------------------------------
+# Inverting bit 1 of a bank's release-queue count changes nothing at the
+# bank's ports, nor at the pins of its memories and clock gates, which the
+# proof shows. Its relation and port variants are broken and must fail.
+FORMAL            := $(VERIFY)/formal
+RELEASE_COUNT_BAD := relation port
+
+# $(call release_count,TASK): one task of the proof in its own folder. sby
+# reads the job's files relative to where it runs.
+release_count = (cd tests/formal && sby -f -d $(abspath $(FORMAL))/$(1) release_count.sby $(1)) \
+  > $(FORMAL)/$(1).log 2>&1
+
+release-count-proof: tests/formal/release_count.sby
+	@mkdir -p $(FORMAL)
+	@if $(call release_count,hidden); then \
+	  grep -m 1 "successful proof" $(FORMAL)/hidden.log; \
+	else \
+	  tail -5 $(FORMAL)/hidden.log; echo "release count proof did not pass"; exit 1; \
+	fi
+
+release-count-proof-bad: tests/formal/release_count.sby
+	@mkdir -p $(FORMAL)
+	@for task in $(RELEASE_COUNT_BAD); do \
+	  $(call release_count,$$task); \
+	  if grep -q "DONE (FAIL" $(FORMAL)/$$task.log; then \
+	    echo "release count proof failed its $$task variant, as it must"; \
+	  else \
+	    tail -3 $(FORMAL)/$$task.log; echo "release count proof did not fail its $$task variant"; exit 1; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # ci-flow comes from the Makefile. .ci/run calls the same targets one by one.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS            ?=
 
-ci: ci-function ci-model ci-flow ci-equiv ci-scan ci-xprop
+ci: ci-function ci-model ci-random-start ci-formal ci-flow ci-equiv ci-scan ci-xprop
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) $(if $(CI_JOBS),-j $(CI_JOBS)) --out build/signoff_ci_function
 
 ci-model:
 	python3 -m pytest -q model
+
+ci-random-start:
+	$(MAKE) --no-print-directory random-start random-start-bad
+
+ci-formal:
+	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad
 
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth equiv

@@ -86,8 +86,8 @@ S3    high      An asynchronous reset assertion reached the    Each reset passes
                 untimed, and neighbours could see a false      also clocked; the minimum reset length counts  crossing check of the reset synchronizers
                 transfer.                                      its delay.
 S4    high      After a register-port reset, the acknowledge   The core side records a fall of the request    bench ``test=resets`` (register-port reset
-                of an old access blocked behind back-pressure  during an access, finishes it without          while an open waits behind back-pressure,
-                completed a new access that never ran.         acknowledging it, then serves the next one.    then a new access)
+                of an old access blocked behind back-pressure  during an access, finishes it without          while an open is carried out
+                completed a new access that never ran.         acknowledging it, then serves the next one.    at a 6 ns core clock, then a new access)
 ====  ========  =============================================  =============================================  ==============================================
 
 4 Protocol models
@@ -107,4 +107,22 @@ L1    low       At the lower edge of the window the class      The interface spe
 L2    medium    A request left more than a window behind by    S2 takes a request behind the forwarded        ``sre_pipeline.m``
                 the advance ahead would be held pending with   commit PSN as covered.
                 an offset that overflows.
+====  ========  =============================================  =============================================  ==============================================
+
+5 Mutation analysis
+===================
+
+The sign-off mutation check leaves one mutant alive, listed below. No
+testbench run can catch it, because a proof shows that it changes nothing
+at the bank's ports.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+M1    low       Bit 1 of the release-queue count of bank 1     No RTL change. The inverted bit adds 2 to the  proof ``release_count.sby`` (task ``hidden``
+                inverted survives every bench run.             count on every other cycle after reset. The    against the original bank at its ports and at
+                                                               count is read only on flushed turns, when it   the pins of its memories and clock gates;
+                                                               is right, so the mutant equals the bank. A     tasks ``relation`` and ``port`` must fail);
+                                                               bank that ignores the count overflows its      bench ``test=stress`` for a bank that ignores
+                                                               release queue.                                 the count
 ====  ========  =============================================  =============================================  ==============================================

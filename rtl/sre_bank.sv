@@ -224,12 +224,24 @@ module sre_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the synchronized reset has been seen, since the
+  // registers hold any value before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(cmd_valid && command_state != CMD_IDLE))
         else $error("command while another is in the bank");
     end
   end
+`endif
 
   // ===========================================================================
   // Context register file
@@ -618,12 +630,14 @@ module sre_bank
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(mark_push && mark_valid && !take_mark))
         else $error("mark overwritten");
     end
   end
+`endif
 
   // ===========================================================================
   // Flushed pipeline, stages S1 to S3

@@ -63,11 +63,23 @@ module sre_bank_event_queue #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start once the synchronized reset has been seen, since the
+  // registers hold any value before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && stored_full && !pop))
         else $error("event queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -102,11 +102,23 @@ module sre_sack_builder
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start once the synchronized reset has been seen, since the
+  // registers hold any value before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(spare_load && spare_valid && !(head_load && spare_valid)))
         else $error("SACK queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -136,3 +136,45 @@ scheme = "qualified"
 from   = ["u_cfg_cdc.core_rdata"]
 to     = ["u_cfg_cdc.cfg_rdata"]
 reason = "read data held by the core side while its acknowledge is up, taken when the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# Each patch brings back one high-severity finding of the design review that
+# lies in the RTL, and the bench must fail on it.
+
+[[fault]]
+patch = "tests/faults/r1_no_pending_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2_arrival_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_open_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r4_no_flush_mark.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_sack_per_mark.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s1_late_placement_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s2_single_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_async_reset_assert.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s4_ack_after_request_fall.patch"
+fails = "bench"
