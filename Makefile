@@ -36,8 +36,9 @@ SYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc \
                     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan/swap.tcl \
                     flow/stages/floorplan.tcl
-# Every layout stage reads the technology and block set-up and the hooks.
-HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) $(wildcard tools/hooks/*.tcl)
+# Every layout stage reads the technology and block set-up, the functional
+# constraints and the hooks.
+HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc $(wildcard tools/hooks/*.tcl)
 PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl $(HOOKS)
 CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)
@@ -144,9 +145,10 @@ pictures: picture $(BUILD)/final/$(BLOCK).def
 # Fits each layer's RC to the extraction of the routed layout and rewrites
 # the technology table. It is run by hand after a layout change, and the
 # stages that read the table then run again.
-RC_DIR := build/layer_rc
+RC_DIR    := build/layer_rc
+RC_SOURCE ?= the routed layout of commit $(shell git rev-parse --short HEAD)
 
-layer-rc: $(BUILD)/route/$(BLOCK).odb
+layer-rc: $(BUILD)/route/$(BLOCK).odb $(BUILD)/eco/$(BLOCK).odb
 	@mkdir -p $(RC_DIR)
 	LENGTHS_OUT=$(RC_DIR)/estimate_lengths.tsv $(PNR) flow/analysis/estimate_lengths.tcl > $(RC_DIR)/lengths.log 2>&1 \
 	  || { tail -20 $(RC_DIR)/lengths.log; exit 1; }

@@ -24,6 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive while it shifts. A scan flop then
+# takes SI, so a reset reaches no register, and the only timed reset paths
+# would end on the unselected D inputs of the synchronizers' first stages.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_cfg_n]
+
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------
