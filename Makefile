@@ -11,7 +11,7 @@ CONFIG  := signoff/$(BLOCK).toml
 # Banks of the delivered build, as the RTL's default.
 NUM_BANKS ?= 5
 
-export BLOCK NUM_BANKS
+export BLOCK NUM_BANKS BUILD
 
 .PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
         check-floorplan-bad layer-rc picture pictures signoff own-checks own-checks-bad ci-flow route-gate \

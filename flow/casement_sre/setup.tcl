@@ -8,7 +8,9 @@ source flow/tech/asap7.tcl
 # Block
 # ------------------------------------------------------------------------------
 set ::block(name)    casement_sre
-set ::block(build)   build/flow/casement_sre
+# Make passes its build folder, so that a second build can stand beside the
+# first.
+set ::block(build)   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow/casement_sre"}]
 set ::block(netlist) $::block(build)/synth/casement_sre.v
 set ::block(sdc)     constraints/func.sdc
 set ::block(macros)  {fakeram7_64x256 fakeregfile_64x64}
