@@ -29,12 +29,16 @@ tiles. The flow stops with an error where the rows of tiles leave less than
 2 Outline
 =========
 
-The core area is the synthesized cell area plus the macro area over the
-starting utilization of 61%, with the width 1.5 times the height. The
-height is rounded to a multiple of 2.16 um, which is a whole number of cell
-rows (0.27 um) and of M4 tracks (0.048 um), so that the SRAMs flush with
-the north edge have their pins on tracks. The die adds 2.16 um on each side.
-The derivation for the delivered build is given in the following table.
+The outline was derived once, at RTL freeze, and is fixed since then, so
+that the level above keeps the block's slot whatever later netlists bring.
+The core area was the synthesized cell area of the frozen netlist plus the
+macro area over the starting utilization of 61%, with the width 1.5 times
+the height. The height was rounded to a multiple of 2.16 um, which is a
+whole number of cell rows (0.27 um) and of M4 tracks (0.048 um), so that the
+SRAMs flush with the north edge have their pins on tracks. The die adds
+2.16 um on each side. The floorplan script now sets the core size directly.
+The derivation is given in the following table. The die area is held by the
+specification's limits to 45,310 to 45,770 um2.
 
 =================================  ==========================================
 Quantity                           Value
@@ -163,13 +167,22 @@ the two SRAMs between the channels     west bank's SACK bus, east bank's event  
                                        bus, response bus                           490
 =====================================  ==========================================  ======  =====
 
-The global router counts 20% less room on M4 to M7, which leaves 474
-tracks at the crossings between the channels. That crossing is the tightest
-place of the layout, and its overflow is read at each global route.
-In the delivered build, 477 gcell edges exceed that cut capacity by 489
-tracks, each of them with tracks left, mostly at the SRAMs' pin edges
-beside the channels and in the south band. The detailed router closes with
-no violation.
+The global router's capacity is cut by the share of each layer that its
+own count of tracks misses, measured on the routed layout of run 011 by
+``scripts/layer_usage.py``. The router already removes the supply wires,
+the macros and the M7 reservation. The cuts cover what it cannot see: the
+detailed router filled at most about 90% of the free tracks of M2 to M5 in
+the densest squares (85% of M6, 96% of M7), and the cells' pin pads take
+6% of M2. The cuts are therefore 0.16 on M2, 0.10 on M3 to M5, 0.15 on M6
+and 0.05 on M7.
+
+Each bank's logic needs about 1.3 channels of rows, so part of it lies
+outside its tile, and the words of a bank whose logic lies beyond its
+flushed SRAM cross that SRAM on M6. At a placement density of 0.60 a bank
+spread over about two channels and 328 wires crossed bank 0's flushed SRAM;
+at 0.70 the banks keep nearer their SRAMs. In the delivered build 2 gcell
+edges exceed the cut capacity by one track each, at channel mouths beside
+SRAM pin edges, and the detailed router closes with no violation (run 013).
 
 6 Supply mesh
 =============
@@ -188,7 +201,11 @@ would cut off the rails of the other net beneath it from every stack.
 
 The macros' M4 supply stripes are fed by single-cut stacks (V4 to V8) where
 an M9 strap of their net crosses them, on one stripe in three of each SRAM
-(section 5.2) and on every stripe of the context file. Each such crossing
+(section 5.2) and on every stripe of the context file. No SRAM stack stands
+within 3 um of the SRAM's pin edge, where the M6 tracks carry both the
+wires to the pins and those crossing the SRAM; with a strap crossing 1.6 um
+inside bank 0's flushed SRAM, its stacks had left the global router 4 of
+the 7 M6 tracks that a gcell has elsewhere over an SRAM (run 012). Each such crossing
 holds five stacks, 0.384 um (six M7 tracks) apart along the strap, so the
 copies stay on free M7 tracks and their M8 patches keep their spacing. The
 four added stacks end in a plain V8 cut, since the strap-wide V8 pad of the
@@ -325,8 +342,17 @@ global route        +20 ps          the detailed router's detours
 extraction          0 ps            nothing, the parasitics are final
 ==================  ==============  ==============================================
 
-Hold is repaired at both corners to 10 ps of slack, against the error of
-the estimates on short paths, and hold repair may spend setup slack only
-down to the stage's margin. Scan shift is timed with its own constraints.
-Its hold is checked on the extracted layout, and the misses there are
-repaired by an ECO on the routed database.
+The placement and global-route stages time the design on estimated wires.
+Their resistance and capacitance per unit length come from a table fitted
+to this block's extraction (CASEMENT-SRE implementation flow, section 6), so
+that the global-route estimate and extraction agree at the median of the
+1,000 worst setup ends (+1.4 ps in run 012, +14.6 ps with the kit's table).
+
+Hold is repaired at both corners to 10 ps of slack while the wires are
+estimated, against the estimates' error on short paths, and hold repair may
+spend setup slack only down to the stage's margin. Scan shift is timed with
+its own constraints. Its hold is checked on the extracted layout, and the
+misses there are repaired by an ECO on the routed database with no margin,
+since the wires are then extracted. In run 011 only the first stages of the
+two reset synchronizers missed shift hold, and a 10 ps margin had made the
+ECO add 511 buffers to ends that met; without it the ECO adds a few.

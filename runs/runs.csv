@@ -24,3 +24,18 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 010,final,5,65.3,0.0,14.1,489,0,29204,86545,fbc8d4f+,shift-mode ECO with 511 hold buffers; scan_en repaired with the case lifted
 010,signoff,5,75.7,0.0,13.1,,0,,,fbc8d4f+,partial run; ir 1.67% VDD and 1.57% VSS; slew met (worst 287 ps); fails only on pending rows
 011,signoff,5,75.7,0.0,13.1,489,0,29204,86545,74ad658,whole run SIGNOFF PASS; own slack correlation fails (34 ends)
+012,final,5,68.1,0.0,10.1,364,0,,,740453e+,trial 1: fitted estimate RC; outline fixed; slack correlation 15 ends over 25 ps
+012,grt,5,68.8,0.0,,32,,,,740453e+,trial 2: measured router adjustments
+012,grt,5,72.3,0.0,,13,,,,740453e+,trial 3: place density 0.80
+012,grt,5,55.0,0.0,,12,,,,740453e+,trial 4: place density 0.70
+012,grt,5,52.1,0.0,,23,,,,740453e+,trial 5: place density 0.75; cts margin missed (39.6 ps)
+012,place,5,,,,,,,,740453e+,trial 2a: bank regions stopped by the placer (GPL-0301)
+012,grt,5,26.9,0.0,,40,,,,740453e+,trial 6: routing gaps between tile rows
+012,final,5,99.0,0.0,9.1,2,0,,,740453e+,trial 7: no supply stack within 3 um of an SRAM pin edge; slack correlation 5 ends
+012,grt,5,65.1,0.0,,9,,,,740453e+,trial 8: soft blockages at the SRAM pin edges
+012,final,5,68.9,0.0,,29,0,,,740453e+,trial 9: trial 7 at density 0.60; slack correlation 27 ends
+012,final,5,86.0,0.0,,18,0,,,740453e+,trial 10: trial 7 at density 0.65; slack correlation 10 ends
+012,final,5,42.8,0.0,7.6,9,0,,,d331dc4,trial 11: RC refitted on trial 7; slack correlation 69 ends
+012,final,5,32.6,0.0,9.8,3,0,,,8848767+,trial 13: RC fitted with the estimate's vias; slack correlation 31 ends
+013,final,5,99.0,0.0,9.1,2,0,28933,82120,8848767,trial 7 rebuilt; 3 shift hold buffers; slack correlation 5 ends
+013,signoff,5,115.5,0.0,-2.9,2,0,28933,82120,8848767,partial run (slack electrical ir); shift hold miss on the reset synchronizer D input; ir and electrical pass
