@@ -22,6 +22,7 @@ all: final
 include model/model.mk
 include tools/tools.mk
 include verify.mk
+include views.mk
 
 # ------------------------------------------------------------------------------
 # Inputs by stage
@@ -217,7 +218,7 @@ own-checks-bad:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
-VERIFY_CHECKS := scan-flush xprop equiv
+VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks
 
 signoff: $(BUILD)/final/$(BLOCK).gds views
 	@status=0; \

@@ -45,6 +45,18 @@ stage  = "layout"
 reason = "scan chains are swapped and stitched by the layout flow after placement"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/casement_sre.lef"
+built     = "build/flow/casement_sre/views/casement_sre.lef"
+
+[[rebuilt]]
+committed = "views/casement_sre_*.lib"
+built     = "build/flow/casement_sre/views/casement_sre_*.lib"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
