@@ -220,11 +220,20 @@ SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
 VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks
 
+# The own checks only read the built layout, so they run beside the sign-off
+# command, each into its log under $(OWN).
 signoff: $(BUILD)/final/$(BLOCK).gds views
-	@status=0; \
+	@mkdir -p $(OWN); status=0; \
+	( $(MAKE) --no-print-directory own-checks > $(OWN)/own-checks.log 2>&1; echo $$? > $(OWN)/own-checks.status; \
+	  for check in $(VERIFY_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; echo $$? > $(OWN)/$$check.status; \
+	  done ) & checks=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	for check in $(VERIFY_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$checks; \
+	for check in own-checks $(VERIFY_CHECKS); do \
+	  echo "=== $$check"; cat $(OWN)/$$check.log; \
+	  if [ "$$(cat $(OWN)/$$check.status 2>/dev/null)" != 0 ]; then echo "=== $$check FAILED"; status=1; fi; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

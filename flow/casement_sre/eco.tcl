@@ -18,7 +18,8 @@ foreach inst [$design getInsts] {
 # nothing to mend still rebuilds logic and strips the wires of what it
 # touches.
 proc misses {min_max} {
-  expr {[sta::worst_slack $min_max -corner ss] < 0 || [sta::worst_slack $min_max -corner ff] < 0}
+  set margin [expr {$min_max eq "-min" ? $::tech(hold_margin,final) : 0}]
+  expr {[sta::worst_slack $min_max -corner ss] < $margin || [sta::worst_slack $min_max -corner ff] < $margin}
 }
 
 global_route -start_incremental

@@ -31,7 +31,7 @@ if {$mode eq "func"} {
 
 set misses 0
 foreach corner {ss ff} {
-  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < $::tech(hold_margin,final)} {
     incr misses
   }
 }

@@ -22,7 +22,7 @@ set ::tech(vt_files)  {R RVT L LVT SL SLVT}
 
 set ::tech(cell_lefs) [lmap vt $::tech(vts) { string cat $::tech(lef_dir)/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 
-# Liberty by corner: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold.
+# Liberty by corner: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold.
 foreach {corner tag} {ss SS ff FF} {
   set ::tech(libs,$corner) {}
   foreach vt $::tech(vts) {
@@ -125,6 +125,9 @@ proc reserve_tracks {} {
   }
   set step [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
   set first [lindex $reserved 0]
+  # A supply shape on the layer must keep the layer's spacing to a wire on a
+  # reserved track; one unit less lets a shape at exactly that spacing stay.
+  set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing] - 1}]
 
   # Supply shapes on the layer, by the centre of their stack
   set removed 0
@@ -146,6 +149,27 @@ proc reserve_tracks {} {
         set high [expr {int(floor(double([$box xMax] + $width / 2 - $first) / $step))}]
         if {$high >= $low} {
           dict set hits [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+        }
+
+        # The stack's own shapes on the layer, held to the spacing
+        set spans {}
+        if {[$box isVia]} {
+          set x [lindex [$box getViaXY] 0]
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] eq $layer} {
+              lappend spans [list [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}]]
+            }
+          }
+        } else {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+        foreach span $spans {
+          lassign $span left right
+          set low  [expr {int(ceil(double($left - $keep - $first) / $step))}]
+          set high [expr {int(floor(double($right + $keep - $first) / $step))}]
+          if {$high >= $low} {
+            dict set hits [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+          }
         }
       }
       if {![dict size $hits]} continue
@@ -198,9 +222,11 @@ set ::tech(setup_margin,final) 0
 # Hold is repaired with 10 ps in hand at the fast corner, against the
 # estimate's error on short paths.
 set ::tech(hold_margin) 10
-# On extracted wires that error is gone. In shift mode the 10 ps made the
-# final repair pad about 500 ends that met hold, for two that missed.
-set ::tech(hold_margin,final) 0
+# On extracted wires that error is gone, and what is left is the difference
+# between the flow's extraction and sign-off's, which read one hold path
+# 4.7 ps worse in run 013. In shift mode the 10 ps had made the final repair
+# pad about 500 ends that met hold, for two that missed.
+set ::tech(hold_margin,final) 5
 
 # ------------------------------------------------------------------------------
 # Reports
