@@ -59,25 +59,25 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-run 010 layout. The least figure is taken from the early arrivals and the
+delivered layout (run 014). The least figure is taken from the early arrivals and the
 greatest from the late ones, as the timing models give them. Skew is the
 greatest less the least.
 
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 14557  301.7       339.6          37.9
-SS      clk_core  SRAM clock pins           10     201.3       329.8          128.6
-SS      clk_core  register file clock pins  5      239.1       355.2          116.1
-SS      clk_cfg   registers                 79     52.7        57.0           4.3
-TT      clk_core  registers                 14557  222.1       257.6          35.4
-TT      clk_core  SRAM clock pins           10     149.6       247.7          98.1
-TT      clk_core  register file clock pins  5      176.1       261.7          85.6
-TT      clk_cfg   registers                 79     39.6        42.9           3.3
-FF      clk_core  registers                 14557  174.2       210.2          36.0
-FF      clk_core  SRAM clock pins           10     119.8       200.5          80.7
-FF      clk_core  register file clock pins  5      140.2       208.3          68.2
-FF      clk_cfg   registers                 79     32.2        34.9           2.8
+SS      clk_core  registers                 14557  308.7       358.7          50.0
+SS      clk_core  SRAM clock pins           10     176.6       316.8          140.2
+SS      clk_core  register file clock pins  5      329.3       355.2          25.9
+SS      clk_cfg   registers                 79     53.3        57.0           3.6
+TT      clk_core  registers                 14557  224.9       269.9          45.0
+TT      clk_core  SRAM clock pins           10     133.9       235.7          101.8
+TT      clk_core  register file clock pins  5      239.8       261.9          22.1
+TT      clk_cfg   registers                 79     39.8        42.6           2.8
+FF      clk_core  registers                 14557  176.6       219.4          42.9
+FF      clk_core  SRAM clock pins           10     109.0       188.7          79.7
+FF      clk_core  register file clock pins  5      188.1       209.4          21.3
+FF      clk_cfg   registers                 79     32.2        34.4           2.2
 ======  ========  ========================  =====  ==========  =============  =========
 
 The SRAMs are clocked about one buffer stage before the registers around
@@ -161,20 +161,19 @@ for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
-with that under the project's SDC, on the run 010 layout's netlist and
-extraction (``make check-handoff-sdc``). The shift mode holds both resets
+with that under the project's SDC, on the delivered layout's netlist and
+extraction (run 014, ``make check-handoff-sdc``). The shift mode holds both resets
 inactive, as its constraints have since commit ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +74.824              +74.824              +28.288              +28.288
-shift   +4534.662            +4534.662            +33.196              +33.196
+func    +54.316              +54.316              +29.382              +29.382
+shift   +4497.761            +4497.761            +29.382              +29.382
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout (run 011: +75.7 ps setup and +30.3 ps hold in func mode) lie
-1 to 2 ps from these.
+same layout differ from these by a few ps (run 014).
 
 7 Timing models
 ===============
@@ -210,54 +209,56 @@ the block itself as a flat netlist on the final extraction, under the same
 constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
-any port of the group (model less flat), in ps, for the run 010 layout
-(``make compare-models``). Setup and hold are the requirements at the
+any port of the group (model less flat), in ps, for the delivered layout
+(run 014, ``make compare-models``). Setup and hold are the requirements at the
 pin, counted from the clock edge at the block's clock pin. The insertion
 rows carry the 5% derate.
 
 =========================  ============  ===============  ===============  ===============
 Figure                     Group         SS model / diff  TT model / diff  FF model / diff
 =========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      50.5 / 0.4       9.1 / 0.3        -8.2 / 0.2
-input setup                ``plc_``      43.4 / 0.4       8.9 / 0.2        -5.7 / 0.2
-input setup                ``fls_``      -25.2 / 0.9      -41.8 / 0.5      -41.1 / 0.4
-input setup                ``sack_``     89.0 / 0.4       47.9 / 0.3       32.0 / 0.2
-input setup                ``rsp_``      52.6 / 0.0       24.3 / 0.2       14.8 / 0.1
-input setup                ``cfg_``      88.6 / 0.0       53.0 / 0.0       36.1 / 0.0
-input setup                ``scan_``     272.0 / -0.2     184.8 / -0.1     133.3 / 0.1
-input setup                ``rst_``      68.7 / 0.1       41.2 / -0.1      28.5 / -0.1
-input hold                 ``arr_``      177.5 / 1.2      151.6 / 1.1      134.9 / 0.6
-input hold                 ``plc_``      203.7 / 6.3      162.8 / 4.5      139.2 / 2.9
-input hold                 ``fls_``      187.9 / 18.0     158.0 / 11.3     139.4 / 5.8
-input hold                 ``sack_``     208.1 / -0.1     161.1 / 0.1      135.5 / 0.1
-input hold                 ``rsp_``      189.0 / 0.3      151.7 / 0.1      129.9 / 0.1
-input hold                 ``cfg_``      3.3 / 0.7        9.1 / 0.6        10.2 / 0.2
-input hold                 ``scan_``     261.6 / -0.2     185.3 / 0.1      142.4 / -0.1
-clock to output, latest    ``arr_``      546.2 / 0.4      389.8 / 0.3      301.5 / 0.3
-clock to output, latest    ``plc_``      548.1 / 0.4      390.6 / 0.3      301.8 / 0.3
-clock to output, latest    ``fls_``      568.5 / 0.1      407.5 / 0.0      316.7 / 0.1
-clock to output, latest    ``sack_``     594.7 / 0.5      417.6 / 0.4      318.1 / 0.3
-clock to output, latest    ``rsp_``      604.1 / 0.4      421.5 / 0.4      317.1 / 0.3
-clock to output, latest    ``cfg_``      280.4 / 0.2      187.3 / 0.2      135.4 / 0.1
-clock to output, latest    ``scan_``     618.6 / 0.4      450.1 / 0.5      353.7 / 0.4
-clock to output, earliest  ``arr_``      463.3 / -0.2     335.4 / -0.1     261.9 / -0.1
-clock to output, earliest  ``plc_``      465.9 / -0.2     337.2 / -0.1     262.8 / -0.1
-clock to output, earliest  ``fls_``      488.6 / -0.3     351.9 / -0.3     274.1 / -0.2
-clock to output, earliest  ``sack_``     415.6 / -0.6     301.1 / -0.3     234.6 / -0.1
-clock to output, earliest  ``rsp_``      433.0 / -0.7     311.5 / -0.1     240.9 / 0.0
-clock to output, earliest  ``cfg_``      195.9 / -0.2     135.3 / -0.1     100.6 / 0.0
-clock to output, earliest  ``scan_``     327.7 / -0.7     226.0 / -0.4     165.4 / -0.3
-insertion, min             ``clk_core``  191.2 / 0.0      142.2 / 0.1      113.8 / 0.0
-insertion, max             ``clk_core``  372.9 / 0.0      274.9 / 0.1      220.7 / 0.1
-insertion, min             ``clk_cfg``   50.1 / 0.0       37.6 / 0.0       30.6 / 0.0
-insertion, max             ``clk_cfg``   59.9 / 0.0       45.0 / 0.0       36.7 / 0.0
+input setup                ``arr_``      -19.1 / 0.3      -29.7 / 0.2      -30.3 / 0.2
+input setup                ``plc_``      -7.4 / 0.3       -27.7 / 0.2      -33.9 / 0.2
+input setup                ``fls_``      -17.8 / 0.7      -26.1 / 0.5      -26.5 / 0.4
+input setup                ``sack_``     112.8 / 0.3      61.4 / 0.2       43.5 / 1.4
+input setup                ``rsp_``      30.4 / 0.3       6.5 / 4.1        -0.8 / 2.9
+input setup                ``cfg_``      63.2 / 0.0       37.9 / 0.0       24.4 / 0.0
+input setup                ``scan_``     202.8 / -0.2     135.3 / 0.1      92.8 / 0.1
+input setup                ``rst_``      16.5 / 0.0       5.4 / 0.0        2.3 / 0.0
+input hold                 ``arr_``      242.7 / 4.9      188.3 / 1.1      157.3 / 0.6
+input hold                 ``plc_``      246.9 / 1.2      191.8 / 0.9      158.7 / 0.5
+input hold                 ``fls_``      245.6 / 16.2     190.7 / 10.7     158.1 / 8.1
+input hold                 ``sack_``     205.7 / 6.0      160.8 / 4.4      135.3 / 1.3
+input hold                 ``rsp_``      217.8 / 0.0      171.8 / 0.0      145.4 / 0.0
+input hold                 ``cfg_``      12.8 / 0.6       15.7 / 0.5       13.9 / 0.2
+input hold                 ``scan_``     261.2 / -0.2     188.2 / -0.1     152.6 / 0.1
+clock to output, latest    ``arr_``      526.8 / 0.2      373.2 / 0.1      285.9 / 0.1
+clock to output, latest    ``plc_``      542.7 / 0.2      382.9 / 0.1      292.1 / 0.1
+clock to output, latest    ``fls_``      528.1 / 0.2      375.7 / 0.3      288.3 / 0.2
+clock to output, latest    ``sack_``     634.5 / 0.6      448.0 / 0.4      341.0 / 0.3
+clock to output, latest    ``rsp_``      555.6 / 0.5      394.1 / 0.4      302.7 / 0.3
+clock to output, latest    ``cfg_``      258.5 / 0.2      173.7 / 0.1      126.0 / 0.1
+clock to output, latest    ``scan_``     652.6 / 0.6      478.4 / 0.8      378.2 / 0.3
+clock to output, earliest  ``arr_``      450.6 / -0.1     322.6 / -0.1     249.6 / -0.1
+clock to output, earliest  ``plc_``      462.4 / 0.0      330.8 / -0.1     255.0 / -0.1
+clock to output, earliest  ``fls_``      449.7 / 0.0      323.9 / -0.1     251.2 / -0.1
+clock to output, earliest  ``sack_``     430.3 / -0.5     312.1 / -0.4     244.1 / -0.1
+clock to output, earliest  ``rsp_``      439.6 / -0.2     317.6 / -0.1     248.4 / -0.1
+clock to output, earliest  ``cfg_``      185.4 / -0.1     127.9 / -0.1     95.0 / 0.0
+clock to output, earliest  ``scan_``     339.1 / -0.5     234.3 / -0.4     171.8 / -0.4
+insertion, min             ``clk_core``  167.8 / 0.1      127.2 / 0.0      103.5 / 0.0
+insertion, max             ``clk_core``  376.6 / 0.0      283.4 / 0.0      230.4 / 0.0
+insertion, min             ``clk_cfg``   50.7 / 0.0       37.8 / 0.0       30.6 / 0.0
+insertion, max             ``clk_cfg``   59.8 / 0.0       44.7 / 0.0       36.1 / 0.0
 =========================  ============  ===============  ===============  ===============
 
 Every figure agrees within 10 ps but the hold of the ``fls_`` inputs at
-SS (18.0 ps, at ``fls_data[32]``) and at TT (11.3 ps). The models are
+SS (16.2 ps) and at TT (10.7 ps); in the run 010 layout these were 18.0
+and 11.3 ps. The models are
 written by the router's timer, which takes the early delay of the two
 AO32x1 gates before the flush skid register lower than the sign-off timer
-(OpenSTA) does, 20.2 and 19.4 ps against 28.1 and 34.0 ps at SS, so the
+(OpenSTA) does (20.2 and 19.4 ps against 28.1 and 34.0 ps at SS in the
+run 010 layout), so the
 model asks 18 ps more hold than the block needs. An AO32x1 gate before
 the placement skid register gives the 6.3 ps of ``plc_valid`` in the same
 way. The error lies on the safe side, and the level above may keep it.
@@ -306,14 +307,12 @@ track as free wherever a wire on it keeps the M7 spacing to the block's
 shapes. ``make check-abstract`` holds the abstract to this rule, and to
 the die, pin edges and supply pins.
 
-In the run 010 layout two reserved tracks are not free over their whole
-height. Where rows of cells end under an M9 strap, the supply stacks are
-cut back to the row end and stand 11 nm from the wire of the reserved
-track beside them: at x = 14.800 um (264 stacks, over 18.5 um between
-y = 30.5 and 172.6 um) and at x = 204.112 um (181 stacks, over 12.7 um
-between y = 30.5 and 127.7 um). The abstract shows them, and the check
-fails on them. The level above must keep off these two tracks until a
-layout without these stacks is delivered.
+In the run 010 layout two reserved tracks were not free over their whole
+height: where rows of cells end under an M9 strap, the supply stacks stood
+11 nm from the wire of the reserved track beside them (x = 14.800 and
+204.112 um). The reservation now removes every stack within the M7 spacing
+of a reserved track, and in the delivered layout (run 014) all 1,356
+reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
 ----------
@@ -377,7 +376,7 @@ Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The chains of the
-run 010 layout are given in the following table.
+delivered layout (run 014, ``make scan-flush``) are given in the following table.
 
 =======================  ============  =====  =============
 Chains                   Registers     Flops  Polarity

@@ -39,3 +39,5 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 012,final,5,32.6,0.0,9.8,3,0,,,8848767+,trial 13: RC fitted with the estimate's vias; slack correlation 31 ends
 013,final,5,99.0,0.0,9.1,2,0,28933,82120,8848767,trial 7 rebuilt; 3 shift hold buffers; slack correlation 5 ends
 013,signoff,5,115.5,0.0,-2.9,2,0,28933,82120,8848767,partial run (slack electrical ir); shift hold miss on the reset synchronizer D input; ir and electrical pass
+014,final,5,58.2,0.0,10.0,8,0,28830,81345,bf2ead0,fresh clone; M7 reservation clears stacks within spacing; ECO hold margin 5 ps (103 buffers, none in shift)
+014,signoff,5,57.9,0.0,9.9,8,0,28830,81345,bf2ead0,whole run SIGNOFF PASS 29 checks; own slack correlation fails (18 ends); CI 12 passed

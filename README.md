@@ -9,45 +9,51 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Final layout of run 010: SRAM tiles in three rows, M5 and M6 routing, M9 straps, pins on the west, east and south edges](doc/layout.png)
+![Delivered layout (run 014): SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 011, commit
-`74ad658`) gave `SIGNOFF PASS casement_sre: 28 passed`, and the project's
-own checks passed except one: the slack correlation between global route
-and extraction (34 of the 1,000 worst ends differ by more than 25 ps). That
-miss stands in `signoff/pending` with the other open items below.
+**Status: not signed off.** The last whole run (run 014, commit `bf2ead0`, from a
+fresh clone with an empty build folder) gave `SIGNOFF PASS casement_sre: 29 passed`,
+and every project check passed but the slack correlation between global
+route and extraction (18 of the 1,000 worst ends differ by more than 25 ps).
+That miss and 8 global-route edges over the router's reduced capacity stand
+in `signoff/pending`, each after three attempts (run 012), so the block is
+handed over as the best routed database, not signed off.
 
 ## Targets and results
 
-The figures come from run 011, the whole sign-off run of commit `74ad658`
-(RTL frozen at `ad95ea3`), with its own checks, unless the table names
-another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and 10% on
-the SRAMs, whose Liberty is typical only, so every path through an SRAM is
-an estimate.
+The figures come from run 014, the whole sign-off run of commit
+`bf2ead0` from a fresh clone with an empty `build/`, unless the table
+names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
+10% on the SRAMs, whose Liberty is typical only, so every path through an
+SRAM is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +75.7 / +184.5 / +236.2 ps | sign-off, slack |
-| hold at SS and FF | 8 ps uncertainty | +30.3 ps SS, +13.1 ps FF | sign-off, slack |
-| scan shift at 100 MHz | setup and hold | +4.20 ns setup, +13.1 ps hold | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +94.7, +50.1, +61.1, +65.3 ps | own check |
-| port budgets, drivers, loads, clock skew | locked limits | met (port skew 21 ps) | sign-off, sdc and clocks |
-| outline | 3:2 at 61% | 255.96 x 170.64 um core, 61.2% at start, 66.9% final | sign-off, placement |
-| pin sides, macro orientation, M7 reservation, chains | floorplan plan | met | own checks |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +57.9 / +159.1 / +213.6 ps | sign-off, slack |
+| hold at SS / TT / FF, both modes | 8 ps uncertainty | +28.7 / +15.4 / +9.9 ps | sign-off, slack |
+| scan shift at 100 MHz, setup at SS | 10 ns | +4.49 ns | sign-off, slack |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +43.6, +58.2 ps | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (port skew 19 ps) | sign-off, sdc and clocks |
+| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.0% final; die 45,539 um2 | sign-off, goals and placement |
+| pin sides, macro orientation, chains | floorplan plan | met | own checks |
+| M7: one track in three kept empty | 1,356 tracks | 1,356 empty in the layout and open in the abstract | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
-| static IR drop | 2.5% per rail | 1.67% VDD, 1.57% VSS | sign-off, ir |
+| static IR drop | 2.5% per rail | 1.67% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
-| SLVT share | at most 25% | 4.9% | own check |
-| global-route capacitance against extraction | median within 10% | 0.979 (13,615 nets over 20 um) | own check |
-| slack against extraction, 1,000 worst | within 25 ps | **34 ends over** (median 14.6, largest 41.8 ps) | own check |
+| SLVT share | at most 25% | 3.6% | own check |
+| global-route capacitance against extraction | median within 10% | 1.064 (11,417 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst | within 25 ps | **18 ends over** (median +5.9, largest +33.7 ps; best 5 in run 013) | own check |
+| global-route overflow | no edge over the reduced capacity | **8 edges** by one track (best 2 in run 013) | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 92,941 (86,545 cells, 6,381 taps, 15 macros) | sign-off, placement |
+| placed instances | about 80,000 | 81,345 placed cells and 15 macros | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
-| coverage | 90% lines and branches | 99.7% and 98.9% | sign-off, coverage |
+| coverage | 90% lines and branches | 100% and 99.3% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| equivalence, scan shift, four-state reset | pass | pass (16 chains) | own checks |
-| power at the workload | recorded | 135.2 mW (TT) | sign-off, power |
+| review faults R1 to R5, S1 to S4 | each fails the bench | 9 of 9 caught | sign-off, faults |
+| equivalence, scan shift, four-state and random-start resets | pass | pass (16 chains) | own checks |
+| hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract, SDC and models pass | sign-off, rebuilt; view checks |
+| power at the workload | recorded | 134.5 mW (TT) | sign-off, power |
 
 The bank count was set from the first synthesis: 8 banks gave 110,600
 synthesized cells and about 142,000 placed instances, so 5 banks were
@@ -57,53 +63,72 @@ The plan's 24 SRAMs are therefore 15.
 ## Closed and open
 
 Closed: the specification, its review table and the two protocol models;
-the RTL, frozen at commit `ad95ea3` (outline 255.96 x 170.64 um core,
-260.28 x 174.96 um die, 43,677 um2 core area); every check of the sign-off
-command; equivalence of the synthesized and final netlists to the RTL;
-scan shift through all 16 chains; the stage margins, SLVT share,
-utilization, M7 reservation and capacitance correlation.
+the RTL, frozen at commit `ad95ea3` but for assertions that start after
+reset (the synthesized netlist is unchanged); every check of the sign-off
+command, including nine faults that bring back the review's high-severity
+cases; equivalence of the synthesized and final netlists to the RTL; scan
+shift through all 16 chains; random-start simulations; the stage margins,
+SLVT share, utilization, M7 reservation and capacitance correlation; the
+hand-off views (LEF abstract, Liberty at SS, TT and FF, resolved SDC of each
+mode, netlist, SPEF, GDS) with their checks; the integration notes and the
+flow document.
 
-Open, each in `signoff/pending` unless noted:
-- the slack correlation between global route and extraction (34 of 1,000 ends);
-- 477 global-route edges over the router's reduced capacity (none over the track count);
-- RTL assertions that fire before the reset has acted in a simulation from a random start state;
-- one surviving mutant, the release-queue count of bank 1, for which no port-level effect was found (within the sign-off bars, not in the pending list).
+Open, each in `signoff/pending`:
+- the slack correlation between global route and extraction (18 of 1,000 ends; run 012 gives the causes: data paths through crowded areas, whose global routes bend, and clock trunks that the estimate prices 17% heavy);
+- 8 global-route edges over the router's reduced capacity by one track each, where bank 0's channel opens into the south band (none over the track count, no router violation).
+
+One mutant survives (bank 1's release-queue count); a proof shows it changes nothing at the bank's ports (review table, row M1).
+
+## Release
+
+Release 1.0 has not been made. The release run (`signoff run --release`)
+was not run in the session of run 014, and with two rows open in the
+pending list it cannot pass, since a release allows nothing open. The
+delivered database is the best routed one, run 014 on commit `bf2ead0`,
+with the views named in `signoff/casement_sre.toml` under `[[rebuilt]]`,
+and it is not signed off.
 
 ## Use
 
 The test command is `bash .ci/run`. It installs what it uses and runs the
 function checks of the sign-off command (lock, design, bench, coverage,
-mutants), the reference-model tests, the flow at full size through
-detailed routing with its gate, the early sign-off run and the floorplan
-check, equivalence, the scan-shift and the reset checks, and ends with a
-line of passed and failed steps.
+mutants), the reference-model tests, the random-start runs and the
+release-count proof, the flow at full size through detailed routing with
+its gate, the early sign-off run and the floorplan check, equivalence, the
+scan-shift and the reset checks, and ends with a line of passed and failed
+steps.
 
 | Command | Result |
 |---|---|
-| `make final` | synthesis, floorplan, placement, clock tree, routing, ECO, extraction and GDS under `build/flow/casement_sre/` |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, ECO, extraction under `build/flow/casement_sre/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode |
+| `make view-checks` | abstract, hand-off SDC, timing-model and clock-insertion checks of the views |
 | `make signoff` | the whole flow, the sign-off command, then the project's own checks |
+| `make own-checks` | stage margins, correlation of estimates with extraction, floorplan, scan and M7 checks |
+| `make layer-rc` | refits the estimates' wire RC to the routed layout (by hand; see the flow document) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make check-floorplan`, `make own-checks` | floorplan, scan, margin, correlation and M7 checks |
-| `make scan-flush`, `make xprop`, `make equiv` | scan shift, four-state reset and equivalence checks |
+| `make scan-flush`, `make xprop`, `make equiv`, `make random-start` | scan shift, four-state reset, equivalence and random-start checks |
+| `make pictures` | layout, routed and congestion pictures from the DEF files |
 
-The project needs the `signoff` command, which judges the design, and the
-synthesis, layout, simulation and equivalence tools listed with their
-versions in `tools/README.rst`. OpenROAD, Verilator, KLayout and rumur do
-the rest. `build/` holds every result and is not committed.
+The project needs the `signoff` command, which is its sign-off and judges
+the design, and the synthesis, layout, simulation and equivalence tools
+listed with their versions in `tools/README.rst`. OpenROAD's timer,
+Verilator, KLayout, SymbiYosys and rumur do the rest. `build/` holds every
+result and is not committed.
 
 ## Contents
 
 | Path | Content |
 |---|---|
-| `doc/` | design, interface, floorplan and clocking specifications, protocol models, review table, integration notes |
+| `doc/` | design, interface, floorplan and clocking specifications, implementation flow, protocol models, review table, integration notes |
 | `rtl/` | SystemVerilog RTL and the behavioural models of the two kit macros |
 | `tb/` | self-checking testbench with its reference model |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Tcl flow: technology set-up, block set-up, floorplan, supply, clock, stages, scan |
-| `scripts/` | the flow's own measurements and checks |
-| `tests/` | scan-shift and reset benches and the bad cases of the own checks |
+| `flow/` | Tcl flow: technology set-up and its fitted RC table, block set-up, floorplan, supply, clock, stages, scan, analysis sessions |
+| `scripts/` | the flow's own measurements, checks and pictures |
+| `tests/` | scan-shift and reset benches, fault patches, the release-count proof and the bad cases of the own checks |
+| `views/` | committed abstract and timing models, generated by `make views` |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and the records of the runs that decided something |
