@@ -122,6 +122,27 @@ ps of skew on a path. A fit of the table on this layout differs from the
 committed fit (on run 011's layout) by 3.6% at most a layer (capacitance of
 M2), so the table is consistent with the delivered extraction.
 
+Two further lines of the breakdown, added after this run and read on the
+same path reports, bound what a better clock estimate could gain:
+
+::
+
+  ends over 25 ps: 19
+  without the clock differences: median +1.8 ps, least -34.1, most +28.4, ends over 25 ps: 8
+  ends whose worst path starts elsewhere in each timing: 366, of them over 25 ps: 7 of 19
+
+With the launch and capture differences taken out, 8 ends would still be
+over 25 ps, so a clock estimate alone cannot close the figure. The router's
+estimate prices a wire by its layer only and lowers the resistance of a
+wider non-default wire, but not the capacitance of a wider-spaced one, so
+the clock trunks, routed at double spacing, cannot be given a value of their
+own in it. Of the 19 ends, 7 have their worst path start at a different
+register or memory in each timing: the two timings disagree on which path
+is worst, mostly between a context memory's read data and the command
+registers that feed the same flush word. (The breakdown counts 19 ends over
+from the path reports; the correlation check, on the slack tables, counts
+18.)
+
 5 Congestion
 ============
 

@@ -131,6 +131,18 @@ def main():
     over = sum(1 for value in differences["slack"] if abs(value) > 25.0)
     print(f"ends over 25 ps: {over}")
 
+    # What an exact clock estimate would leave: the slack difference less
+    # the launch and capture differences (the common trunk cancels in them).
+    clock_free = [slack + launch - capture for slack, launch, capture
+                  in zip(differences["slack"], differences["launch"], differences["capture"])]
+    print(f"without the clock differences: median {statistics.median(clock_free):+.1f} ps, "
+          f"least {min(clock_free):+.1f}, most {max(clock_free):+.1f}, "
+          f"ends over 25 ps: {sum(1 for value in clock_free if abs(value) > 25.0)}")
+    moved = [end for end in ends if estimated[end]["startpoint"] != extracted[end]["startpoint"]]
+    moved_over = sum(1 for end in moved if abs(differences["slack"][ends.index(end)]) > 25.0)
+    print(f"ends whose worst path starts elsewhere in each timing: {len(moved)}, "
+          f"of them over 25 ps: {moved_over} of {over}")
+
     print("\nData-path wire delay by cause, summed over the ends (ps), first-order model")
     measured = attribution.get("measured", [0.0])[0]
     modelled = attribution.get("modelled", [0.0])[0]
