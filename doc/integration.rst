@@ -18,7 +18,8 @@ CASEMENT-SRE interface specification. The layout, supply and clocking are
 given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
-Every figure below names the layout it was measured on. Run 010 is the
+Every figure below names the layout it was measured on. The delivered
+layout is that of run 014 (commit ``bf2ead0``); run 010 is the earlier
 layout that run 011 signed off. ``make views`` writes the views of the
 current layout, and ``make view-checks`` measures the figures of sections
 3, 6, 7 and 8.2 again.
@@ -153,10 +154,11 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 010 layout these are
-``u_sack_collector.u_output.out_data[170]$_DFFE_PP_/CLK`` for
-``clk_core`` in func mode, ``u_regs.u_drop_closed.event_q[9]$_DFF_P_/CLK``
-for ``clk_core`` in shift mode and ``u_cfg_cdc.hold_addr[9]$_DFFE_PP_/CLK``
+that mean (``-reference_pin``). In the run 014 layout these are
+``g_bank[1].u_bank.u_placement_queue.u_queue.entry[2][18]$_DFFE_PP_/CLK``
+for ``clk_core`` in func mode,
+``g_bank[4].u_bank.u_scanner.s3_psn[12]$_DFF_P_/CLK`` for ``clk_core`` in
+shift mode and ``u_cfg_cdc.hold_wdata[16]$_DFFE_PP_/CLK``
 for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
@@ -345,17 +347,17 @@ the block's feed points to the block's share.
 =======
 
 The power of the block over the sign-off workload of 13.17 us was
-measured at TT by run 011 on the run 010 layout, as given in the
-following table.
+measured at TT by the sign-off command in run 014 on the delivered layout,
+as given in the following table.
 
 =================  ===============
 Part               Power (mW)
 =================  ===============
 memories           108.9
 sequential         12.7
-combinational      7.8
-clock tree         5.9
-total              135.2
+combinational      7.2
+clock tree         5.7
+total              134.5
 =================  ===============
 
 The block draws this from its one supply. The following table gives each
@@ -365,8 +367,8 @@ drop in the same run, with the M9 straps as the sources.
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
-VDD     0.70         193            11.7, 1.67%           1.0
-VSS     0            193            11.0, 1.57%           1.0
+VDD     0.70         192            11.7, 1.67%           1.2
+VSS     0            192            11.0, 1.57%           1.1
 ======  ===========  =============  ====================  ==================
 
 10 Test
