@@ -138,8 +138,10 @@ wider non-default wire, but not the capacitance of a wider-spaced one, so
 the clock trunks, routed at double spacing, cannot be given a value of their
 own in it. Of the 19 ends, 7 have their worst path start at a different
 register or memory in each timing: the two timings disagree on which path
-is worst, mostly between a context memory's read data and the command
-registers that feed the same flush word. (The breakdown counts 19 ends over
+is worst. The three where extraction is slower start at a context
+memory's read data in the estimate and at a bank register in extraction,
+on their way to a flush word; in the four where it is faster, both start points
+are registers of one bank (scanner, release queue and update logic). (The breakdown counts 19 ends over
 from the path reports; the correlation check, on the slack tables, counts
 18.)
 
