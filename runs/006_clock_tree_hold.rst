@@ -75,12 +75,13 @@ SLVT share                   4.4%        4.1%            4.1%             3.5%
 stage run time               68 s        50 s            46 s             51 s
 ===========================  ==========  ==============  ===============  ==============
 
-The report lines of the delivered stage read:
+The report lines of the delivered stage read as follows (the clock tree's
+line restated from the tree builder's log):
 
 ::
 
   Scan order: 15 clk_core chains of 970 to 971 flops in tree order, 17 link buffers removed
-  [INFO CTS-0901]  Latency 306.1 - 332.4 ps, skew 26.3 ps, largest slew at a register 36.8 ps
+  Clock tree: latency 306.1 to 332.4 ps, skew 26.3 ps, largest slew at a register 36.8 ps
   Stage cts at ss: setup 40.9 ps, TNS 0.0 ps, hold 19.0 ps
   Stage cts at ff: setup 208.6 ps, TNS 0.0 ps, hold 11.7 ps
 

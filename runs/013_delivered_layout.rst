@@ -27,7 +27,7 @@ The stage figures and the project's checks of the layout were as follows.
   pass  final margin: setup +99.0 ps at SS, margin +0 ps
   pass  capacitance correlation: median extracted over estimated wire capacitance 1.058 on 11479 nets over 20 um
   FAIL  slack correlation: 5 of the 1000 worst ends differ by over 25 ps; median +1.4 ps, largest +37.8 ps
-  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+  global route: 2 gcell edges over the adjusted capacity by 2 tracks, each with free tracks
 
 The sign-off command passed electrical and IR drop and failed one hold item.
 
