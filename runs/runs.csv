@@ -41,3 +41,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 013,signoff,5,115.5,0.0,-2.9,2,0,28933,82120,8848767,partial run (slack electrical ir); shift hold miss on the reset synchronizer D input; ir and electrical pass
 014,final,5,58.2,0.0,10.0,8,0,28830,81345,bf2ead0,fresh clone; M7 reservation clears stacks within spacing; ECO hold margin 5 ps (103 buffers, none in shift)
 014,signoff,5,57.9,0.0,9.9,8,0,28830,81345,bf2ead0,whole run SIGNOFF PASS 29 checks; own slack correlation fails (18 ends); CI 12 passed
+015,release,5,57.9,0.0,9.9,8,0,28830,81345,b5517e1,signoff run --release on the run 014 build: SIGNOFF PASS 30 checks (record 19 of 19); release 1.0 not signed off (two pending rows)

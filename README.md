@@ -13,11 +13,13 @@ messages and 15 SRAMs.
 
 **Status: not signed off.** The last whole run (run 014, commit `bf2ead0`, from a
 fresh clone with an empty build folder) gave `SIGNOFF PASS casement_sre: 29 passed`,
-and every project check passed but the slack correlation between global
-route and extraction (18 of the 1,000 worst ends differ by more than 25 ps).
-That miss and 8 global-route edges over the router's reduced capacity stand
-in `signoff/pending`, each after three attempts (run 012), so the block is
-handed over as the best routed database, not signed off.
+and the release run on the same build (run 015) gave `SIGNOFF PASS
+casement_sre: 30 passed`. Every project check passed but the slack
+correlation between global route and extraction (18 of the 1,000 worst
+ends differ by more than 25 ps). That miss and 8 global-route edges over
+the router's reduced capacity stand in `signoff/pending`, each after three
+attempts (run 012), so release 1.0 is the best routed database, not signed
+off.
 
 ## Targets and results
 
@@ -74,19 +76,31 @@ mode, netlist, SPEF, GDS) with their checks; the integration notes and the
 flow document.
 
 Open, each in `signoff/pending`:
-- the slack correlation between global route and extraction (18 of 1,000 ends; run 012 gives the causes: data paths through crowded areas, whose global routes bend, and clock trunks that the estimate prices 17% heavy);
+- the slack correlation between global route and extraction (18 of 1,000 ends; run 012 gives the causes: data paths through crowded areas, whose global routes bend, and clock trunks that the estimate prices 17% heavy; the run 014 record shows that exact clock arrivals would still leave 8 ends over, and that 7 of the ends over change their worst path between the two timings);
 - 8 global-route edges over the router's reduced capacity by one track each, where bank 0's channel opens into the south band (none over the track count, no router violation).
 
 One mutant survives (bank 1's release-queue count); a proof shows it changes nothing at the bank's ports (review table, row M1).
 
 ## Release
 
-Release 1.0 has not been made. The release run (`signoff run --release`)
-was not run in the session of run 014, and with two rows open in the
-pending list it cannot pass, since a release allows nothing open. The
-delivered database is the best routed one, run 014 on commit `bf2ead0`,
-with the views named in `signoff/casement_sre.toml` under `[[rebuilt]]`,
-and it is not signed off.
+Release 1.0 is the layout of run 014 (commit `bf2ead0`), handed over as
+the best routed database and **not signed off**. Later commits change only
+documents, run records and an analysis script; the RTL, constraints, flow,
+sign-off configuration and views are those of `bf2ead0`, and the pending
+list differs only in the wording of a reason.
+
+- `make signoff` from a fresh clone of `bf2ead0` with an empty `build/`
+  (run 014): the sign-off command gave SIGNOFF PASS, 29 checks; the
+  project's checks all passed but the slack correlation; exit 2.
+- `signoff run signoff/casement_sre.toml --release` on that build with the
+  checkout at `b5517e1` (run 015): SIGNOFF PASS, 30 checks, the record of
+  19 figures among them.
+- Open: the two rows of `signoff/pending` (slack correlation, global-route
+  overflow). A release allows nothing open, so these bars stay failed.
+- Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`,
+  committed and proved equal to the rebuild; the GDS, netlist, SPEF of each
+  corner and the hand-off SDC of each mode come from `make views` and are
+  not committed. The integration notes give their use.
 
 ## Use
 
@@ -110,7 +124,8 @@ steps.
 | `make scan-flush`, `make xprop`, `make equiv`, `make random-start` | scan shift, four-state reset, equivalence and random-start checks |
 | `make pictures` | layout, routed and congestion pictures from the DEF files |
 
-The project needs the `signoff` command, which is its sign-off and judges
+The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7` and
+runs KLayout's Python as `$PYTHON_EXE`, as the machine sets them. The project needs the `signoff` command, which is its sign-off and judges
 the design, and the synthesis, layout, simulation and equivalence tools
 listed with their versions in `tools/README.rst`. OpenROAD's timer,
 Verilator, KLayout, SymbiYosys and rumur do the rest. `build/` holds every
