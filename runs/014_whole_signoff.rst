@@ -187,5 +187,5 @@ placed cells                             86,545            81,345
 The release run (``signoff run --release``) was not run: a whole run takes
 about 90 minutes and did not fit in the session after this one, and with
 two rows open in the pending list it could not pass, since a release allows
-nothing open. CI (``bash .ci/run``) passed on a fresh clone of ``bf2ead0``
+nothing open. It ran later on this run's build, as run 015. CI (``bash .ci/run``) passed on a fresh clone of ``bf2ead0``
 with an empty HOME: 12 passed, 0 failed, in 989 s.
