@@ -166,12 +166,23 @@ OWN     := build/own_checks
 MARGINS := python3 scripts/check_margins.py --build $(BUILD)
 CORRELATE = python3 scripts/correlate.py \
   --estimated-capacitance $(1)/grt_capacitance.tsv --extracted-capacitance $(2)/extracted_capacitance.tsv \
-  --estimated-slack $(1)/grt_setup_slack.tsv --extracted-slack $(2)/extracted_setup_slack.tsv
+  --estimated-slack $(1)/grt_setup_slack.tsv --extracted-slack $(2)/extracted_setup_slack.tsv \
+  --path-slack $(3)
 
-own-checks:
+# The 1,000 worst paths of extraction, each timed again on the global-route
+# estimate through the same pins.
+PATH_SLACK := $(BUILD)/eco/path_slack.tsv
+
+$(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_paths.tsv $(BUILD)/route/grt_ss.spef \
+                      flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
+
+$(PATH_SLACK): $(STAMPS)/retime.sha
+	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)
+
+own-checks: $(PATH_SLACK)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
-	echo "=== correlation"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco) || status=1; \
+	echo "=== correlation"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(BUILD)/final/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
 	exit $$status
@@ -180,7 +191,7 @@ own-checks:
 # margin missed by 1 ps, extracted wires 15% heavier, extracted slack 30 ps
 # worse, and a wire laid on a reserved M7 track. The correlation is broken
 # from an extraction held against itself, which must pass first.
-own-checks-bad:
+own-checks-bad: $(PATH_SLACK)
 	@rm -rf $(OWN)/bad && mkdir -p $(OWN)/bad/flow/place $(OWN)/bad/flow/cts $(OWN)/bad/flow/grt \
 	  $(OWN)/bad/flow/final $(OWN)/bad/route $(OWN)/bad/eco
 	@for stage in place grt final; do cp $(BUILD)/$$stage/timing.tsv $(OWN)/bad/flow/$$stage/; done
@@ -192,17 +203,18 @@ own-checks-bad:
 	@cp $(BUILD)/eco/extracted_capacitance.tsv $(OWN)/bad/route/grt_capacitance.tsv
 	@cp $(BUILD)/eco/extracted_setup_slack.tsv $(OWN)/bad/route/grt_setup_slack.tsv
 	@cp $(BUILD)/eco/extracted_capacitance.tsv $(BUILD)/eco/extracted_setup_slack.tsv $(OWN)/bad/eco/
-	@$(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco) > /dev/null || \
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$4 = $$3 } { print }' $(PATH_SLACK) > $(OWN)/bad/path_slack.tsv
+	@$(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco,$(OWN)/bad/path_slack.tsv) > /dev/null || \
 	  { echo "correlate failed an extraction held against itself"; exit 1; }
 	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$3 = $$3 * 1.15 } { print }' \
 	  $(BUILD)/eco/extracted_capacitance.tsv > $(OWN)/bad/eco/extracted_capacitance.tsv
-	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco); then \
+	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco,$(OWN)/bad/path_slack.tsv); then \
 	  echo "correlate passed heavier wires"; exit 1; \
 	else echo "correlate failed heavier wires, as it must"; fi
 	@cp $(BUILD)/eco/extracted_capacitance.tsv $(OWN)/bad/eco/
-	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$2 = $$2 - 30 } { print }' \
-	  $(BUILD)/eco/extracted_setup_slack.tsv > $(OWN)/bad/eco/extracted_setup_slack.tsv
-	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco); then \
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$3 = $$3 - 30 } { print }' \
+	  $(OWN)/bad/path_slack.tsv > $(OWN)/bad/path_slack_worse.tsv
+	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco,$(OWN)/bad/path_slack_worse.tsv); then \
 	  echo "correlate passed worse slack"; exit 1; \
 	else echo "correlate failed worse slack, as it must"; fi
 	@python3 scripts/reserve_violation.py $(BUILD)/final/$(BLOCK).def $(OWN)/bad/final.def

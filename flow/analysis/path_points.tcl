@@ -17,8 +17,14 @@ set ::clock_tree_built 1
 read_sdc $::block(sdc)
 set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
 
-if {$parasitics eq "grt"} {
-  if {[info exists ::env(PATH_RC)]} { source $::env(PATH_RC) }
+# The global-route estimate is the one that the route stage wrote, unless
+# PATH_RC gives another wire table to estimate with. A new estimate from the
+# saved guides differs from the stage's by up to 6 ps at an end.
+if {$parasitics eq "grt" && ![info exists ::env(PATH_RC)]} {
+  read_spef -corner ss $::block(build)/route/grt_ss.spef
+  read_spef -corner ff $::block(build)/route/grt_ff.spef
+} elseif {$parasitics eq "grt"} {
+  source $::env(PATH_RC)
   if {[info exists ::env(PATH_SPEF_OUT)]} {
     estimate_parasitics -global_routing -spef_file $::env(PATH_SPEF_OUT)
   } else {

@@ -164,6 +164,26 @@ proc report_net_capacitance {file} {
   close $out
 }
 
+# The worst setup paths at SS, one a line: slack in ps, endpoint, and every
+# point of the data path as pin and transition (^ rise, v fall), so that
+# another timing of the same netlist can time the same path again.
+proc report_worst_paths {file count} {
+  set out [open $file w]
+  puts $out "slack_ps\tendpoint\tpoints"
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
+    set points {}
+    foreach point [get_property $path_end points] {
+      if {![regexp {([\^v])max} [$point tag] -> edge]} {
+        error "no transition in the path tag [$point tag]"
+      }
+      lappend points [get_full_name [$point pin]] $edge
+    }
+    puts $out [format "%.1f\t%s\t%s" [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] [join $points " "]]
+  }
+  close $out
+}
+
 # Setup slack at SS of every timing end, in ps.
 proc report_endpoint_slack {file} {
   set out [open $file w]

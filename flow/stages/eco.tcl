@@ -27,6 +27,7 @@ report_stage_timing extract_$mode
 if {$mode eq "func"} {
   report_net_capacitance $report_dir/extracted_capacitance.tsv
   report_endpoint_slack $report_dir/extracted_setup_slack.tsv
+  report_worst_paths $report_dir/extracted_setup_paths.tsv 1000
 }
 
 set misses 0

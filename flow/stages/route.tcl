@@ -39,7 +39,9 @@ check_antennas
 # ------------------------------------------------------------------------------
 # Global-route reports
 # ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
+# The estimate is kept as SPEF, so that later analyses time exactly what
+# this stage timed.
+estimate_parasitics -global_routing -spef_file $report_dir/grt.spef
 report_stage_timing grt
 report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths_grt.rpt
 report_checks -path_delay min -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/hold_paths_grt.rpt

@@ -1,0 +1,65 @@
+# ==============================================================================
+# retime_paths.tcl : worst extracted paths timed again on the estimate
+# ==============================================================================
+# Opens the global-route database with the estimate that the route stage
+# timed it on, and times each path of eco/extracted_setup_paths.tsv again
+# through exactly its pins and transitions. Writes eco/path_slack.tsv.
+
+source flow/$::env(BLOCK)/setup.tcl
+open_stage grt
+set ::clock_tree_built 1
+read_sdc $::block(sdc)
+
+# The route stage wrote its estimate as SPEF, since a new estimate from the
+# saved guides differs from it by up to 6 ps at an end.
+read_spef -corner ss $::block(build)/route/grt_ss.spef
+read_spef -corner ff $::block(build)/route/grt_ff.spef
+
+proc pin_or_port {name} {
+  if {[string first / $name] >= 0} {
+    return [get_pins $name]
+  }
+  return [get_ports $name]
+}
+
+set edge_option {^ rise v fall}
+
+set paths [open $::block(build)/eco/extracted_setup_paths.tsv]
+gets $paths
+set out [open $::block(build)/eco/path_slack.tsv w]
+puts $out "rank\tendpoint\textracted_ps\testimated_ps\tstartpoint"
+set rank 0
+while {[gets $paths line] >= 0} {
+  lassign [split $line "\t"] extracted endpoint points
+  set points [split $points " "]
+  incr rank
+
+  # First point from, last point to, and every point between through
+  set options {}
+  set last [expr {[llength $points] - 2}]
+  for {set index 0} {$index <= $last} {incr index 2} {
+    set pin [pin_or_port [lindex $points $index]]
+    set edge [dict get $edge_option [lindex $points $index+1]]
+    if {$index == 0} {
+      lappend options -${edge}_from $pin
+    } elseif {$index == $last} {
+      lappend options -${edge}_to $pin
+    } else {
+      lappend options -${edge}_through $pin
+    }
+  }
+
+  set again [find_timing_paths -path_delay max -corner ss {*}$options]
+  if {[llength $again] != 1} {
+    error "path $rank to $endpoint: [llength $again] paths on the estimate instead of one"
+  }
+  set count [llength [get_property [lindex $again 0] points]]
+  if {$count != [llength $points] / 2} {
+    error "path $rank to $endpoint: $count points on the estimate instead of [expr {[llength $points] / 2}]"
+  }
+  set estimated [get_property [lindex $again 0] slack]
+  puts $out [format "%d\t%s\t%s\t%.1f\t%s" $rank $endpoint $extracted $estimated [lindex $points 0]]
+}
+close $paths
+close $out
+puts "Timed $rank paths again on the global-route estimate"
