@@ -14,7 +14,7 @@ NUM_BANKS ?= 5
 export BLOCK NUM_BANKS BUILD
 
 .PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
-        check-floorplan-bad layer-rc picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
+        check-floorplan-bad layer-rc route-compare picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
         clean-flow FORCE
 
 all: final
@@ -157,6 +157,32 @@ layer-rc: $(BUILD)/route/$(BLOCK).odb $(BUILD)/eco/$(BLOCK).odb
 	  --lengths $(RC_DIR)/estimate_lengths.tsv --out flow/tech/asap7_rc.tcl --source "$(RC_SOURCE)"
 
 # ------------------------------------------------------------------------------
+# Global against detailed routes
+# ------------------------------------------------------------------------------
+# Nets of the worst paths of each end whose estimated and extracted slacks
+# differ by over 25 ps, timed both ways, with their global and detailed
+# lengths by layer.
+COMPARE_DIR := build/route_compare
+
+route-compare: $(BUILD)/route/$(BLOCK).odb $(BUILD)/eco/$(BLOCK).odb
+	@mkdir -p $(COMPARE_DIR)
+	python3 scripts/route_compare.py ends --estimated-slack $(BUILD)/route/grt_setup_slack.tsv \
+	  --extracted-slack $(BUILD)/eco/extracted_setup_slack.tsv --out $(COMPARE_DIR)/ends.txt
+	PATH_PARASITICS=spef PATH_SPEF=$(BUILD)/eco/func.spef PATH_ENDS=$(COMPARE_DIR)/ends.txt \
+	  PATH_OUT=$(COMPARE_DIR)/paths_extracted.json $(PNR) flow/analysis/path_points.tcl > $(COMPARE_DIR)/paths.log 2>&1
+	PATH_PARASITICS=grt PATH_ENDS=$(COMPARE_DIR)/ends.txt \
+	  PATH_OUT=$(COMPARE_DIR)/paths_estimated.json $(PNR) flow/analysis/path_points.tcl >> $(COMPARE_DIR)/paths.log 2>&1
+	python3 scripts/route_compare.py nets --extracted-paths $(COMPARE_DIR)/paths_extracted.json \
+	  --estimated-paths $(COMPARE_DIR)/paths_estimated.json --out $(COMPARE_DIR)/nets.txt
+	for stage in grt route; do \
+	  ROUTES_STAGE=$$stage ROUTES_NETS=$(COMPARE_DIR)/nets.txt ROUTES_OUT=$(COMPARE_DIR)/$$stage.txt \
+	    $(PNR) flow/analysis/net_routes.tcl > $(COMPARE_DIR)/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/route_compare.py compare --extracted-paths $(COMPARE_DIR)/paths_extracted.json \
+	  --estimated-paths $(COMPARE_DIR)/paths_estimated.json --global-routes $(COMPARE_DIR)/grt.txt \
+	  --detailed-routes $(COMPARE_DIR)/route.txt --out $(COMPARE_DIR)/nets.tsv | tee $(COMPARE_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
 # Own checks of the layout
 # ------------------------------------------------------------------------------
 # Stage margins, the correlation of global-route estimates with extraction,
@@ -174,7 +200,7 @@ CORRELATE = python3 scripts/correlate.py \
 PATH_SLACK := $(BUILD)/eco/path_slack.tsv
 
 $(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_paths.tsv $(BUILD)/route/grt_ss.spef \
-                      flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
+                      $(BUILD)/route/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
 
 $(PATH_SLACK): $(STAMPS)/retime.sha
 	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)

@@ -173,8 +173,10 @@ own count of tracks misses, measured on the routed layout of run 011 by
 the macros and the M7 reservation. The cuts cover what it cannot see: the
 detailed router filled at most about 90% of the free tracks of M2 to M5 in
 the densest squares (85% of M6, 96% of M7), and the cells' pin pads take
-6% of M2. The cuts are therefore 0.16 on M2, 0.10 on M3 to M5, 0.15 on M6
-and 0.05 on M7.
+6% of M2. The cuts are therefore 0.16 on M2, 0.10 on M3 and M5 and 0.05
+on M7. M4 and M6 are not cut, because the router takes whole tracks from
+each gcell edge, and one track of M4 (8%) or M6 (11%) is more than the
+densest squares of run 014 left empty (7% and 9%).
 
 Each bank's logic needs about 1.3 channels of rows, so part of it lies
 outside its tile, and the words of a bank whose logic lies beyond its

@@ -43,9 +43,10 @@ place       timing-driven global placement at a density of 0.70, scan stitching 
             buffers, electrical repair, setup repair to the placement margin, SLVT cap
 cts         clock trees, chains cut again in tree order, electrical repair, setup repair, and hold
             repair that may spend setup only down to the clock-tree margin
-route       global route with the layer adjustments, setup and hold repair, incremental global route
-            and antenna repair, saved as ``grt``, then detailed routing, which is refused while setup
-            misses by more than 10 ps
+route       clock extraction on a trial detailed route that is taken back, global route with the
+            layer adjustments, setup and hold repair with the clock nets on their extraction,
+            incremental global route and antenna repair, saved as ``grt``, then detailed routing, which
+            is refused while setup misses by more than 10 ps
 eco         for the functional mode and then the shift mode, extraction and timing at SS and FF, and
             where a check misses, repair with no margin and the touched nets routed again
 final       fill, final database and netlist, extraction and timing
@@ -68,9 +69,10 @@ place                        timing.tsv, setup_paths.rpt, setup_ends.rpt
 cts                          timing.tsv, setup_paths.rpt, hold_paths.rpt
 grt                          timing.tsv
 route                        congestion.rpt, congestion_repaired.rpt, setup_paths_grt.rpt, hold_paths_grt.rpt,
-                             grt_capacitance.tsv, grt_setup_slack.tsv, drc.rpt
+                             grt_capacitance.tsv, grt_setup_slack.tsv, clock.spef, grt_ss.spef, grt_ff.spef,
+                             drc.rpt
 eco                          MODE.spef, MODE_eco.spef, hold_paths_MODE.rpt, extracted_capacitance.tsv,
-                             extracted_setup_slack.tsv, drc.rpt
+                             extracted_setup_slack.tsv, extracted_setup_paths.tsv, path_slack.tsv, drc.rpt
 extract_MODE, eco_MODE       timing.tsv
 final                        casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt, hold_paths.rpt
 ===========================  =================================================================================
@@ -103,6 +105,7 @@ own-checks       the stage margins, the global-route estimate against extraction
                  threshold, utilization and M7 targets on the routed DEF, each of which must fail once on a
                  broken copy in ``own-checks-bad``
 layer-rc         the wire RC table of the estimates (section 6)
+route-compare    global against detailed routes of the data nets on the worst paths (section 7)
 pictures         the placed and final layouts and the routed wires, drawn from the DEF files, and the
                  congestion map from the global router's report
 ci-flow          the flow through detailed routing, the gate of the routed layout against the pending list,
@@ -221,8 +224,9 @@ tap_distance                    25 um                       keeps each cell with
 macro_row_halo                  2 um each way               taps and end caps fit beside a macro
 pin_layers_*                    M4 and M6 east and west,    none written (CASEMENT-SRE floorplan and clocking
                                 M5 north and south          specification, section 4)
-grt_adjustment                  M2 0.16, M3 to M5 0.10,     free tracks that the detailed router cannot use and the     yes
-                                M6 0.15, M7 0.05            global router does not see
+grt_adjustment                  M2 0.16, M3 and M5 0.10,    free tracks that the detailed router cannot use and the     yes
+                                M4 and M6 none, M7 0.05     global router does not see, and one track a gcell edge
+                                                            is more than M4 and M6 need
 signal_layers, clock_layers     M2 to M7, M4 to M7          M8 and M9 carry only the supply mesh
 reserved_layer, reserved_every  every third M7 track        kept for the top level's buses
 reserve_tracks                  10 nm blockage on each      the narrow blockage keeps the via landings on the
@@ -252,7 +256,13 @@ The router adjustments were measured on a routed layout of this block by
 router already takes out the supply wires, the macros and the M7
 reservation. It does not see the detailed router's packing limit, which left
 about a tenth of the free tracks empty in the densest 1% of 2.16 um squares
-(15% on M6, 4% on M7), nor the cells' pin pads on M2 (6%). The removal of
+(4% on M7), nor the cells' pin pads on M2 (6%). The router takes whole
+tracks from each 0.57 um gcell edge, so the smallest cut costs one of about
+twelve M4 tracks (8%) or nine M6 tracks (11%), while the densest squares of
+run 014 left 7% of M4 and 9% of M6 empty. M4 and M6 are therefore not cut.
+The stacks under the M9 straps take M6 tracks where they cross a channel
+mouth, and there the rounded-off track left the global routes of run 014
+one track short on 8 edges. The removal of
 supply stacks from the reserved tracks is described in the CASEMENT-SRE
 floorplan and clocking specification, section 5.1.
 
@@ -394,9 +404,50 @@ The cut values, from the routed vias, are 17.2, 17.0, 17.1, 11.7, 11.7 and
 8.1 ohm for V1 to V6. Placement prices signal wires at 20.6 ohm/um and
 0.179 fF/um, and clock wires at 22.7 ohm/um and 0.178 fF/um. The clock
 trunks remain about 17% heavier in the estimate than in extraction, since
-they run among fewer neighbours than the signal nets of the fit.
+they run among fewer neighbours than the signal nets of the fit, so the
+global-route stage times them on their extraction (section 7).
 
 The table holds this layout's layer shares, detours and via counts, so a
 block that inherits the flow must make it again from its own routed layout.
 The table is an input of every layout stage, and a new table therefore
 runs the flow again from the floorplan.
+
+7 Estimate against extraction
+=============================
+
+The specification holds the global-route estimate to extraction in two
+figures: the median capacitance of the nets over 20 um within 10%, and the
+slack of the 1,000 worst setup paths within 25 ps. ``scripts/correlate.py``
+measures both in ``make own-checks``.
+
+The route stage keeps the estimate that it timed as SPEF
+(``route/grt_ss.spef`` and ``grt_ff.spef``), because a new estimate from the
+saved guides differs from it by up to 6 ps at an end. The ECO stage writes
+the 1,000 worst setup paths of the functional extraction at SS, each with
+every pin and transition, to ``eco/extracted_setup_paths.tsv``.
+``flow/analysis/retime_paths.tcl`` then opens the global-route database with
+the stage's estimate and times each path again through exactly those pins
+and transitions, into ``eco/path_slack.tsv``. The check passes or fails on
+the difference of each path. The worst slack of each end in each timing is
+printed beside it as a note, since there the two timings may compare
+different paths. The JSON path reports of ``flow/analysis/path_points.tcl``
+read the same estimate, so the per-end figure of
+``scripts/slack_breakdown.py`` counts as the check does.
+
+The wire table is fitted to signal nets, and it priced the clock trunks,
+which run at double spacing among fewer neighbours, about 17% heavy. That
+put 22 to 27 ps on each of the launch and capture clocks (CASEMENT-SRE run
+014). The route stage therefore times the clock nets at global route on
+their extraction from a trial detailed route of the whole design, which is
+taken back before the signals are routed again (``route/clock.spef``).
+Every full estimate is followed by the clock SPEF, and repair re-estimates
+only the nets that it changes. Clock wires routed and extracted ahead of
+the signals came out about 40% light, since the wires beside, above and
+below them were still missing, and keeping such pre-routed clock wires in
+the layout made the slack correlation worse (CASEMENT-SRE run 016).
+
+``make route-compare`` compares the global and detailed routes of the data
+nets on the worst paths of each end that differs by more than 25 ps: length
+by layer and vias (``scripts/route_compare.py``, with
+``flow/analysis/net_routes.tcl``). ``scripts/clock_arrivals.py`` gives the
+launch and capture clock differences from two JSON path reports.

@@ -82,7 +82,7 @@ bank 0's flushed SRAM. The congestion map of the delivered route is
 report, since a second global route in OpenROAD for the picture had not
 ended after 30 minutes.
 
-The router reports 445 further markers that it does not count (DRT-9916),
+The router reports 445 further markers that it does not count in its total,
 the first a metal spacing on M7, between the supply stacks and the 10 nm
 blockages of the reserved M7 tracks. Blockages are not drawn in the GDS.
 

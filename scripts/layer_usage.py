@@ -116,6 +116,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--core", nargs=4, type=float, required=True, help="core box in um")
+    parser.add_argument("--region", nargs=4, type=float, action="append", default=[],
+                        help="box in um over the rows reported on its own, once per box")
     args = parser.parse_args()
 
     text, die, tracks, vias = parse(args.def_file)
@@ -124,7 +126,7 @@ def main():
         print(f"FAIL  no tracks for {missing}")
         return 1
 
-    # Regions: 0 die margin, 1 rows, 2 macros
+    # Regions: 0 die margin, 1 rows, 2 macros, 3 the boxes asked for
     core = [int(v * 1000) for v in args.core]
     macros = []
     for name, master, x, y in re.findall(r"\n\s*- (\S+) (fakeram7_64x256|fakeregfile_64x64) .*?\( (\d+) (\d+) \)", text):
@@ -145,6 +147,8 @@ def main():
             view.mark(x0, y0, x1, y1, 2, halo=False)
             if layer in MACRO_OBS[master]:
                 raster.mark(x0, y0, x1, y1, obstruction)
+        for box in args.region:
+            view.mark(*[int(v * 1000) for v in box], 3, halo=False)
         regions[layer] = view.grid
 
     blockages = text[text.index("\nBLOCKAGES "):text.index("END BLOCKAGES")]
@@ -158,7 +162,7 @@ def main():
           f"{'pads':>6s} {'p90':>6s} {'p99':>6s} {'max':>6s}  (shares of track length; used, pin pads and the percentiles of free tracks)")
     for layer, raster in rasters.items():
         grid = raster.grid
-        for code, label in ((1, "rows"), (2, "macros"), (0, "margin")):
+        for code, label in ((1, "rows"), (2, "macros"), (0, "margin"), (3, "boxes")):
             mask = regions[layer] == code
             total = mask.sum()
             if total == 0:

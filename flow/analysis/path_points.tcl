@@ -17,12 +17,14 @@ set ::clock_tree_built 1
 read_sdc $::block(sdc)
 set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
 
-# The global-route estimate is the one that the route stage wrote, unless
-# PATH_RC gives another wire table to estimate with. A new estimate from the
+# The global-route estimate is the one that the route stage wrote, with its
+# clock nets extracted, unless PATH_RC gives another wire table to estimate
+# with. A new estimate from the
 # saved guides differs from the stage's by up to 6 ps at an end.
 if {$parasitics eq "grt" && ![info exists ::env(PATH_RC)]} {
   read_spef -corner ss $::block(build)/route/grt_ss.spef
   read_spef -corner ff $::block(build)/route/grt_ff.spef
+  read_spef $::block(build)/route/clock.spef
 } elseif {$parasitics eq "grt"} {
   source $::env(PATH_RC)
   if {[info exists ::env(PATH_SPEF_OUT)]} {

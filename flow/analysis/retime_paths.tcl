@@ -11,9 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::block(sdc)
 
 # The route stage wrote its estimate as SPEF, since a new estimate from the
-# saved guides differs from it by up to 6 ps at an end.
+# saved guides differs from it by up to 6 ps at an end, and timed the clock
+# nets on their extraction.
 read_spef -corner ss $::block(build)/route/grt_ss.spef
 read_spef -corner ff $::block(build)/route/grt_ff.spef
+read_spef $::block(build)/route/clock.spef
 
 proc pin_or_port {name} {
   if {[string first / $name] >= 0} {

@@ -51,8 +51,12 @@ if {$misses} {
   report_stage_timing eco_$mode
 } elseif {$mode eq "func"} {
   puts "ECO: $mode met at SS and FF, the routed database is kept"
+  # The copy keeps the routed database's date, which make would take for an
+  # ECO older than its inputs, so it is dated now.
   foreach suffix {odb def} {
-    file copy -force $::block(build)/route/$::block(name).$suffix $report_dir/$::block(name).$suffix
+    set copy $report_dir/$::block(name).$suffix
+    file copy -force $::block(build)/route/$::block(name).$suffix $copy
+    file mtime $copy [clock seconds]
   }
 } else {
   puts "ECO: $mode met at SS and FF"

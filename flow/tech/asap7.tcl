@@ -84,9 +84,16 @@ set ::tech(pin_layers_vertical)   {M5}
 # measured on the routed layout by scripts/layer_usage.py. The router already
 # takes out the supply wires, the macros and the M7 reservation. What it does
 # not see are the detailed router's packing limit, which left about a tenth
-# of the free tracks empty in the densest 1% of 2.16 um squares (M6 15%,
-# M7 4%), and the pin pads of the cells on M2 (6%).
-set ::tech(grt_adjustment) {M2 0.16 M3 0.10 M4 0.10 M5 0.10 M6 0.15 M7 0.05}
+# of the free tracks empty in the densest 1% of 2.16 um squares (M7 4%), and
+# the pin pads of the cells on M2 (6%).
+#
+# M4 and M6 are not cut. The router takes whole tracks from a gcell edge,
+# which holds about twelve M4 or nine M6 tracks, so the smallest cut costs
+# 8% of M4 and 11% of M6 (0.15 cost two M6 tracks). The densest 1% of squares
+# left 7% of M4 and 9% of M6 empty (run 014). Where the stacks under an M9
+# strap cross a channel mouth, the rounded-off M6 track was the one the
+# global routes lacked.
+set ::tech(grt_adjustment) {M2 0.16 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.05}
 
 # Signals route on M2 to M7; M8 and M9 carry only the supply mesh.
 set ::tech(signal_layers) M2-M7

@@ -14,18 +14,21 @@ messages and 15 SRAMs.
 **Status: not signed off.** The last whole run (run 014, commit `bf2ead0`, from a
 fresh clone with an empty build folder) gave `SIGNOFF PASS casement_sre: 29 passed`,
 and the release run on the same build (run 015) gave `SIGNOFF PASS
-casement_sre: 30 passed`. Every project check passed but the slack
-correlation between global route and extraction (18 of the 1,000 worst
-ends differ by more than 25 ps). That miss and 8 global-route edges over
-the router's reduced capacity stand in `signoff/pending`, each after three
-attempts (run 012), so release 1.0 is the best routed database, not signed
-off.
+casement_sre: 30 passed`. Run 016 then changed the route stage: the clock
+nets are timed on their extraction at global route, and the router no
+longer cuts M4 and M6. Its layout has no global-route edge over the
+router's reduced capacity, and the slack correlation between global route
+and extraction, now measured path by path, still misses (25 of the 1,000
+worst paths differ by more than 25 ps). That miss stands in
+`signoff/pending` after four attempts (runs 012 and 016). No whole run of
+this flow has been made yet.
 
 ## Targets and results
 
 The figures come from run 014, the whole sign-off run of commit
 `bf2ead0` from a fresh clone with an empty `build/`, unless the table
-names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
+names another run. Run 016 (trial 8) is the build of the current flow,
+from which the layout rows marked 016 come. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
 10% on the SRAMs, whose Liberty is typical only, so every path through an
 SRAM is an estimate.
 
@@ -34,7 +37,7 @@ SRAM is an estimate.
 | clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +57.9 / +159.1 / +213.6 ps | sign-off, slack |
 | hold at SS / TT / FF, both modes | 8 ps uncertainty | +28.7 / +15.4 / +9.9 ps | sign-off, slack |
 | scan shift at 100 MHz, setup at SS | 10 ns | +4.49 ns | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +43.6, +58.2 ps | own check |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +41.5, +45.8 ps (016) | own check |
 | port budgets, drivers, loads, clock skew | locked limits | met (port skew 19 ps) | sign-off, sdc and clocks |
 | outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.0% final; die 45,539 um2 | sign-off, goals and placement |
 | pin sides, macro orientation, chains | floorplan plan | met | own checks |
@@ -43,9 +46,9 @@ SRAM is an estimate.
 | static IR drop | 2.5% per rail | 1.67% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
 | SLVT share | at most 25% | 3.6% | own check |
-| global-route capacitance against extraction | median within 10% | 1.064 (11,417 nets over 20 um) | own check |
-| slack against extraction, 1,000 worst | within 25 ps | **18 ends over** (median +5.9, largest +33.7 ps; best 5 in run 013) | own check |
-| global-route overflow | no edge over the reduced capacity | **8 edges** by one track (best 2 in run 013) | router |
+| global-route capacitance against extraction | median within 10% | 1.064 (11,415 nets over 20 um; 016) | own check |
+| slack against extraction, 1,000 worst paths | within 25 ps | **25 paths over** (median -4.5, largest -43.4 ps; by end 19, largest -42.8 ps; 016) | own check |
+| global-route overflow | no edge over the reduced capacity | 0 edges (016, also at densities 0.68 and 0.72) | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
 | placed instances | about 80,000 | 81,345 placed cells and 15 macros | sign-off, placement |
@@ -75,9 +78,19 @@ hand-off views (LEF abstract, Liberty at SS, TT and FF, resolved SDC of each
 mode, netlist, SPEF, GDS) with their checks; the integration notes and the
 flow document.
 
-Open, each in `signoff/pending`:
-- the slack correlation between global route and extraction (18 of 1,000 ends; run 012 gives the causes: data paths through crowded areas, whose global routes bend, and clock trunks that the estimate prices 17% heavy; the run 014 record shows that exact clock arrivals would still leave 8 ends over, and that 7 of the ends over change their worst path between the two timings);
-- 8 global-route edges over the router's reduced capacity by one track each, where bank 0's channel opens into the south band (none over the track count, no router violation).
+Open, in `signoff/pending`: the slack correlation between global route
+and extraction (25 of the 1,000 worst paths in run 016). The clock nets now
+have their extracted values at global route (launch and capture within
+0.1 ps at the median), and the global routes match the detailed routes in
+length, so the misses are data nets whose capacitance per um follows their
+neighbours: light in the crowded channels and heavy over the SRAMs, which
+one value per layer cannot give (run 016). Holding each bank's logic to its
+own tiles kept the banks in place but made the correlation and the
+overflow worse.
+
+Closed in run 016: the global-route overflow (0 edges, from 8), since the
+router takes whole tracks from each gcell edge and no longer cuts M4 and
+M6.
 
 One mutant survives (bank 1's release-queue count); a proof shows it changes nothing at the bank's ports (review table, row M1).
 
@@ -118,8 +131,9 @@ steps.
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode |
 | `make view-checks` | abstract, hand-off SDC, timing-model and clock-insertion checks of the views |
 | `make signoff` | the whole flow, the sign-off command, then the project's own checks |
-| `make own-checks` | stage margins, correlation of estimates with extraction, floorplan, scan and M7 checks |
+| `make own-checks` | stage margins, correlation of estimates with extraction (the 1,000 worst extracted paths timed again on the estimate), floorplan, scan and M7 checks |
 | `make layer-rc` | refits the estimates' wire RC to the routed layout (by hand; see the flow document) |
+| `make route-compare` | global against detailed routes of the data nets on the worst paths that miss the slack correlation |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make scan-flush`, `make xprop`, `make equiv`, `make random-start` | scan shift, four-state reset, equivalence and random-start checks |
 | `make pictures` | layout, routed and congestion pictures from the DEF files |
