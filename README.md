@@ -9,7 +9,7 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Delivered layout (run 014): SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
+![Layout of run 016: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
 **Status: not signed off.** The last whole run (run 014, commit `bf2ead0`, from a
 fresh clone with an empty build folder) gave `SIGNOFF PASS casement_sre: 29 passed`,
