@@ -112,6 +112,14 @@ Where extraction was slower (flush words and PSN registers) the nets lie in
 crowded channels, 0% to 12% longer when routed and 8% to 44% heavier. One
 value per layer cannot price both.
 
+On trial 8, 21 of the 25 paths over are slower in extraction: 9 into the
+SACK builders' head entries from the placed commit pointers, 8 into flush
+words from the PSN and command registers, 3 into bank 4's release queue
+from its scanner and 1 into a placed-side register of bank 0. These are the
+wide fan-outs of the banks, laid in the crowded channels and the south
+band. The 4 faster ones start at bank 1's scanner and end at its flushed
+SRAM's address and the registers beside it.
+
 The 8 edges over of run 014 lie in gcell columns under M9 straps, whose via
 stacks take M6 tracks where they cross a channel mouth. The router takes
 whole tracks from each 0.57 um gcell edge, about nine on M6 and twelve on

@@ -42,3 +42,10 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 014,final,5,58.2,0.0,10.0,8,0,28830,81345,bf2ead0,fresh clone; M7 reservation clears stacks within spacing; ECO hold margin 5 ps (103 buffers, none in shift)
 014,signoff,5,57.9,0.0,9.9,8,0,28830,81345,bf2ead0,whole run SIGNOFF PASS 29 checks; own slack correlation fails (18 ends); CI 12 passed
 015,release,5,57.9,0.0,9.9,8,0,28830,81345,b5517e1,signoff run --release on the run 014 build: SIGNOFF PASS 30 checks (record 19 of 19); release 1.0 not signed off (two pending rows)
+016,final,5,46.8,0.0,9.2,4,0,,,5713153+,trial 5: clock nets on a trial extraction at global route; by path 28 of 1000 over 25 ps (largest -67.9)
+016,final,5,47.8,0.0,,0,0,,,5713153+,trial 7: clock nets routed ahead and kept, M4 and M6 not cut; 74 paths over
+016,final,5,37.6,0.0,,0,0,,,5713153+,trial 9: trial 8 with the wire table refitted on it; 28 paths over
+016,final,5,51.6,0.0,12.2,0,0,,,5713153+,trial 10: trial 8 at density 0.68; 21 paths over
+016,final,5,32.9,0.0,11.9,0,0,,,5713153+,trial 11: trial 8 at density 0.72; 36 paths over
+016,final,5,11.8,0.0,7.5,35,0,,,f8a4c3e+,trial 13: bank regions in placement at density 0.70; 437 ends over
+016,final,5,45.8,0.0,9.2,0,0,28845,81694,d03ad7b,trial 8: clock nets on their extraction at global route and M4 and M6 not cut; 25 of 1000 paths over 25 ps (median -4.5 ps)
