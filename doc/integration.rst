@@ -19,8 +19,9 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is that of run 014 (commit ``bf2ead0``); run 010 is the earlier
-layout that run 011 signed off. ``make views`` writes the views of the
+layout is that of run 017 (commit ``3ec3c72``). Its placement and clock
+trees are those of run 014 (commit ``bf2ead0``), and only its routes
+differ; run 010 is the earlier layout that run 011 signed off. ``make views`` writes the views of the
 current layout, and ``make view-checks`` measures the figures of sections
 3, 6, 7 and 8.2 again.
 
@@ -60,25 +61,25 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 014). The least figure is taken from the early arrivals and the
+delivered layout (run 017). The least figure is taken from the early arrivals and the
 greatest from the late ones, as the timing models give them. Skew is the
 greatest less the least.
 
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 14557  308.7       358.7          50.0
-SS      clk_core  SRAM clock pins           10     176.6       316.8          140.2
-SS      clk_core  register file clock pins  5      329.3       355.2          25.9
-SS      clk_cfg   registers                 79     53.3        57.0           3.6
-TT      clk_core  registers                 14557  224.9       269.9          45.0
-TT      clk_core  SRAM clock pins           10     133.9       235.7          101.8
-TT      clk_core  register file clock pins  5      239.8       261.9          22.1
-TT      clk_cfg   registers                 79     39.8        42.6           2.8
-FF      clk_core  registers                 14557  176.6       219.4          42.9
-FF      clk_core  SRAM clock pins           10     109.0       188.7          79.7
-FF      clk_core  register file clock pins  5      188.1       209.4          21.3
-FF      clk_cfg   registers                 79     32.2        34.4           2.2
+SS      clk_core  registers                 14557  307.1       358.8          51.7
+SS      clk_core  SRAM clock pins           10     174.4       317.1          142.6
+SS      clk_core  register file clock pins  5      328.7       353.3          24.5
+SS      clk_cfg   registers                 79     53.3        57.1           3.7
+TT      clk_core  registers                 14557  223.6       270.7          47.1
+TT      clk_core  SRAM clock pins           10     131.8       235.8          104.0
+TT      clk_core  register file clock pins  5      239.3       260.2          20.9
+TT      clk_cfg   registers                 79     39.9        42.7           2.8
+FF      clk_core  registers                 14557  175.5       220.2          44.6
+FF      clk_core  SRAM clock pins           10     107.1       188.7          81.6
+FF      clk_core  register file clock pins  5      187.7       207.8          20.1
+FF      clk_cfg   registers                 79     32.2        34.4           2.3
 ======  ========  ========================  =====  ==========  =============  =========
 
 The SRAMs are clocked about one buffer stage before the registers around
@@ -154,28 +155,28 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 014 layout these are
-``g_bank[1].u_bank.u_placement_queue.u_queue.entry[2][18]$_DFFE_PP_/CLK``
+that mean (``-reference_pin``). In the run 017 layout these are
+``g_bank[0].u_bank.u_release_queue.out_data[44]$_DFFE_PP_/CLK``
 for ``clk_core`` in func mode,
-``g_bank[4].u_bank.u_scanner.s3_psn[12]$_DFF_P_/CLK`` for ``clk_core`` in
-shift mode and ``u_cfg_cdc.hold_wdata[16]$_DFFE_PP_/CLK``
+``g_bank[4].u_bank.u_scanner.s3_base[15]$_DFF_P_/CLK`` for ``clk_core`` in
+shift mode and ``u_cfg_cdc.cfg_rdata[16]$_DFFE_PP_/CLK``
 for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
 with that under the project's SDC, on the delivered layout's netlist and
-extraction (run 014, ``make check-handoff-sdc``). The shift mode holds both resets
+extraction (run 017, ``make check-handoff-sdc``). The shift mode holds both resets
 inactive, as its constraints have since commit ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +54.316              +54.316              +29.382              +29.382
-shift   +4497.761            +4497.761            +29.382              +29.382
+func    +59.050              +59.050              +32.954              +32.954
+shift   +4519.829            +4519.829            +32.954              +32.954
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout differ from these by a few ps (run 014).
+same layout differ from these by a few ps (run 017).
 
 7 Timing models
 ===============
@@ -201,7 +202,7 @@ constraints do, by 5% early and late.
 The reset pins carry a setup arc against their clock, since a model
 cannot hold the block's own bound on them (one period from the pin,
 regardless of clock latency). The area in the models is that of the cells
-(28,608 um2), not that of the die, which the abstract gives.
+(28,248 um2), not that of the die, which the abstract gives.
 
 7.2 Comparison with the block
 -----------------------------
@@ -212,51 +213,51 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 014, ``make compare-models``). Setup and hold are the requirements at the
+(run 017, ``make compare-models``). Setup and hold are the requirements at the
 pin, counted from the clock edge at the block's clock pin. The insertion
 rows carry the 5% derate.
 
 =========================  ============  ===============  ===============  ===============
 Figure                     Group         SS model / diff  TT model / diff  FF model / diff
 =========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      -19.1 / 0.3      -29.7 / 0.2      -30.3 / 0.2
-input setup                ``plc_``      -7.4 / 0.3       -27.7 / 0.2      -33.9 / 0.2
-input setup                ``fls_``      -17.8 / 0.7      -26.1 / 0.5      -26.5 / 0.4
-input setup                ``sack_``     112.8 / 0.3      61.4 / 0.2       43.5 / 1.4
-input setup                ``rsp_``      30.4 / 0.3       6.5 / 4.1        -0.8 / 2.9
-input setup                ``cfg_``      63.2 / 0.0       37.9 / 0.0       24.4 / 0.0
-input setup                ``scan_``     202.8 / -0.2     135.3 / 0.1      92.8 / 0.1
+input setup                ``arr_``      6.8 / 0.3        -14.8 / 0.2      -20.5 / 0.2
+input setup                ``plc_``      26.4 / 0.3       -5.4 / 0.3       -16.8 / 0.2
+input setup                ``fls_``      -23.5 / 0.7      -30.2 / 0.5      -29.5 / 0.5
+input setup                ``sack_``     90.7 / 0.3       50.0 / 2.1       36.4 / 0.9
+input setup                ``rsp_``      27.4 / 1.0       6.5 / 4.1        -0.8 / 2.9
+input setup                ``cfg_``      80.9 / 0.0       49.2 / 0.0       32.3 / 0.0
+input setup                ``scan_``     173.6 / 0.2      116.4 / 0.1      80.3 / 0.1
 input setup                ``rst_``      16.5 / 0.0       5.4 / 0.0        2.3 / 0.0
-input hold                 ``arr_``      242.7 / 4.9      188.3 / 1.1      157.3 / 0.6
-input hold                 ``plc_``      246.9 / 1.2      191.8 / 0.9      158.7 / 0.5
-input hold                 ``fls_``      245.6 / 16.2     190.7 / 10.7     158.1 / 8.1
-input hold                 ``sack_``     205.7 / 6.0      160.8 / 4.4      135.3 / 1.3
-input hold                 ``rsp_``      217.8 / 0.0      171.8 / 0.0      145.4 / 0.0
-input hold                 ``cfg_``      12.8 / 0.6       15.7 / 0.5       13.9 / 0.2
-input hold                 ``scan_``     261.2 / -0.2     188.2 / -0.1     152.6 / 0.1
-clock to output, latest    ``arr_``      526.8 / 0.2      373.2 / 0.1      285.9 / 0.1
-clock to output, latest    ``plc_``      542.7 / 0.2      382.9 / 0.1      292.1 / 0.1
-clock to output, latest    ``fls_``      528.1 / 0.2      375.7 / 0.3      288.3 / 0.2
-clock to output, latest    ``sack_``     634.5 / 0.6      448.0 / 0.4      341.0 / 0.3
-clock to output, latest    ``rsp_``      555.6 / 0.5      394.1 / 0.4      302.7 / 0.3
-clock to output, latest    ``cfg_``      258.5 / 0.2      173.7 / 0.1      126.0 / 0.1
-clock to output, latest    ``scan_``     652.6 / 0.6      478.4 / 0.8      378.2 / 0.3
-clock to output, earliest  ``arr_``      450.6 / -0.1     322.6 / -0.1     249.6 / -0.1
-clock to output, earliest  ``plc_``      462.4 / 0.0      330.8 / -0.1     255.0 / -0.1
-clock to output, earliest  ``fls_``      449.7 / 0.0      323.9 / -0.1     251.2 / -0.1
-clock to output, earliest  ``sack_``     430.3 / -0.5     312.1 / -0.4     244.1 / -0.1
-clock to output, earliest  ``rsp_``      439.6 / -0.2     317.6 / -0.1     248.4 / -0.1
-clock to output, earliest  ``cfg_``      185.4 / -0.1     127.9 / -0.1     95.0 / 0.0
-clock to output, earliest  ``scan_``     339.1 / -0.5     234.3 / -0.4     171.8 / -0.4
-insertion, min             ``clk_core``  167.8 / 0.1      127.2 / 0.0      103.5 / 0.0
-insertion, max             ``clk_core``  376.6 / 0.0      283.4 / 0.0      230.4 / 0.0
-insertion, min             ``clk_cfg``   50.7 / 0.0       37.8 / 0.0       30.6 / 0.0
-insertion, max             ``clk_cfg``   59.8 / 0.0       44.7 / 0.0       36.1 / 0.0
+input hold                 ``arr_``      257.1 / 8.6      198.9 / 4.9      164.6 / 2.1
+input hold                 ``plc_``      257.9 / 6.4      199.3 / 4.0      164.3 / 2.9
+input hold                 ``fls_``      256.9 / 21.8     199.8 / 13.4     164.8 / 9.7
+input hold                 ``sack_``     221.7 / 4.1      172.0 / 2.8      143.2 / 0.0
+input hold                 ``rsp_``      216.8 / 0.0      171.0 / 0.0      144.6 / 0.0
+input hold                 ``cfg_``      11.1 / 0.6       14.1 / 0.5       12.4 / 0.2
+input hold                 ``scan_``     266.0 / -0.2     192.6 / -0.1     157.5 / -0.1
+clock to output, latest    ``arr_``      530.2 / 0.2      375.5 / 0.1      287.6 / 0.1
+clock to output, latest    ``plc_``      550.0 / 0.2      387.6 / 0.1      295.6 / 0.1
+clock to output, latest    ``fls_``      528.7 / 0.2      376.4 / 0.3      288.9 / 0.2
+clock to output, latest    ``sack_``     643.3 / 0.6      453.1 / 0.4      344.2 / 0.3
+clock to output, latest    ``rsp_``      556.4 / 0.4      394.0 / 0.4      302.1 / 0.3
+clock to output, latest    ``cfg_``      260.4 / 0.2      174.8 / 0.1      126.7 / 0.1
+clock to output, latest    ``scan_``     651.8 / 0.5      480.3 / 0.8      381.8 / 0.3
+clock to output, earliest  ``arr_``      454.2 / -0.2     325.0 / -0.1     251.0 / -0.1
+clock to output, earliest  ``plc_``      467.9 / -0.1     334.9 / -0.1     257.9 / -0.1
+clock to output, earliest  ``fls_``      450.3 / -0.1     324.4 / -0.1     251.7 / -0.1
+clock to output, earliest  ``sack_``     428.7 / -0.5     310.5 / -0.4     242.7 / -0.3
+clock to output, earliest  ``rsp_``      438.7 / -0.2     316.2 / -0.1     246.8 / -0.1
+clock to output, earliest  ``cfg_``      186.1 / -0.1     128.4 / -0.1     95.3 / 0.0
+clock to output, earliest  ``scan_``     340.6 / -0.5     234.8 / -0.3     171.7 / -0.3
+insertion, min             ``clk_core``  165.8 / 0.1      125.3 / 0.0      101.8 / 0.0
+insertion, max             ``clk_core``  376.7 / 0.0      284.2 / 0.0      231.2 / 0.0
+insertion, min             ``clk_cfg``   50.7 / 0.0       37.9 / 0.0       30.6 / 0.0
+insertion, max             ``clk_cfg``   60.0 / 0.0       44.8 / 0.0       36.2 / 0.0
 =========================  ============  ===============  ===============  ===============
 
 Every figure agrees within 10 ps but the hold of the ``fls_`` inputs at
-SS (16.2 ps) and at TT (10.7 ps); in the run 010 layout these were 18.0
-and 11.3 ps. The models are
+SS (21.8 ps) and at TT (13.4 ps); in the run 014 layout these were 16.2
+and 10.7 ps, and in the run 010 layout 18.0 and 11.3 ps. The models are
 written by the router's timer, which takes the early delay of the two
 AO32x1 gates before the flush skid register lower than the sign-off timer
 (OpenSTA) does (20.2 and 19.4 ps against 28.1 and 34.0 ps at SS in the
@@ -313,7 +314,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 014) all 1,356
+of a reserved track, and in the delivered layout (run 017) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -347,7 +348,7 @@ the block's feed points to the block's share.
 =======
 
 The power of the block over the sign-off workload of 13.17 us was
-measured at TT by the sign-off command in run 014 on the delivered layout,
+measured at TT by the sign-off command in run 017 on the delivered layout,
 as given in the following table.
 
 =================  ===============
@@ -362,7 +363,9 @@ total              134.5
 
 The block draws this from its one supply. The following table gives each
 rail's mean current (the power over the supply voltage) and its static
-drop in the same run, with the M9 straps as the sources.
+drop in the same run, with the M9 straps as the sources. The mean drops
+were read in run 014, whose placement and grid are the same and whose
+worst drops were equal.
 
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
@@ -378,7 +381,7 @@ Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The chains of the
-delivered layout (run 014, ``make scan-flush``) are given in the following table.
+delivered layout (run 017, ``make scan-flush``) are given in the following table.
 
 =======================  ============  =====  =============
 Chains                   Registers     Flops  Polarity
