@@ -11,47 +11,43 @@ messages and 15 SRAMs.
 
 ![Layout of run 016: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** The last whole run (run 014, commit `bf2ead0`, from a
-fresh clone with an empty build folder) gave `SIGNOFF PASS casement_sre: 29 passed`,
-and the release run on the same build (run 015) gave `SIGNOFF PASS
-casement_sre: 30 passed`. Run 016 then changed the route stage: the clock
-nets are timed on their extraction at global route, and the router no
-longer cuts M4 and M6. Its layout has no global-route edge over the
-router's reduced capacity, and the slack correlation between global route
-and extraction, now measured path by path, still misses (25 of the 1,000
-worst paths differ by more than 25 ps). That miss stands in
-`signoff/pending` after four attempts (runs 012 and 016). No whole run of
-this flow has been made yet.
+**Status: not signed off.** The last whole run (run 017, commit `3ec3c72`,
+from a fresh clone with an empty build folder and the locked limits beside
+the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among
+them. Every project check passed but the slack correlation between global
+route and extraction: 25 of the 1,000 worst paths differ by more than
+25 ps. That miss stands in `signoff/pending` after four attempts (runs 012
+and 016), so release 1.1 is the best routed database, not signed off. The
+global-route overflow of release 1.0 is closed (0 edges, from 8).
 
 ## Targets and results
 
-The figures come from run 014, the whole sign-off run of commit
-`bf2ead0` from a fresh clone with an empty `build/`, unless the table
-names another run. Run 016 (trial 8) is the build of the current flow,
-from which the layout rows marked 016 come. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
+The figures come from run 017, the whole sign-off run of commit
+`3ec3c72` from a fresh clone with an empty `build/`, unless the table
+names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
 10% on the SRAMs, whose Liberty is typical only, so every path through an
 SRAM is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +57.9 / +159.1 / +213.6 ps | sign-off, slack |
-| hold at SS / TT / FF, both modes | 8 ps uncertainty | +28.7 / +15.4 / +9.9 ps | sign-off, slack |
-| scan shift at 100 MHz, setup at SS | 10 ns | +4.49 ns | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +41.5, +45.8 ps (016) | own check |
-| port budgets, drivers, loads, clock skew | locked limits | met (port skew 19 ps) | sign-off, sdc and clocks |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +61.8 / +162.3 / +216.3 ps | sign-off, slack |
+| hold at SS / TT / FF, both modes | 8 ps uncertainty | +32.6 / +18.0 / +11.9 ps | sign-off, slack |
+| scan shift at 100 MHz, setup at SS | 10 ns | +4.52 ns | sign-off, slack |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +41.5, +45.8 ps | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (port skew 17 ps) | sign-off, sdc and clocks |
 | outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.0% final; die 45,539 um2 | sign-off, goals and placement |
 | pin sides, macro orientation, chains | floorplan plan | met | own checks |
 | M7: one track in three kept empty | 1,356 tracks | 1,356 empty in the layout and open in the abstract | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
 | static IR drop | 2.5% per rail | 1.67% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
-| SLVT share | at most 25% | 3.6% | own check |
-| global-route capacitance against extraction | median within 10% | 1.064 (11,415 nets over 20 um; 016) | own check |
-| slack against extraction, 1,000 worst paths | within 25 ps | **25 paths over** (median -4.5, largest -43.4 ps; by end 19, largest -42.8 ps; 016) | own check |
-| global-route overflow | no edge over the reduced capacity | 0 edges (016, also at densities 0.68 and 0.72) | router |
+| SLVT share | at most 25% | 3.5% | own check |
+| global-route capacitance against extraction | median within 10% | 1.064 (11,415 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst paths | within 25 ps | **25 paths over** (median -4.5, largest -43.4 ps; by end 19, largest -42.8 ps) | own check |
+| global-route overflow | no edge over the reduced capacity | 0 edges (also at densities 0.68 and 0.72 in run 016) | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 81,345 placed cells and 15 macros | sign-off, placement |
+| placed instances | about 80,000 | 81,694 placed cells and 15 macros | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 100% and 99.3% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
@@ -79,41 +75,42 @@ mode, netlist, SPEF, GDS) with their checks; the integration notes and the
 flow document.
 
 Open, in `signoff/pending`: the slack correlation between global route
-and extraction (25 of the 1,000 worst paths in run 016). The clock nets now
+and extraction (25 of the 1,000 worst paths in run 017). The clock nets now
 have their extracted values at global route (launch and capture within
-0.1 ps at the median), and the global routes match the detailed routes in
-length, so the misses are data nets whose capacitance per um follows their
-neighbours: light in the crowded channels and heavy over the SRAMs, which
-one value per layer cannot give (run 016). Holding each bank's logic to its
-own tiles kept the banks in place but made the correlation and the
-overflow worse.
+0.1 ps at the median, from -26.5 and -22.1 ps in run 014), and the global
+routes match the detailed routes in length, so the misses are data nets
+whose capacitance per um follows their neighbours: light in the crowded
+channels and heavy over the SRAMs, which one value per layer cannot give
+(run 016). Holding each bank's logic to its own tiles kept the banks in
+place but made the correlation and the overflow worse.
 
-Closed in run 016: the global-route overflow (0 edges, from 8), since the
-router takes whole tracks from each gcell edge and no longer cuts M4 and
-M6.
+Closed in run 016 and held in run 017: the global-route overflow (0 edges,
+from 8), since the router takes whole tracks from each gcell edge and no
+longer cuts M4 and M6.
 
 One mutant survives (bank 1's release-queue count); a proof shows it changes nothing at the bank's ports (review table, row M1).
 
 ## Release
 
-Release 1.0 is the layout of run 014 (commit `bf2ead0`), handed over as
+Release 1.1 is the layout of run 017 (commit `3ec3c72`), handed over as
 the best routed database and **not signed off**. Later commits change only
-documents, run records and an analysis script; the RTL, constraints, flow,
-sign-off configuration and views are those of `bf2ead0`, and the pending
-list differs only in the wording of a reason.
+documents and run records.
 
-- `make signoff` from a fresh clone of `bf2ead0` with an empty `build/`
-  (run 014): the sign-off command gave SIGNOFF PASS, 29 checks; the
-  project's checks all passed but the slack correlation; exit 2.
-- `signoff run signoff/casement_sre.toml --release` on that build with the
-  checkout at `b5517e1` (run 015): SIGNOFF PASS, 30 checks, the record of
-  19 figures among them.
-- Open: the two rows of `signoff/pending` (slack correlation, global-route
-  overflow). A release allows nothing open, so these bars stay failed.
+- `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
+  `3ec3c72` with an empty `build/` and the locked limits beside the
+  checkout (run 017): the sign-off command gave SIGNOFF PASS, 30 checks,
+  the lock among them; the project's checks all passed but the slack
+  correlation; exit 2.
+- Open: the slack correlation row of `signoff/pending`. A release allows
+  nothing open, so that bar stays failed.
 - Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`,
   committed and proved equal to the rebuild; the GDS, netlist, SPEF of each
   corner and the hand-off SDC of each mode come from `make views` and are
   not committed. The integration notes give their use.
+
+Release 1.0 was the layout of run 014 (commit `bf2ead0`), with two rows
+open (slack correlation and global-route overflow); its release run
+(run 015) gave SIGNOFF PASS with 30 checks.
 
 ## Use
 
