@@ -50,3 +50,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 016,final,5,11.8,0.0,7.5,35,0,,,f8a4c3e+,trial 13: bank regions in placement at density 0.70; 437 ends over
 016,final,5,45.8,0.0,9.2,0,0,28845,81694,d03ad7b,trial 8: clock nets on their extraction at global route and M4 and M6 not cut; 25 of 1000 paths over 25 ps (median -4.5 ps)
 017,signoff,5,61.8,0.0,11.9,0,0,28845,81694,3ec3c72,whole run from a fresh clone SIGNOFF PASS 30 checks (lock among them); own slack correlation fails (25 of 1000 paths over 25 ps); no gcell edge over; CI 12 passed
+018,release,5,61.8,0.0,11.9,0,0,28845,81694,3ec3c72,signoff run --release on the run 017 build: SIGNOFF PASS 31 checks (lock and record 19 of 19 among them); release 1.1 not signed off (slack correlation pending)

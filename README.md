@@ -14,9 +14,10 @@ messages and 15 SRAMs.
 **Status: not signed off.** The last whole run (run 017, commit `3ec3c72`,
 from a fresh clone with an empty build folder and the locked limits beside
 the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among
-them. Every project check passed but the slack correlation between global
-route and extraction: 25 of the 1,000 worst paths differ by more than
-25 ps. That miss stands in `signoff/pending` after four attempts (runs 012
+them, and the release run on that build (run 018) gave `SIGNOFF PASS
+casement_sre: 31 passed`. Every project check passed but the slack
+correlation between global route and extraction: 25 of the 1,000 worst
+paths differ by more than 25 ps. That miss stands in `signoff/pending` after four attempts (runs 012
 and 016), so release 1.1 is the best routed database, not signed off. The
 global-route overflow of release 1.0 is closed (0 edges, from 8).
 
@@ -101,6 +102,9 @@ documents and run records.
   checkout (run 017): the sign-off command gave SIGNOFF PASS, 30 checks,
   the lock among them; the project's checks all passed but the slack
   correlation; exit 2.
+- `signoff run signoff/casement_sre.toml --release -j 4` on that build and
+  commit, with the locked limits beside the checkout (run 018): SIGNOFF
+  PASS, 31 checks, the lock and the record of 19 figures among them.
 - Open: the slack correlation row of `signoff/pending`. A release allows
   nothing open, so that bar stays failed.
 - Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`,
