@@ -14,7 +14,7 @@ NUM_BANKS ?= 5
 export BLOCK NUM_BANKS BUILD
 
 .PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
-        check-floorplan-bad layer-rc route-compare picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
+        check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
         clean-flow FORCE
 
 all: final
@@ -181,6 +181,22 @@ route-compare: $(BUILD)/route/$(BLOCK).odb $(BUILD)/eco/$(BLOCK).odb
 	python3 scripts/route_compare.py compare --extracted-paths $(COMPARE_DIR)/paths_extracted.json \
 	  --estimated-paths $(COMPARE_DIR)/paths_estimated.json --global-routes $(COMPARE_DIR)/grt.txt \
 	  --detailed-routes $(COMPARE_DIR)/route.txt --out $(COMPARE_DIR)/nets.tsv | tee $(COMPARE_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Slack differences by register group
+# ------------------------------------------------------------------------------
+# The worst extracted path of each of the 5,000 worst ends, timed again on the
+# estimate, grouped by start and end register with its wire share.
+GROUPS_DIR  := build/path_groups
+GROUP_PATHS ?= 5000
+
+path-groups: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/route/grt_ss.spef
+	@mkdir -p $(GROUPS_DIR)
+	PATH_COUNT=$(GROUP_PATHS) PATHS_DIR=$(GROUPS_DIR) $(PNR) flow/analysis/path_wires.tcl > $(GROUPS_DIR)/wires.log 2>&1
+	RETIME_IN=$(GROUPS_DIR)/extracted_paths.tsv RETIME_OUT=$(GROUPS_DIR)/path_slack.tsv \
+	  $(PNR) flow/analysis/retime_paths.tcl > $(GROUPS_DIR)/retime.log 2>&1
+	python3 scripts/path_groups.py $(GROUPS_DIR)/path_wires.tsv $(GROUPS_DIR)/path_slack.tsv \
+	  $(BUILD)/eco/extracted_capacitance.tsv $(BUILD)/route/grt_capacitance.tsv | tee $(GROUPS_DIR)/groups.txt
 
 # ------------------------------------------------------------------------------
 # Own checks of the layout

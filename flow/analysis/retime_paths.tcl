@@ -3,7 +3,8 @@
 # ==============================================================================
 # Opens the global-route database with the estimate that the route stage
 # timed it on, and times each path of eco/extracted_setup_paths.tsv again
-# through exactly its pins and transitions. Writes eco/path_slack.tsv.
+# through exactly its pins and transitions. Writes eco/path_slack.tsv, or
+# reads RETIME_IN and writes RETIME_OUT where those are given.
 
 source flow/$::env(BLOCK)/setup.tcl
 open_stage grt
@@ -26,9 +27,11 @@ proc pin_or_port {name} {
 
 set edge_option {^ rise v fall}
 
-set paths [open $::block(build)/eco/extracted_setup_paths.tsv]
+set in_file  [expr {[info exists ::env(RETIME_IN)] ? $::env(RETIME_IN) : "$::block(build)/eco/extracted_setup_paths.tsv"}]
+set out_file [expr {[info exists ::env(RETIME_OUT)] ? $::env(RETIME_OUT) : "$::block(build)/eco/path_slack.tsv"}]
+set paths [open $in_file]
 gets $paths
-set out [open $::block(build)/eco/path_slack.tsv w]
+set out [open $out_file w]
 puts $out "rank\tendpoint\textracted_ps\testimated_ps\tstartpoint"
 set rank 0
 while {[gets $paths line] >= 0} {
