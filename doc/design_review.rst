@@ -126,3 +126,42 @@ M1    low       Bit 1 of the release-queue count of bank 1     No RTL change. Th
                                                                bank that ignores the count overflows its      bench ``test=stress`` for a bank that ignores
                                                                release queue.                                 the count
 ====  ========  =============================================  =============================================  ==============================================
+
+6 Review of the map parts
+=========================
+
+The copies of the commit PSN and of the spare entry's valid bit (design
+specification, section 4.6) change the architecture, so they were reviewed
+by an engineer who had no part in them, with the requirements, the
+specification and the change. The review covered the wider form of trial A
+of run 019, which also copied the update PSN, the bypass select and the
+command PSN. It proved that bank equal to the committed one at its ports
+and at the pins of its memories and clock gates, from a zero start with
+reset, scan mode and every input free, and proved that every copy equals
+its register once reset has been seen, from any start. Both proofs failed
+on a copy loaded from the wrong bits or under the wrong enable, and the
+first one proved the delivered bank equal to the committed one as well.
+The findings and their coverage are listed below.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+C1    high      Case tried and not found: a copy that differs  The copies load from the same source, in the   bench, every run (the copy assertions and the
+                from its register while in use, for example    same cycle and under the same reset as their   SACK checks both fail); fault
+                one loaded a cycle late, from other bits or    registers; assertions check each copy in       ``c1_stale_commit_copy``
+                without its reset.                             every cycle after reset.
+C2    high      The copy assertions of trial A compared with   Case equality in the copy assertions. The      ``make xprop-rtl`` and the four-state bench
+                ``==``, so in four-state runs they fired on    delivered copies' sources are never unknown    runs; no fault, since ``==`` in the delivered
+                PSN registers still unknown from an empty      after reset.                                   assertions fails no run
+                queue head (xprop and all 12 four-state bench
+                runs failed).
+C3    medium    Trial A's check block named registers ahead    The delivered block stands after every name    elaboration with slang (run 019)
+                of their declarations, which slang refuses,    that it uses.
+                so no formal tool could read the assertions.
+C4    low       Four fault patches applied only at offsets of  Hunk headers regenerated for the new lines.    sign-off fault check
+                up to 61 lines.
+C5    low       The package comment and the specification      Both name only the copies that were kept and   design specification, section 4.6
+                claimed that no register drove a whole word,   the fan-outs that remain.
+                while the duplicate read, the bypass and the
+                command select still did.
+====  ========  =============================================  =============================================  ==============================================

@@ -210,7 +210,33 @@ entries E and L and to the update's own request. It releases at most one
 response per update, the latest covered one, and writes E and L back,
 rebased when the base PSN advanced.
 
-4.6 Commands and sweep
+4.6 Map parts
+-------------
+
+The SACK builder decodes its 256-bit map in four parts of 64 bits. Two
+registers that would otherwise drive every bit of the map have one copy per
+part, and each part reads only its own copy:
+
+- bits 8:0 of the commit PSN, loaded in M for H beside the full commit PSN,
+  from which each slot's lap is decoded;
+- the valid bit of the SACK queue's spare entry, which selects the spare or
+  the new entry for the head's part of the map.
+
+Each copy is loaded from the same source, in the same cycle and under the
+same reset as the register that it copies, and equals it from then on.
+Simulation assertions check this in every cycle after the reset. The full
+registers still serve the SACK fields and the queue control. No latency,
+lag or order changes.
+
+The copies let the placer keep each part's decode beside its 64 head
+bits. The slack correlation of run 017 and the path measurement of run 019
+found the commit PSN's fan-out into the map to be the largest group of
+paths whose wires the global-route estimate priced worst. The other wide
+fan-outs of a bank (the update PSN's slot decode, the bypass and command
+selects, the empty pattern) keep one register each, since copies of them
+moved their long wires to the copies' inputs in the same run.
+
+4.7 Commands and sweep
 ----------------------
 
 An open passes the placed pipeline and then the flushed pipeline, which

@@ -294,6 +294,7 @@ module sre_bank
   logic [SLOT_W-1:0]      placed_h_slot;
   logic [PSN_W-1:0]       placed_h_psn;
   logic [PSN_W-1:0]       placed_h_commit;
+  logic [WORD_PARTS-1:0][8:0] placed_h_part_commit;
 
   logic                   placed_w_write;
   logic [SLOT_W-1:0]      placed_w_slot;
@@ -411,6 +412,22 @@ module sre_bank
     placed_h_commit    <= placed_commit;
   end
 
+  // The SACK builder decodes each part of its map from its own copy of the
+  // commit PSN's low bits.
+  always_ff @(posedge clk) begin
+    placed_h_part_commit <= {WORD_PARTS{placed_commit[8:0]}};
+  end
+
+`ifndef SYNTHESIS
+  // The commit PSN's copies equal it once the reset has been seen.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (placed_h_part_commit === {WORD_PARTS{placed_h_commit[8:0]}})
+        else $error("commit PSN copies differ");
+    end
+  end
+`endif
+
   // ===========================================================================
   // Placed pipeline, stages H and W
   // ===========================================================================
@@ -423,6 +440,7 @@ module sre_bank
     .push       (placed_h_valid & placed_h_sack),
     .word       (placed_word),
     .commit     (placed_h_commit),
+    .part_commit (placed_h_part_commit),
     .slot       (placed_h_slot),
     .psn        (placed_h_psn),
     .duplicate  (placed_h_duplicate),

@@ -17,6 +17,12 @@ package sre_pkg;
   localparam int RSP_W      = 64;
   localparam int QUEUE_DEPTH = 4;
 
+  // The SACK builder decodes its 256-bit map in parts of 64 bits, each from
+  // its own copy of the commit PSN's low bits and of the spare entry's valid
+  // bit, so that neither register drives the whole map.
+  localparam int WORD_PARTS = 4;
+  localparam int PART_W     = WIN / WORD_PARTS;
+
   // ---------------------------------------------------------------------------
   // Event words
   // ---------------------------------------------------------------------------

@@ -14,6 +14,7 @@ module sre_sack_builder
   input  logic               push,
   input  logic [WIN-1:0]     word,
   input  logic [PSN_W-1:0]   commit,
+  input  logic [WORD_PARTS-1:0][8:0] part_commit,
   input  logic [SLOT_W-1:0]  slot,
   input  logic [PSN_W-1:0]   psn,
   input  logic               duplicate,
@@ -30,6 +31,7 @@ module sre_sack_builder
   logic [WIN-1:0]     map;
   logic [ENTRY_W-1:0] entry;
   logic               spare_valid;
+  logic [WORD_PARTS-1:0] spare_part_valid;
   logic [ENTRY_W-1:0] spare_entry;
   logic [ENTRY_W-1:0] head_entry;
   logic               head_pop;
@@ -41,9 +43,11 @@ module sre_sack_builder
   // ---------------------------------------------------------------------------
   // Lap decode
   // ---------------------------------------------------------------------------
+  // Each part of the map is decoded from its own copy of the commit PSN's
+  // low bits, which the bank loads with the commit PSN.
   always_comb begin
     for (int i = 0; i < WIN; i++) begin
-      map[i] = word[i] ~^ (commit[8] ^ (8'(i) < commit[7:0]));
+      map[i] = word[i] ~^ (part_commit[i / PART_W][8] ^ (8'(i) < part_commit[i / PART_W][7:0]));
     end
   end
 
@@ -63,6 +67,16 @@ module sre_sack_builder
     end else begin
       sack_valid  <= head_load | (sack_valid & ~head_pop);
       spare_valid <= spare_load | (spare_valid & ~(head_load & spare_valid));
+    end
+  end
+
+  // Copies of the spare's valid bit select the head's map parts, so that
+  // the queue control keeps a lightly loaded register of its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_part_valid <= '0;
+    end else begin
+      spare_part_valid <= {WORD_PARTS{spare_load | (spare_valid & ~(head_load & spare_valid))}};
     end
   end
 
@@ -86,7 +100,11 @@ module sre_sack_builder
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= spare_valid ? spare_entry : entry;
+    head_entry[ENTRY_W-1:WIN] <= spare_valid ? spare_entry[ENTRY_W-1:WIN] : entry[ENTRY_W-1:WIN];
+    for (int q = 0; q < WORD_PARTS; q++) begin
+      head_entry[q * PART_W +: PART_W] <= spare_part_valid[q] ? spare_entry[q * PART_W +: PART_W]
+                                                              : entry[q * PART_W +: PART_W];
+    end
   end
 
   always_ff @(posedge spare_clk) begin
@@ -117,6 +135,8 @@ module sre_sack_builder
     if (reset_seen && !rst) begin
       assert (!(spare_load && spare_valid && !(head_load && spare_valid)))
         else $error("SACK queue overflow");
+      assert (spare_part_valid === {WORD_PARTS{spare_valid}})
+        else $error("spare valid copies differ");
     end
   end
 `endif

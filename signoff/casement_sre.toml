@@ -190,3 +190,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/s4_ack_after_request_fall.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c1_stale_commit_copy.patch"
+fails = "bench"

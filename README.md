@@ -66,7 +66,9 @@ The plan's 24 SRAMs are therefore 15.
 
 Closed: the specification, its review table and the two protocol models;
 the RTL, frozen at commit `ad95ea3` but for assertions that start after
-reset (the synthesized netlist is unchanged); every check of the sign-off
+reset, and for the copies of the commit PSN and the SACK queue's spare
+valid bit that run 019 added for the slack correlation (design
+specification 4.6, review table section 6); every check of the sign-off
 command, including nine faults that bring back the review's high-severity
 cases; equivalence of the synthesized and final netlists to the RTL; scan
 shift through all 16 chains; random-start simulations; the stage margins,
