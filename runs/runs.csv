@@ -51,3 +51,7 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 016,final,5,45.8,0.0,9.2,0,0,28845,81694,d03ad7b,trial 8: clock nets on their extraction at global route and M4 and M6 not cut; 25 of 1000 paths over 25 ps (median -4.5 ps)
 017,signoff,5,61.8,0.0,11.9,0,0,28845,81694,3ec3c72,whole run from a fresh clone SIGNOFF PASS 30 checks (lock among them); own slack correlation fails (25 of 1000 paths over 25 ps); no gcell edge over; CI 12 passed
 018,release,5,61.8,0.0,11.9,0,0,28845,81694,3ec3c72,signoff run --release on the run 017 build: SIGNOFF PASS 31 checks (lock and record 19 of 19 among them); release 1.1 not signed off (slack correlation pending)
+019,eco,5,54.9,0.0,13.3,5,,,,5a7448a+,trial A: a copy of every word-select register per 64-bit part; 54 of 1000 paths over 25 ps; 169 of 5000
+019,eco,5,33.4,0.0,12.2,0,,,,5a7448a+,trial B: copies of the commit PSN and the SACK spare valid only; 7 of 1000 paths over 25 ps (median -1.3 ps); 269 of 5000
+019,eco,5,33.1,0.0,13.1,0,,,,5a7448a+,trial B at density 0.68; 26 of 1000 paths over 25 ps
+019,eco,5,57.1,0.0,12.0,0,,,,5a7448a+,trial B at density 0.72; 115 of 1000 paths over 25 ps (86 from the context read into the flushed words)
