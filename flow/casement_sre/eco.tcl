@@ -23,6 +23,25 @@ proc misses {min_max} {
 }
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# An input that lost its buffer to a setup repair (sack_ready in run 020)
+# gets one again beside its pin. The buffer is kept out of the repairs
+# below, which would take it out once more.
+set core [$design getCoreArea]
+foreach port [unbuffered_ports] {
+  lassign [[$design findBTerm $port] getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set buffer [insert_buffer -net [get_nets $port] -buffer_cell $::block(port_buffer) \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  puts "ECO: buffer [get_full_name $buffer] after port $port"
+}
+
 if {[misses -max]} {
   repair_timing -setup -setup_margin $::tech(setup_margin,final)
 }

@@ -94,8 +94,7 @@ set ::block(route_setup_allowance) 10
 # Before extraction it keeps a margin against the error of the estimates.
 set ::block(held_slew_margin) 15
 
-proc repair_held_nets {{margin ""}} {
-  if {$margin eq ""} { set margin $::block(held_slew_margin) }
+proc held_ports {} {
   set held {}
   set sdc [open $::block(sdc)]
   foreach line [split [read $sdc] "\n"] {
@@ -104,6 +103,12 @@ proc repair_held_nets {{margin ""}} {
     }
   }
   close $sdc
+  return $held
+}
+
+proc repair_held_nets {{margin ""}} {
+  if {$margin eq ""} { set margin $::block(held_slew_margin) }
+  set held [held_ports]
 
   dict for {port value} $held {
     unset_case_analysis [get_ports $port]
@@ -112,6 +117,29 @@ proc repair_held_nets {{margin ""}} {
   dict for {port value} $held {
     set_case_analysis $value [get_ports $port]
   }
+}
+
+# Signal ports whose net meets a cell other than a buffer or an inverter.
+# The placement stage buffers every port, but a setup repair can take such a
+# buffer out again on a critical input. Ports held by case analysis have no
+# buffer, as in placement. The ECO puts back a buffer of this size.
+set ::block(port_buffer) BUFx4_ASAP7_75t_R
+
+proc unbuffered_ports {} {
+  set held [held_ports]
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $held [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+      set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
 }
 
 # ------------------------------------------------------------------------------

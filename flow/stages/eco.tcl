@@ -36,6 +36,9 @@ foreach corner {ss ff} {
     incr misses
   }
 }
+if {[llength [unbuffered_ports]]} {
+  incr misses
+}
 
 # ------------------------------------------------------------------------------
 # Repair
