@@ -298,6 +298,9 @@ Run                      Place    CTS      GRT      Extracted  Place to   CTS to
 012 trial 11             +110.0   +56.4    +37.7    +42.8      53.6       18.7     -5.1
 012 trial 13             +110.0   +51.6    +56.2    +32.6      58.4       -4.6     23.6
 013                      +104.0   +57.8    +100.5   +99.0      46.2       -42.7    1.5
+014                      +108.0   +54.2    +43.6    +58.2      53.8       10.6     -14.6
+017                      +108.0   +54.2    +41.5    +45.8      53.8       12.7     -4.3
+020                      +127.9   +40.3    +34.5    +33.4      87.6       5.8      1.1
 =======================  =======  =======  =======  =========  =========  =======  =========
 
 Run 005 built the first tree on the placement of run 004. The first route
@@ -306,7 +309,10 @@ of run 007 was made on the placement of run 006, and its second route
 run 007 (rows of tiles apart) was extracted in run 008. Run 011 rebuilt
 nothing and read the layout of run 010. Runs 006 and 009 have no row,
 since run 006 records the clock-tree stage alone and run 009 the final
-layout alone.
+layout alone. Run 017 kept the placement and trees of run 014 and
+routed again. Run 020 is the first layout with the map parts (design
+specification, section 4.6): its placement kept 20 ps more, and its clock
+tree, built on that placement, lost 34 ps more than run 017's.
 
 5.2 Margins
 -----------

@@ -55,3 +55,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 019,eco,5,33.4,0.0,12.2,0,,,,5a7448a+,trial B: copies of the commit PSN and the SACK spare valid only; 7 of 1000 paths over 25 ps (median -1.3 ps); 269 of 5000
 019,eco,5,33.1,0.0,13.1,0,,,,5a7448a+,trial B at density 0.68; 26 of 1000 paths over 25 ps
 019,eco,5,57.1,0.0,12.0,0,,,,5a7448a+,trial B at density 0.72; 115 of 1000 paths over 25 ps (86 from the context read into the flushed words)
+020,signoff,5,33.4,0.0,12.2,0,,,84264,42e638a,whole run from a fresh clone stopped after 4389 s of sign-off: electrical FAIL (sack_ready port buffer taken out by the placement repair); slack correlation 7 of 1000 paths; CI 12 passed
