@@ -19,11 +19,12 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is that of run 017 (commit ``3ec3c72``). Its placement and clock
-trees are those of run 014 (commit ``bf2ead0``), and only its routes
-differ; run 010 is the earlier layout that run 011 signed off. ``make views`` writes the views of the
-current layout, and ``make view-checks`` measures the figures of sections
-3, 6, 7 and 8.2 again.
+layout is that of run 021 (commit ``0268cfb``), the first with the map
+parts of the design specification (section 4.6), so its placement, clock
+trees and routes are new; run 017 (commit ``3ec3c72``) is the layout of
+release 1.1, and run 010 the earlier layout that run 011 signed off.
+``make views`` writes the views of the current layout, and ``make
+view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 
 2 Views
 =======
@@ -61,25 +62,25 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 017). The least figure is taken from the early arrivals and the
+delivered layout (run 021). The least figure is taken from the early arrivals and the
 greatest from the late ones, as the timing models give them. Skew is the
 greatest less the least.
 
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 14557  307.1       358.8          51.7
-SS      clk_core  SRAM clock pins           10     174.4       317.1          142.6
-SS      clk_core  register file clock pins  5      328.7       353.3          24.5
-SS      clk_cfg   registers                 79     53.3        57.1           3.7
-TT      clk_core  registers                 14557  223.6       270.7          47.1
-TT      clk_core  SRAM clock pins           10     131.8       235.8          104.0
-TT      clk_core  register file clock pins  5      239.3       260.2          20.9
-TT      clk_cfg   registers                 79     39.9        42.7           2.8
-FF      clk_core  registers                 14557  175.5       220.2          44.6
-FF      clk_core  SRAM clock pins           10     107.1       188.7          81.6
-FF      clk_core  register file clock pins  5      187.7       207.8          20.1
-FF      clk_cfg   registers                 79     32.2        34.4           2.3
+SS      clk_core  registers                 14757  331.9       385.4          53.5
+SS      clk_core  SRAM clock pins           10     132.0       345.6          213.6
+SS      clk_core  register file clock pins  5      351.2       377.6          26.4
+SS      clk_cfg   registers                 79     56.0        60.8           4.8
+TT      clk_core  registers                 14757  250.9       290.5          39.7
+TT      clk_core  SRAM clock pins           10     101.9       261.7          159.8
+TT      clk_core  register file clock pins  5      261.8       282.5          20.8
+TT      clk_cfg   registers                 79     41.8        45.8           4.0
+FF      clk_core  registers                 14757  203.4       237.4          34.0
+FF      clk_core  SRAM clock pins           10     84.0        213.4          129.4
+FF      clk_core  register file clock pins  5      209.9       228.1          18.3
+FF      clk_cfg   registers                 79     33.7        37.3           3.6
 ======  ========  ========================  =====  ==========  =============  =========
 
 The SRAMs are clocked about one buffer stage before the registers around
@@ -155,28 +156,28 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 017 layout these are
-``g_bank[0].u_bank.u_release_queue.out_data[44]$_DFFE_PP_/CLK``
+that mean (``-reference_pin``). In the run 021 layout these are
+``u_sack_collector.g_row[2].word_q[179]$_DFF_P_/CLK``
 for ``clk_core`` in func mode,
-``g_bank[4].u_bank.u_scanner.s3_base[15]$_DFF_P_/CLK`` for ``clk_core`` in
-shift mode and ``u_cfg_cdc.cfg_rdata[16]$_DFFE_PP_/CLK``
+``u_regs.cmd_psn[10]$_DFFE_PP_/CLK`` for ``clk_core`` in
+shift mode and ``u_cfg_cdc.cfg_rdata[1]$_DFFE_PP_/CLK``
 for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
 with that under the project's SDC, on the delivered layout's netlist and
-extraction (run 017, ``make check-handoff-sdc``). The shift mode holds both resets
+extraction (run 021, ``make check-handoff-sdc``). The shift mode holds both resets
 inactive, as its constraints have since commit ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +59.050              +59.050              +32.954              +32.954
-shift   +4519.829            +4519.829            +32.954              +32.954
+func    +40.441              +40.441              +30.534              +30.534
+shift   +4517.203            +4517.203            +30.534              +30.534
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout differ from these by a few ps (run 017).
+same layout differ from these by a few ps (run 021).
 
 7 Timing models
 ===============
@@ -202,7 +203,7 @@ constraints do, by 5% early and late.
 The reset pins carry a setup arc against their clock, since a model
 cannot hold the block's own bound on them (one period from the pin,
 regardless of clock latency). The area in the models is that of the cells
-(28,248 um2), not that of the die, which the abstract gives.
+(28,443 um2), not that of the die, which the abstract gives.
 
 7.2 Comparison with the block
 -----------------------------
@@ -213,58 +214,56 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 017, ``make compare-models``). Setup and hold are the requirements at the
+(run 021, ``make compare-models``). Setup and hold are the requirements at the
 pin, counted from the clock edge at the block's clock pin. The insertion
 rows carry the 5% derate.
 
 =========================  ============  ===============  ===============  ===============
 Figure                     Group         SS model / diff  TT model / diff  FF model / diff
 =========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      6.8 / 0.3        -14.8 / 0.2      -20.5 / 0.2
-input setup                ``plc_``      26.4 / 0.3       -5.4 / 0.3       -16.8 / 0.2
-input setup                ``fls_``      -23.5 / 0.7      -30.2 / 0.5      -29.5 / 0.5
-input setup                ``sack_``     90.7 / 0.3       50.0 / 2.1       36.4 / 0.9
-input setup                ``rsp_``      27.4 / 1.0       6.5 / 4.1        -0.8 / 2.9
-input setup                ``cfg_``      80.9 / 0.0       49.2 / 0.0       32.3 / 0.0
-input setup                ``scan_``     173.6 / 0.2      116.4 / 0.1      80.3 / 0.1
-input setup                ``rst_``      16.5 / 0.0       5.4 / 0.0        2.3 / 0.0
-input hold                 ``arr_``      257.1 / 8.6      198.9 / 4.9      164.6 / 2.1
-input hold                 ``plc_``      257.9 / 6.4      199.3 / 4.0      164.3 / 2.9
-input hold                 ``fls_``      256.9 / 21.8     199.8 / 13.4     164.8 / 9.7
-input hold                 ``sack_``     221.7 / 4.1      172.0 / 2.8      143.2 / 0.0
-input hold                 ``rsp_``      216.8 / 0.0      171.0 / 0.0      144.6 / 0.0
-input hold                 ``cfg_``      11.1 / 0.6       14.1 / 0.5       12.4 / 0.2
-input hold                 ``scan_``     266.0 / -0.2     192.6 / -0.1     157.5 / -0.1
-clock to output, latest    ``arr_``      530.2 / 0.2      375.5 / 0.1      287.6 / 0.1
-clock to output, latest    ``plc_``      550.0 / 0.2      387.6 / 0.1      295.6 / 0.1
-clock to output, latest    ``fls_``      528.7 / 0.2      376.4 / 0.3      288.9 / 0.2
-clock to output, latest    ``sack_``     643.3 / 0.6      453.1 / 0.4      344.2 / 0.3
-clock to output, latest    ``rsp_``      556.4 / 0.4      394.0 / 0.4      302.1 / 0.3
-clock to output, latest    ``cfg_``      260.4 / 0.2      174.8 / 0.1      126.7 / 0.1
-clock to output, latest    ``scan_``     651.8 / 0.5      480.3 / 0.8      381.8 / 0.3
-clock to output, earliest  ``arr_``      454.2 / -0.2     325.0 / -0.1     251.0 / -0.1
-clock to output, earliest  ``plc_``      467.9 / -0.1     334.9 / -0.1     257.9 / -0.1
-clock to output, earliest  ``fls_``      450.3 / -0.1     324.4 / -0.1     251.7 / -0.1
-clock to output, earliest  ``sack_``     428.7 / -0.5     310.5 / -0.4     242.7 / -0.3
-clock to output, earliest  ``rsp_``      438.7 / -0.2     316.2 / -0.1     246.8 / -0.1
-clock to output, earliest  ``cfg_``      186.1 / -0.1     128.4 / -0.1     95.3 / 0.0
-clock to output, earliest  ``scan_``     340.6 / -0.5     234.8 / -0.3     171.7 / -0.3
-insertion, min             ``clk_core``  165.8 / 0.1      125.3 / 0.0      101.8 / 0.0
-insertion, max             ``clk_core``  376.7 / 0.0      284.2 / 0.0      231.2 / 0.0
-insertion, min             ``clk_cfg``   50.7 / 0.0       37.9 / 0.0       30.6 / 0.0
-insertion, max             ``clk_cfg``   60.0 / 0.0       44.8 / 0.0       36.2 / 0.0
+input setup                ``arr_``      -21.6 / 0.5      -34.8 / 0.3      -37.6 / 0.2
+input setup                ``plc_``      0.4 / 4.0        -4.0 / 2.6       -1.1 / 0.2
+input setup                ``fls_``      -62.8 / 0.5      -59.0 / 0.3      -53.3 / 0.2
+input setup                ``sack_``     70.1 / 2.4       43.0 / 0.4       34.8 / 1.3
+input setup                ``rsp_``      -24.1 / 0.0      -35.0 / 1.9      -35.9 / 3.0
+input setup                ``cfg_``      85.8 / 0.0       50.1 / 0.0       33.4 / 0.0
+input setup                ``scan_``     121.3 / 0.3      75.5 / 0.1       49.6 / 0.2
+input setup                ``rst_``      4.4 / 0.0        -3.1 / 0.0       -3.9 / 0.0
+input hold                 ``arr_``      252.5 / 1.2      203.5 / 1.2      174.7 / 0.6
+input hold                 ``plc_``      291.8 / 1.0      217.9 / 1.3      177.5 / 0.6
+input hold                 ``fls_``      275.4 / 2.2      212.2 / 0.9      177.2 / 0.6
+input hold                 ``sack_``     229.6 / 5.6      177.0 / 2.7      147.3 / 0.6
+input hold                 ``rsp_``      251.6 / -0.1     199.7 / 0.0      169.3 / 0.0
+input hold                 ``cfg_``      8.9 / 0.6        13.3 / 0.4       13.8 / 0.2
+input hold                 ``scan_``     282.8 / -0.3     212.8 / -0.2     174.2 / -0.2
+clock to output, latest    ``arr_``      591.9 / -0.1     423.9 / 0.1      328.2 / 0.1
+clock to output, latest    ``plc_``      591.8 / 0.3      424.7 / 0.0      329.3 / 0.1
+clock to output, latest    ``fls_``      552.8 / -0.1     401.6 / 0.1      315.5 / 0.1
+clock to output, latest    ``sack_``     758.7 / 0.7      537.6 / 0.5      408.9 / 0.4
+clock to output, latest    ``rsp_``      594.3 / -0.1     425.4 / 0.1      329.1 / 0.1
+clock to output, latest    ``cfg_``      314.1 / 0.4      208.1 / 0.2      149.3 / 0.1
+clock to output, latest    ``scan_``     682.6 / 0.5      505.6 / 0.5      403.3 / 0.3
+clock to output, earliest  ``arr_``      513.1 / -0.3     369.1 / -0.2     287.3 / 0.0
+clock to output, earliest  ``plc_``      513.7 / -0.3     369.6 / -0.1     287.6 / 0.0
+clock to output, earliest  ``fls_``      473.6 / -0.3     348.6 / -0.2     276.0 / -0.2
+clock to output, earliest  ``sack_``     472.4 / -0.7     343.3 / -0.6     268.8 / -0.3
+clock to output, earliest  ``rsp_``      464.1 / -0.4     338.7 / -0.1     266.6 / -0.2
+clock to output, earliest  ``cfg_``      217.5 / -0.2     150.6 / -0.1     111.1 / -0.1
+clock to output, earliest  ``scan_``     218.0 / -0.7     148.9 / -0.4     109.7 / -0.3
+insertion, min             ``clk_core``  125.4 / 0.0      96.8 / 0.0       79.8 / 0.0
+insertion, max             ``clk_core``  404.6 / 0.0      305.1 / 0.0      249.3 / 0.0
+insertion, min             ``clk_cfg``   53.2 / 0.0       39.7 / 0.0       32.0 / 0.0
+insertion, max             ``clk_cfg``   63.8 / 0.0       48.1 / 0.0       39.1 / 0.0
 =========================  ============  ===============  ===============  ===============
 
-Every figure agrees within 10 ps but the hold of the ``fls_`` inputs at
-SS (21.8 ps) and at TT (13.4 ps); in the run 014 layout these were 16.2
-and 10.7 ps, and in the run 010 layout 18.0 and 11.3 ps. The models are
-written by the router's timer, which takes the early delay of the two
-AO32x1 gates before the flush skid register lower than the sign-off timer
-(OpenSTA) does (20.2 and 19.4 ps against 28.1 and 34.0 ps at SS in the
-run 010 layout), so the
-model asks 18 ps more hold than the block needs. An AO32x1 gate before
-the placement skid register gives the 6.3 ps of ``plc_valid`` in the same
-way. The error lies on the safe side, and the level above may keep it.
+Every figure agrees within 10 ps; the largest difference is 5.6 ps, on
+the hold of ``sack_ready`` at SS. In the run 017 layout the hold of the
+``fls_`` inputs differed by 21.8 ps at SS and 13.4 ps at TT, since the
+models are written by the router's timer, which takes the early delay of
+two AO32x1 gates before the flush skid register lower than the sign-off
+timer (OpenSTA) does. In the run 021 layout that difference is 2.2 ps,
+and its cause was not traced again. A model's error of this kind lies on
+the safe side, since it asks more hold than the block needs.
 
 8 Physical
 ==========
@@ -314,7 +313,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 017) all 1,356
+of a reserved track, and in the delivered layout (run 021) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -348,30 +347,30 @@ the block's feed points to the block's share.
 =======
 
 The power of the block over the sign-off workload of 13.17 us was
-measured at TT by the sign-off command in run 017 on the delivered layout,
+measured at TT by the sign-off command in run 021 on the delivered layout,
 as given in the following table.
 
 =================  ===============
 Part               Power (mW)
 =================  ===============
-memories           108.9
-sequential         12.7
-combinational      7.2
-clock tree         5.7
-total              134.5
+memories           108.8
+sequential         13.0
+combinational      7.5
+clock tree         5.4
+total              134.7
 =================  ===============
 
 The block draws this from its one supply. The following table gives each
 rail's mean current (the power over the supply voltage) and its static
 drop in the same run, with the M9 straps as the sources. The mean drops
-were read in run 014, whose placement and grid are the same and whose
-worst drops were equal.
+were read in run 014, on an earlier placement with the same grid, and
+were not measured again.
 
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
 VDD     0.70         192            11.7, 1.67%           1.2
-VSS     0            192            11.0, 1.57%           1.1
+VSS     0            192            12.2, 1.74%           1.1
 ======  ===========  =============  ====================  ==================
 
 10 Test
@@ -381,14 +380,13 @@ Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The chains of the
-delivered layout (run 017, ``make scan-flush``) are given in the following table.
+delivered layout (run 021, ``make scan-flush``) are given in the following table.
 
 =======================  ============  =====  =============
 Chains                   Registers     Flops  Polarity
 =======================  ============  =====  =============
-0, 2, 4, 6, 8, 10, 12    clk_core      971    inverting
-1, 3, 5, 7, 9, 11, 13    clk_core      970    non-inverting
-14                       clk_core      970    non-inverting
+4, 9, 14                 clk_core      983    inverting
+0 to 13 but 4 and 9      clk_core      984    non-inverting
 15                       clk_cfg       79     inverting
 =======================  ============  =====  =============
 

@@ -56,3 +56,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 019,eco,5,33.1,0.0,13.1,0,,,,5a7448a+,trial B at density 0.68; 26 of 1000 paths over 25 ps
 019,eco,5,57.1,0.0,12.0,0,,,,5a7448a+,trial B at density 0.72; 115 of 1000 paths over 25 ps (86 from the context read into the flushed words)
 020,signoff,5,33.4,0.0,12.2,0,,,84264,42e638a,whole run from a fresh clone stopped after 4389 s of sign-off: electrical FAIL (sack_ready port buffer taken out by the placement repair); slack correlation 7 of 1000 paths; CI 12 passed
+021,signoff,5,39.8,0.0,11.9,0,0,29040,84265,0268cfb,whole run from a fresh clone: SIGNOFF PASS 30 checks (lock and faults 10 of 10 among them); own slack correlation fails (7 of 1000 paths over 25 ps); release run not yet made

@@ -9,53 +9,54 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of run 016: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
+![Layout of run 020: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** The last whole run (run 017, commit `3ec3c72`,
-from a fresh clone with an empty build folder and the locked limits beside
-the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among
-them, and the release run on that build (run 018) gave `SIGNOFF PASS
-casement_sre: 31 passed`. Every project check passed but the slack
-correlation between global route and extraction: 25 of the 1,000 worst
-paths differ by more than 25 ps. That miss stands in `signoff/pending` after four attempts (runs 012
-and 016), so release 1.1 is the best routed database, not signed off. The
-global-route overflow of release 1.0 is closed (0 edges, from 8).
+**Status: not signed off.** The last whole run (run 021, commit
+`0268cfb`, from a fresh clone with an empty build folder and the locked
+limits beside the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among them.
+Every project check passed but the slack correlation between global route
+and extraction: 7 of the 1,000 worst paths differ by more than 25 ps, from
+25 in release 1.1. That miss stands in `signoff/pending` after five
+attempts (runs 012, 016 and 019). The fifth attempt changed the design: the
+SACK builder decodes its map in quarters, each from its own copy of the
+commit PSN (design specification 4.6). The release run of this layout is
+still to be made, so release 1.1 stays the last released database.
 
 ## Targets and results
 
-The figures come from run 017, the whole sign-off run of commit
-`3ec3c72` from a fresh clone with an empty `build/`, unless the table
+The figures come from run 021, the whole sign-off run of commit
+`0268cfb` from a fresh clone with an empty `build/`, unless the table
 names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
 10% on the SRAMs, whose Liberty is typical only, so every path through an
 SRAM is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +61.8 / +162.3 / +216.3 ps | sign-off, slack |
-| hold at SS / TT / FF, both modes | 8 ps uncertainty | +32.6 / +18.0 / +11.9 ps | sign-off, slack |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +39.8 / +169.7 / +218.1 ps | sign-off, slack |
+| hold at SS / TT / FF, both modes | 8 ps uncertainty | +30.0 / +20.0 / +11.9 ps | sign-off, slack |
 | scan shift at 100 MHz, setup at SS | 10 ns | +4.52 ns | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +108.0, +54.2, +41.5, +45.8 ps | own check |
-| port budgets, drivers, loads, clock skew | locked limits | met (port skew 17 ps) | sign-off, sdc and clocks |
-| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.0% final; die 45,539 um2 | sign-off, goals and placement |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +127.9, +40.3, +34.5, +33.4 ps | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (port skew 14 ps) | sign-off, sdc and clocks |
+| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.5% final; die 45,539 um2 | sign-off, goals and placement |
 | pin sides, macro orientation, chains | floorplan plan | met | own checks |
 | M7: one track in three kept empty | 1,356 tracks | 1,356 empty in the layout and open in the abstract | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
-| static IR drop | 2.5% per rail | 1.67% | sign-off, ir |
+| static IR drop | 2.5% per rail | 1.74% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
-| SLVT share | at most 25% | 3.5% | own check |
-| global-route capacitance against extraction | median within 10% | 1.064 (11,415 nets over 20 um) | own check |
-| slack against extraction, 1,000 worst paths | within 25 ps | **25 paths over** (median -4.5, largest -43.4 ps; by end 19, largest -42.8 ps) | own check |
-| global-route overflow | no edge over the reduced capacity | 0 edges (also at densities 0.68 and 0.72 in run 016) | router |
+| SLVT share | at most 25% | 4.9% | own check |
+| global-route capacitance against extraction | median within 10% | 1.062 (12,545 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst paths | within 25 ps | **7 paths over** (median -1.3, largest -45.6 ps; by end 6, largest -39.0 ps); 26 and 115 at densities 0.68 and 0.72 (run 019) | own check |
+| global-route overflow | no edge over the reduced capacity | 0 edges (also at densities 0.68 and 0.72 in run 019) | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 81,694 placed cells and 15 macros | sign-off, placement |
+| placed instances | about 80,000 | 84,265 placed cells and 15 macros | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 100% and 99.3% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| review faults R1 to R5, S1 to S4 | each fails the bench | 9 of 9 caught | sign-off, faults |
+| review faults R1 to R5, S1 to S4, C1 | each fails the bench | 10 of 10 caught | sign-off, faults |
 | equivalence, scan shift, four-state and random-start resets | pass | pass (16 chains) | own checks |
 | hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract, SDC and models pass | sign-off, rebuilt; view checks |
-| power at the workload | recorded | 134.5 mW (TT) | sign-off, power |
+| power at the workload | recorded | 134.7 mW (TT) | sign-off, power |
 
 The bank count was set from the first synthesis: 8 banks gave 110,600
 synthesized cells and about 142,000 placed instances, so 5 banks were
@@ -69,7 +70,7 @@ the RTL, frozen at commit `ad95ea3` but for assertions that start after
 reset, and for the copies of the commit PSN and the SACK queue's spare
 valid bit that run 019 added for the slack correlation (design
 specification 4.6, review table section 6); every check of the sign-off
-command, including nine faults that bring back the review's high-severity
+command, including ten faults that bring back the review's high-severity
 cases; equivalence of the synthesized and final netlists to the RTL; scan
 shift through all 16 chains; random-start simulations; the stage margins,
 SLVT share, utilization, M7 reservation and capacitance correlation; the
@@ -78,16 +79,18 @@ mode, netlist, SPEF, GDS) with their checks; the integration notes and the
 flow document.
 
 Open, in `signoff/pending`: the slack correlation between global route
-and extraction (25 of the 1,000 worst paths in run 017). The clock nets now
-have their extracted values at global route (launch and capture within
-0.1 ps at the median, from -26.5 and -22.1 ps in run 014), and the global
-routes match the detailed routes in length, so the misses are data nets
-whose capacitance per um follows their neighbours: light in the crowded
-channels and heavy over the SRAMs, which one value per layer cannot give
-(run 016). Holding each bank's logic to its own tiles kept the banks in
-place but made the correlation and the overflow worse.
+and extraction (7 of the 1,000 worst paths in run 021, 25 in run 017). Run
+019 timed the 5,000 worst paths of the run 017 layout on the estimate and
+found the misses gathered in the wide fan-outs of a bank, most of them from
+the commit PSN into the SACK builder. Copies of that register for each
+quarter of the SACK map took that group out, but the misses move with the
+layout to the next wide fan-out: at placement densities 0.68 and 0.72 the
+same design gave 26 and 115 paths over, against 21 and 36 for release 1.1.
+The global routes match the detailed routes in length; the error is the
+capacitance per um, which follows a net's neighbours, light in crowded
+channels and heavy over the SRAMs (run 016).
 
-Closed in run 016 and held in run 017: the global-route overflow (0 edges,
+Closed in run 016 and held in runs 017 and 021: the global-route overflow (0 edges,
 from 8), since the router takes whole tracks from each gcell edge and no
 longer cuts M4 and M6.
 
@@ -96,17 +99,23 @@ One mutant survives (bank 1's release-queue count); a proof shows it changes not
 ## Release
 
 Release 1.1 is the layout of run 017 (commit `3ec3c72`), handed over as
-the best routed database and **not signed off**. Later commits change only
-documents and run records.
+the best routed database and **not signed off**. It stays buildable from
+its commit.
 
 - `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
   `3ec3c72` with an empty `build/` and the locked limits beside the
-  checkout (run 017): the sign-off command gave SIGNOFF PASS, 30 checks,
-  the lock among them; the project's checks all passed but the slack
-  correlation; exit 2.
+  checkout (run 017): SIGNOFF PASS, 30 checks, the lock among them; the
+  project's checks all passed but the slack correlation; exit 2.
 - `signoff run signoff/casement_sre.toml --release -j 4` on that build and
-  commit, with the locked limits beside the checkout (run 018): SIGNOFF
-  PASS, 31 checks, the lock and the record of 19 figures among them.
+  commit (run 018): SIGNOFF PASS, 31 checks, the lock and the record of 19
+  figures among them.
+
+The layout of run 021 (commit `0268cfb`) is better on the slack
+correlation (7 paths over against 25) and passed every other check, so it
+is the candidate for release 1.2. Its release run is still to be made.
+Run 020, the first whole run of that design, failed the sign-off's
+port-buffer item (sack_ready), which the ECO stage now mends.
+
 - Open: the slack correlation row of `signoff/pending`. A release allows
   nothing open, so that bar stays failed.
 - Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`,
@@ -137,6 +146,7 @@ steps.
 | `make own-checks` | stage margins, correlation of estimates with extraction (the 1,000 worst extracted paths timed again on the estimate), floorplan, scan and M7 checks |
 | `make layer-rc` | refits the estimates' wire RC to the routed layout (by hand; see the flow document) |
 | `make route-compare` | global against detailed routes of the data nets on the worst paths that miss the slack correlation |
+| `make path-groups` | the 5,000 worst extracted paths timed again on the estimate, grouped by start and end register and by wire share |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make scan-flush`, `make xprop`, `make equiv`, `make random-start` | scan shift, four-state reset, equivalence and random-start checks |
 | `make pictures` | layout, routed and congestion pictures from the DEF files |
