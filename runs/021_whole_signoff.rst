@@ -26,25 +26,24 @@ faults caught, the new one (a commit PSN copy one cycle stale) among them.
 Its main figures are compared with those of run 017 (release 1.1) in the
 following table.
 
-======================================  ======================  ======================
-Figure                                  Run 017                 Run 021
-======================================  ======================  ======================
-setup at SS / TT / FF (ps)              +61.8 / +162.3 / +216.3 +39.8 / +169.7 / +218.1
-hold at SS / TT / FF (ps)               +32.6 / +18.0 / +11.9   +30.0 / +20.0 / +11.9
-margins place / CTS / GRT / extracted   +108.0 / +54.2 /        +127.9 / +40.3 /
-(ps)                                    +41.5 / +45.8           +34.5 / +33.4
-slack correlation, paths over 25 ps     25 (-4.5, -43.4 ps)     7 (-1.3, -45.6 ps)
-(median, largest)
-slack correlation by end                19                      6
-capacitance median                      1.064                   1.062
-gcell edges over                        0                       0
-static drop, worst rail                 1.67%                   1.74%
-power at TT                             134.5 mW                134.7 mW
-placed cells                            81,694                  84,265
-SLVT share                              3.5%                    4.9%
-mutants                                 29 of 30, 20 of 20      29 of 30, 20 of 20
-coverage, lines and branches            100%, 99.3%             100%, 99.3%
-======================================  ======================  ======================
+======================================  ========================  ========================
+Figure                                  Run 017                   Run 021
+======================================  ========================  ========================
+setup at SS / TT / FF (ps)              +61.8 / +162.3 / +216.3   +39.8 / +169.7 / +218.1
+hold at SS / TT / FF (ps)               +32.6 / +18.0 / +11.9     +30.0 / +20.0 / +11.9
+margins, place and CTS (ps)             +108.0 / +54.2            +127.9 / +40.3
+margins, GRT and extracted (ps)         +41.5 / +45.8             +34.5 / +33.4
+paths over 25 ps (median, largest)      25 (-4.5, -43.4 ps)       7 (-1.3, -45.6 ps)
+ends over 25 ps                         19                        6
+capacitance median                      1.064                     1.062
+gcell edges over                        0                         0
+static drop, worst rail                 1.67%                     1.74%
+power at TT                             134.5 mW                  134.7 mW
+placed cells                            81,694                    84,265
+SLVT share                              3.5%                      4.9%
+mutants                                 29 of 30, 20 of 20        29 of 30, 20 of 20
+coverage, lines and branches            100%, 99.3%               100%, 99.3%
+======================================  ========================  ========================
 
 The project's checks beside it passed but the slack correlation: the
 margins, the capacitance median, the floorplan, scan and M7 checks, scan
