@@ -452,6 +452,12 @@ the signals came out about 40% light, since the wires beside, above and
 below them were still missing, and keeping such pre-routed clock wires in
 the layout made the slack correlation worse (CASEMENT-SRE run 016).
 
+The signal nets get no non-default rule and no layer range of their own.
+Double spacing on the 211 nets of 30 um or more on the worst paths, which
+the estimate prices lighter than extraction does, and the layers M5 to M7
+for the same nets both put more paths over 25 ps (70 and 45, against 7;
+CASEMENT-SRE run 023).
+
 ``make route-compare`` compares the global and detailed routes of the data
 nets on the worst paths of each end that differs by more than 25 ps: length
 by layer and vias (``scripts/route_compare.py``, with

@@ -19,10 +19,11 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is that of run 021 (commit ``0268cfb``), the first with the map
-parts of the design specification (section 4.6), so its placement, clock
-trees and routes are new; run 017 (commit ``3ec3c72``) is the layout of
-release 1.1, and run 010 the earlier layout that run 011 signed off.
+layout is that of run 021 (commit ``0268cfb``), release 1.2, the first
+with the map parts of the design specification (section 4.6), so its
+placement, clock trees and routes are new; run 017 (commit ``3ec3c72``) is
+the layout of release 1.1, and run 010 the earlier layout that run 011
+signed off.
 ``make views`` writes the views of the current layout, and ``make
 view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 

@@ -2,9 +2,9 @@
 .. 015_release.rst : release run of the hand-off milestone
 .. ============================================================================
 
-==================================
+===================================
 Run 015: release run of release 1.0
-==================================
+===================================
 
 1 Setting
 =========

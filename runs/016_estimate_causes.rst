@@ -2,9 +2,9 @@
 .. 016_estimate_causes.rst : slack correlation and overflow at their causes
 .. ============================================================================
 
-=====================================================
+=======================================================
 Run 016: slack correlation and overflow at their causes
-=====================================================
+=======================================================
 
 1 Setting
 =========

@@ -2,9 +2,9 @@
 .. 018_release.rst : release run of release 1.1
 .. ============================================================================
 
-==================================
+===================================
 Run 018: release run of release 1.1
-==================================
+===================================
 
 1 Setting
 =========

@@ -50,8 +50,8 @@ margins, the capacitance median, the floorplan, scan and M7 checks, scan
 shift through 16 chains, the four-state and random-start resets,
 equivalence and the view checks. The CTS margin passes by 0.3 ps.
 
-3 Not done
-==========
+3 Release run
+=============
 
-The release run on this build and commit is still to be made, so release
-1.2 is not yet made and release 1.1 stays the last released database.
+The release run on this build and commit was made after this record, as
+run 022, and made this layout release 1.2.

@@ -56,7 +56,8 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 019,eco,5,33.1,0.0,13.1,0,,,,5a7448a+,trial B at density 0.68; 26 of 1000 paths over 25 ps
 019,eco,5,57.1,0.0,12.0,0,,,,5a7448a+,trial B at density 0.72; 115 of 1000 paths over 25 ps (86 from the context read into the flushed words)
 020,signoff,5,33.4,0.0,12.2,0,,,84264,42e638a,whole run from a fresh clone stopped after 4389 s of sign-off: electrical FAIL (sack_ready port buffer taken out by the placement repair); slack correlation 7 of 1000 paths; CI 12 passed
-021,signoff,5,39.8,0.0,11.9,0,0,29040,84265,0268cfb,whole run from a fresh clone: SIGNOFF PASS 30 checks (lock and faults 10 of 10 among them); own slack correlation fails (7 of 1000 paths over 25 ps); release run not yet made
+021,signoff,5,39.8,0.0,11.9,0,0,29040,84265,0268cfb,whole run from a fresh clone: SIGNOFF PASS 30 checks (lock and faults 10 of 10 among them); own slack correlation fails (7 of 1000 paths over 25 ps); release run in run 022
+022,release,5,39.8,0.0,11.9,0,0,29040,84265,0268cfb,signoff run --release on the run 021 build: SIGNOFF PASS 31 checks (lock and record 19 of 19 among them); release 1.2 not signed off (slack correlation pending)
 023,grt,5,44.6,0.0,,0,,,,eecfce1+,trial a: double spacing on the 211 nets of 30 um or more on the worst paths; 70 of 1000 paths over 25 ps (median -10.9 ps); not adopted
 023,eco,5,31.7,0.0,,0,,,,eecfce1+,trial b: layers M5 to M7 for the same nets; 45 of 1000 paths over 25 ps (median +2.0 ps); not adopted
 023,grt,5,34.5,0.0,,0,,,,eecfce1+,trial c: run 021 global routes timed on the router's forecast from the extraction rules; 20 of 1000 paths over 25 ps; not adopted

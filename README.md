@@ -11,16 +11,21 @@ messages and 15 SRAMs.
 
 ![Layout of run 020: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** The last whole run (run 021, commit
-`0268cfb`, from a fresh clone with an empty build folder and the locked
-limits beside the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among them.
-Every project check passed but the slack correlation between global route
-and extraction: 7 of the 1,000 worst paths differ by more than 25 ps, from
-25 in release 1.1. That miss stands in `signoff/pending` after five
-attempts (runs 012, 016 and 019). The fifth attempt changed the design: the
-SACK builder decodes its map in quarters, each from its own copy of the
-commit PSN (design specification 4.6). The release run of this layout is
-still to be made, so release 1.1 stays the last released database.
+**Status: not signed off.** Release 1.2 is the layout of run 021 (commit
+`0268cfb`). Its whole run (run 021, from a fresh clone with an empty build
+folder and the locked limits beside the checkout) gave `SIGNOFF PASS
+casement_sre: 30 passed`, the lock among them, and its release run (run
+022, on that build and commit) gave `SIGNOFF PASS casement_sre: 31
+passed`, the lock and the record among them. Every project check passed
+but the slack correlation between global route and extraction: 7 of the
+1,000 worst paths differ by more than 25 ps, from 25 in release 1.1. That
+miss stands in `signoff/pending` after six attempts (runs 012, 016, 019
+and 023). The fifth attempt changed the design: the SACK builder decodes
+its map in quarters, each from its own copy of the commit PSN (design
+specification 4.6). The sixth (run 023) tried double spacing and the
+layers M5 to M7 for the long nets of the worst paths, and the router's
+factor for lone and crowded wires, on the run 021 layout; none was better,
+and none is in the flow.
 
 ## Targets and results
 
@@ -88,7 +93,13 @@ layout to the next wide fan-out: at placement densities 0.68 and 0.72 the
 same design gave 26 and 115 paths over, against 21 and 36 for release 1.1.
 The global routes match the detailed routes in length; the error is the
 capacitance per um, which follows a net's neighbours, light in crowded
-channels and heavy over the SRAMs (run 016).
+channels and heavy over the SRAMs (run 016). On the run 021 layout the 7
+paths left over fall in 6 pairs of start and end groups (run 023). Double
+spacing on the 211 long nets of the worst paths gave 70 paths over, since
+the estimate prices the rule lighter than extraction does (0.773 against
+0.880 of the nets' former capacitance); the layers M5 to M7 gave 45 and
+left the nets' error as it was; and the share of crowding that the router
+gives each net correlates with the extraction's error at 0.04 only.
 
 Closed in run 016 and held in runs 017 and 021: the global-route overflow (0 edges,
 from 8), since the router takes whole tracks from each gcell edge and no
@@ -98,23 +109,27 @@ One mutant survives (bank 1's release-queue count); a proof shows it changes not
 
 ## Release
 
-Release 1.1 is the layout of run 017 (commit `3ec3c72`), handed over as
-the best routed database and **not signed off**. It stays buildable from
-its commit.
+Release 1.2 is the layout of run 021 (commit `0268cfb`), handed over as
+the best routed database and **not signed off**. It is better on the slack
+correlation than release 1.1 (7 paths over against 25) and no other
+figure fails.
 
 - `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
-  `3ec3c72` with an empty `build/` and the locked limits beside the
-  checkout (run 017): SIGNOFF PASS, 30 checks, the lock among them; the
+  `0268cfb` with an empty `build/` and the locked limits beside the
+  checkout (run 021): SIGNOFF PASS, 30 checks, the lock among them; the
   project's checks all passed but the slack correlation; exit 2.
 - `signoff run signoff/casement_sre.toml --release -j 4` on that build and
-  commit (run 018): SIGNOFF PASS, 31 checks, the lock and the record of 19
+  commit (run 022): SIGNOFF PASS, 31 checks, the lock and the record of 19
   figures among them.
 
-The layout of run 021 (commit `0268cfb`) is better on the slack
-correlation (7 paths over against 25) and passed every other check, so it
-is the candidate for release 1.2. Its release run is still to be made.
 Run 020, the first whole run of that design, failed the sign-off's
-port-buffer item (sack_ready), which the ECO stage now mends.
+port-buffer item (sack_ready), which the ECO stage now mends. The commits
+after `0268cfb` add run records and documents only.
+
+Release 1.1 was the layout of run 017 (commit `3ec3c72`), with the same
+row open (25 paths over); its whole run (run 017) and release run (run
+018) gave SIGNOFF PASS with 30 and 31 checks. It stays buildable from its
+commit.
 
 - Open: the slack correlation row of `signoff/pending`. A release allows
   nothing open, so that bar stays failed.
