@@ -161,6 +161,9 @@ module casement_sre
   logic [NUM_BANKS-1:0]              fl_drop_window;
   logic [NUM_BANKS-1:0]              fl_drop_closed;
   logic [NUM_BANKS-1:0]              fl_late;
+  logic [NUM_BANKS-1:0]              sack_suppressed;
+  logic                              suppress_dup;
+  logic                              suppress_late;
   logic [NUM_BANKS-1:0]              bank_sack_valid;
   logic [NUM_BANKS-1:0]              bank_sack_ready;
   logic [NUM_BANKS-1:0][SACK_W-1:0]  bank_sack_word;
@@ -200,6 +203,9 @@ module casement_sre
       .fl_drop_window  (fl_drop_window[b]),
       .fl_drop_closed  (fl_drop_closed[b]),
       .fl_late         (fl_late[b]),
+      .suppress_dup    (suppress_dup),
+      .suppress_late   (suppress_late),
+      .sack_suppressed (sack_suppressed[b]),
       .sack_valid      (bank_sack_valid[b]),
       .sack_ready      (bank_sack_ready[b]),
       .sack_word       (bank_sack_word[b]),
@@ -305,6 +311,9 @@ module casement_sre
     .fl_drop_window      (fl_drop_window),
     .fl_drop_closed      (fl_drop_closed),
     .fl_late             (fl_late),
+    .sack_suppressed     (sack_suppressed),
+    .suppress_dup        (suppress_dup),
+    .suppress_late       (suppress_late),
     .sack_sent_pulse     (sack_sent_pulse),
     .rsp_sent_pulse      (rsp_sent_pulse)
   );

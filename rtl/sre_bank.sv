@@ -40,6 +40,11 @@ module sre_bank
   output logic               fl_drop_closed,
   output logic               fl_late,
 
+  // SACK suppression (register CTRL) and its count
+  input  logic               suppress_dup,
+  input  logic               suppress_late,
+  output logic               sack_suppressed,
+
   // SACKs and responses
   output logic               sack_valid,
   input  logic               sack_ready,
@@ -431,13 +436,44 @@ module sre_bank
   // ===========================================================================
   // Placed pipeline, stages H and W
   // ===========================================================================
+  // SACK suppression. The CTRL bits reach the bank through a register stage
+  // of its own, and a placement whose SACK is due at stage H is suppressed
+  // when it is a duplicate or late and the matching bit is set. Its map
+  // write is unchanged, and the queue keeps the room that the placement
+  // reserved at stage R.
+  logic                   ctrl_dup_q;
+  logic                   ctrl_late_q;
+  logic                   placed_h_suppress;
+  logic                   sack_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_dup_q  <= 1'b0;
+      ctrl_late_q <= 1'b0;
+    end else begin
+      ctrl_dup_q  <= suppress_dup;
+      ctrl_late_q <= suppress_late;
+    end
+  end
+
+  assign placed_h_suppress = (ctrl_dup_q & placed_h_duplicate) | (ctrl_late_q & placed_h_late);
+  assign sack_push         = placed_h_valid & placed_h_sack & ~placed_h_suppress;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sack_suppressed <= 1'b0;
+    end else begin
+      sack_suppressed <= placed_h_valid & placed_h_sack & placed_h_suppress;
+    end
+  end
+
   sre_sack_builder #(
     .BANK (BANK)
   ) u_sack_builder (
     .clk        (clk),
     .rst        (rst),
     .scan_mode  (scan_mode),
-    .push       (placed_h_valid & placed_h_sack),
+    .push       (sack_push),
     .word       (placed_word),
     .commit     (placed_h_commit),
     .part_commit (placed_h_part_commit),

@@ -73,19 +73,21 @@ package sre_pkg;
   // ---------------------------------------------------------------------------
   localparam logic [31:0] ID_VALUE = 32'h5352_4501;
 
-  localparam logic [13:0] REG_ID            = 14'h0000;
-  localparam logic [13:0] REG_PARAMS        = 14'h0001;
-  localparam logic [13:0] REG_CMD_PSN       = 14'h0004;
-  localparam logic [13:0] REG_CMD           = 14'h0005;
-  localparam logic [13:0] REG_ARR_FORWARDED = 14'h0008;
-  localparam logic [13:0] REG_ARR_IGNORED   = 14'h0009;
-  localparam logic [13:0] REG_BAD_ID        = 14'h000A;
-  localparam logic [13:0] REG_PLC_ACCEPTED  = 14'h000B;
-  localparam logic [13:0] REG_FLS_ACCEPTED  = 14'h000C;
-  localparam logic [13:0] REG_DROP_WINDOW   = 14'h000D;
-  localparam logic [13:0] REG_DROP_CLOSED   = 14'h000E;
-  localparam logic [13:0] REG_LATE          = 14'h000F;
-  localparam logic [13:0] REG_SACK_SENT     = 14'h0010;
-  localparam logic [13:0] REG_RSP_SENT      = 14'h0011;
+  localparam logic [13:0] REG_ID              = 14'h0000;
+  localparam logic [13:0] REG_PARAMS          = 14'h0001;
+  localparam logic [13:0] REG_CTRL            = 14'h0002;
+  localparam logic [13:0] REG_CMD_PSN         = 14'h0004;
+  localparam logic [13:0] REG_CMD             = 14'h0005;
+  localparam logic [13:0] REG_ARR_FORWARDED   = 14'h0008;
+  localparam logic [13:0] REG_ARR_IGNORED     = 14'h0009;
+  localparam logic [13:0] REG_BAD_ID          = 14'h000A;
+  localparam logic [13:0] REG_PLC_ACCEPTED    = 14'h000B;
+  localparam logic [13:0] REG_FLS_ACCEPTED    = 14'h000C;
+  localparam logic [13:0] REG_DROP_WINDOW     = 14'h000D;
+  localparam logic [13:0] REG_DROP_CLOSED     = 14'h000E;
+  localparam logic [13:0] REG_LATE            = 14'h000F;
+  localparam logic [13:0] REG_SACK_SENT       = 14'h0010;
+  localparam logic [13:0] REG_RSP_SENT        = 14'h0011;
+  localparam logic [13:0] REG_SACK_SUPPRESSED = 14'h0012;
 
 endpackage

@@ -39,6 +39,11 @@ module sre_regs
   input  logic [NUM_BANKS-1:0]   fl_drop_window,
   input  logic [NUM_BANKS-1:0]   fl_drop_closed,
   input  logic [NUM_BANKS-1:0]   fl_late,
+  input  logic [NUM_BANKS-1:0]   sack_suppressed,
+
+  // Control register
+  output logic                   suppress_dup,
+  output logic                   suppress_late,
 
   // Output events
   input  logic                   sack_sent_pulse,
@@ -71,6 +76,8 @@ module sre_regs
   logic [31:0]          late_count;
   logic [31:0]          sack_sent_count;
   logic [31:0]          rsp_sent_count;
+  logic [31:0]          sack_suppressed_count;
+  logic [1:0]           ctrl_value;
 
   assign write = access_valid & access_write;
   assign read  = access_valid & ~access_write;
@@ -85,6 +92,19 @@ module sre_regs
       cmd_psn_value <= access_wdata[PSN_W-1:0];
     end
   end
+
+  // CTRL: [0] suppresses the SACK of a duplicate placement, [1] that of a
+  // late one. Each bank takes the bits through a register of its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_value <= '0;
+    end else if (write & (access_addr == REG_CTRL)) begin
+      ctrl_value <= access_wdata[1:0];
+    end
+  end
+
+  assign suppress_dup  = ctrl_value[0];
+  assign suppress_late = ctrl_value[1];
 
   // ---------------------------------------------------------------------------
   // Message commands
@@ -223,26 +243,36 @@ module sre_regs
     .value       (rsp_sent_count)
   );
 
+  sre_event_counter #(.N(NUM_BANKS)) u_sack_suppressed (
+    .clk         (clk),
+    .rst         (rst),
+    .event_pulse (sack_suppressed),
+    .clear       (write & (access_addr == REG_SACK_SUPPRESSED)),
+    .value       (sack_suppressed_count)
+  );
+
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
   always_comb begin
     case (access_addr)
-      REG_ID:            read_value = ID_VALUE;
-      REG_PARAMS:        read_value = PARAMS_VALUE;
-      REG_CMD_PSN:       read_value = 32'(cmd_psn_value);
-      REG_CMD:           read_value = {last_rejected, 14'h0000, last_open, 6'h00, last_msg};
-      REG_ARR_FORWARDED: read_value = arr_forwarded_count;
-      REG_ARR_IGNORED:   read_value = arr_ignored_count;
-      REG_BAD_ID:        read_value = bad_id_count;
-      REG_PLC_ACCEPTED:  read_value = plc_accepted_count;
-      REG_FLS_ACCEPTED:  read_value = fls_accepted_count;
-      REG_DROP_WINDOW:   read_value = drop_window_count;
-      REG_DROP_CLOSED:   read_value = drop_closed_count;
-      REG_LATE:          read_value = late_count;
-      REG_SACK_SENT:     read_value = sack_sent_count;
-      REG_RSP_SENT:      read_value = rsp_sent_count;
-      default:           read_value = '0;
+      REG_ID:              read_value = ID_VALUE;
+      REG_PARAMS:          read_value = PARAMS_VALUE;
+      REG_CTRL:            read_value = 32'(ctrl_value);
+      REG_CMD_PSN:         read_value = 32'(cmd_psn_value);
+      REG_CMD:             read_value = {last_rejected, 14'h0000, last_open, 6'h00, last_msg};
+      REG_ARR_FORWARDED:   read_value = arr_forwarded_count;
+      REG_ARR_IGNORED:     read_value = arr_ignored_count;
+      REG_BAD_ID:          read_value = bad_id_count;
+      REG_PLC_ACCEPTED:    read_value = plc_accepted_count;
+      REG_FLS_ACCEPTED:    read_value = fls_accepted_count;
+      REG_DROP_WINDOW:     read_value = drop_window_count;
+      REG_DROP_CLOSED:     read_value = drop_closed_count;
+      REG_LATE:            read_value = late_count;
+      REG_SACK_SENT:       read_value = sack_sent_count;
+      REG_RSP_SENT:        read_value = rsp_sent_count;
+      REG_SACK_SUPPRESSED: read_value = sack_suppressed_count;
+      default:             read_value = '0;
     endcase
   end
 
