@@ -67,7 +67,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
+      "+test=suppress +seed=4",
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=workload",

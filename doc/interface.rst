@@ -143,8 +143,8 @@ Bits       Name   Meaning
 3.3 SACK word
 -------------
 
-One SACK is sent for each accepted placement that is not dropped
-(section 5.2). Its map, commit PSN and flags come from one snapshot of the
+One SACK is sent for each accepted placement that is neither dropped
+(section 5.2) nor suppressed (section 4.4). Its map, commit PSN and flags come from one snapshot of the
 message, taken when the placement passes its bank.
 
 =========  ===========  ======================================================
@@ -198,6 +198,8 @@ Address     Name             Type   Content
 ==========  ===============  =====  ===========================================
 16'h0000    ID               RO     32'h5352_4501
 16'h0004    PARAMS           RO     [3:0] NUM_BANKS, [15:8] messages per bank (64)
+16'h0008    CTRL             RW     [0] SUPPRESS_DUP, [1] SUPPRESS_LATE
+                                    (section 4.4)
 16'h0010    CMD_PSN          RW     [23:0] opening PSN for the next open
 16'h0014    CMD              RW     write: [9:0] msg, [16] 1 open, 0 close;
                                     read: [9:0] msg and [16] of the last
@@ -212,12 +214,14 @@ Address     Name             Type   Content
 16'h003C    LATE             RC     placements and flushes behind the commit PSN
 16'h0040    SACK_SENT        RC     SACKs taken at the SACK port
 16'h0044    RSP_SENT         RC     responses taken at the response port
+16'h0048    SACK_SUPPRESSED  RC     placements whose SACK was suppressed
 ==========  ===============  =====  ===========================================
 
 RC counters count up by one for each event, wrap at 2^32, read their
 value, and are cleared by any write. An event in the cycle of the clearing
-write is lost. Each counter is cleared by a core reset. ``CMD_PSN`` and the
-last-command fields of ``CMD`` reset to 0.
+write is lost. Each counter is cleared by a core reset. ``CTRL``,
+``CMD_PSN`` and the last-command fields of ``CMD`` reset to 0 with a core
+reset.
 
 4.1 Counting rules
 ------------------
@@ -230,7 +234,21 @@ counted in ``LATE``. An event for a closed message counts in
 ``DROP_CLOSED`` only. A repeated flush completion that reaches its bank
 within two cycles of the advance that passed its PSN may be classed in
 the window (section 5.1) and then changes nothing and is not counted in
-``LATE``. Counters lag their events by up to three cycles.
+``LATE``.
+
+``SACK_SUPPRESSED`` counts each placement whose SACK was suppressed
+(section 4.4). A suppressed late placement still counts in ``LATE``, and
+every suppressed placement counts in ``PLC_ACCEPTED``. ``SACK_SENT``
+counts the SACKs taken at the SACK port, so suppressed ones are not in it.
+
+Counters lag their events by up to three cycles. ``SACK_SUPPRESSED`` lags
+the suppression, which is decided when the placement passes its bank, by
+up to four cycles. The suppression lost to a clearing write is the one
+decided three cycles before the register block performs the write, which
+the ports do not show. Seen at the ports, the suppression of a placement
+accepted after the acknowledge of a clearing write is counted after the
+clear. That of a placement accepted before it may be cleared with the
+count, lost, or counted after the clear.
 
 4.2 Message commands
 --------------------
@@ -257,6 +275,66 @@ Events of the message accepted before the acknowledge may be treated as
 for the message before or after the command. Events accepted after the
 acknowledge see the command's result. The testbench sends no event for a
 message between the write of its command and the acknowledge.
+
+4.4 SACK suppression
+--------------------
+
+``CTRL`` lets software drop the SACKs that tell the transmit scheduler
+nothing new. Its bits are given in the following table.
+
+=====  =============  ========================================================
+Bit    Name           Effect when 1
+=====  =============  ========================================================
+0      SUPPRESS_DUP   no SACK for a placement whose slot was already placed
+                      (duplicate = 1)
+1      SUPPRESS_LATE  no SACK for a placement behind the commit PSN
+                      (late = 1)
+31:2                  read as 0, ignored on write
+=====  =============  ========================================================
+
+Both bits reset to 0, so the block behaves as release 1.2 until software
+sets them. A duplicate lies in the window and a late placement behind it,
+so the two flags are never both 1. A placement is suppressed when one of
+its flags is 1 and the matching bit is set. Placements that are dropped
+(section 5.2) are not suppressed and not counted in ``SACK_SUPPRESSED``.
+
+A suppressed placement is handled as before in every other respect. It
+writes the map and is counted as in release 1.2, and only its SACK is
+dropped. The next SACK of the message carries every update before it
+(section 3.3).
+
+A placement issues in its bank only when the bank's SACK queue has room
+for one more SACK, whether or not it will be suppressed, because its flags
+are known only after it has issued. A suppressed placement takes no queue
+entry. With ``sack_ready`` held low, suppressed placements therefore keep
+passing while the queue has room, and the first placement that is sent
+fills it. Throughput and latency (section 6) do not change.
+
+A placement accepted in the cycle of the flush completion that moves the
+commit PSN past its PSN may be classed as a duplicate or as late, since
+the order between them is free (section 5.5). Either bit of ``CTRL`` may
+then decide whether its SACK is suppressed.
+
+A ``CTRL`` write acts in every bank from the second core cycle after the
+register block performs it, which is before ``cfg_ack`` rises. A placement
+is judged with the value in effect when it passes its bank. The value that
+a placement uses when ``CTRL`` is written under traffic is given below.
+
+==============================================  ===========================
+Placement                                       CTRL value used
+==============================================  ===========================
+accepted at ``plc_data`` after ``cfg_ack`` of   new value
+the write rose
+accepted before that acknowledge, including     old or new value
+placements still queued (behind ``sack_ready``
+held low, for example)
+any later placement of the same bank, once one  new value
+placement of the bank has used the new value
+==============================================  ===========================
+
+Placements of one bank are judged in their acceptance order. The
+acknowledge of a ``CTRL`` write is not delayed by traffic, and the write
+completes as any access that is not a message command.
 
 5 Message behaviour
 ===================
@@ -303,6 +381,9 @@ beyond the window    dropped, ``DROP_WINDOW``, no SACK
 behind               no change to the map, ``LATE``, SACK with late = 1
 in the window        PSN marked placed, SACK (duplicate = 1 if it was)
 ===================  ======================================================
+
+The SACK of a late or duplicate placement is not sent when ``CTRL``
+suppresses it (section 4.4).
 
 A placement behind the commit PSN writes nothing, because its slot may
 already belong to the PSN 256 later. A flush completion marks its own PSN
@@ -388,6 +469,7 @@ responses of different banks                            order is free
 command against events of its message                   section 4.3
 register access against traffic                         counters may miss an event in the cycle
                                                         of a clearing write
+CTRL write against placements                           section 4.4
 ======================================================  =========================================
 
 The SACK collector takes the two banks of a tile row in turn when both

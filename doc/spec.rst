@@ -45,7 +45,8 @@ Unit                    Instances    Function
 sre_router              1            input skid buffers, message check, opcode
                                      filter, steering over per-row event buses
 sre_bank                NUM_BANKS    event queues, placed and flushed pipelines,
-                                     one-cycle bypass, context access, sweep
+                                     one-cycle bypass, context access, sweep,
+                                     SACK suppression
 sre_scanner             NUM_BANKS    lap decode, first-gap search from the commit
                                      slot, pending-response update
 sre_sack_builder        NUM_BANKS    bank SACK word and its two-entry queue
@@ -53,7 +54,8 @@ sre_sack_collector      1            row merge in the east channel, east merge,
                                      output skid register
 sre_release             1            round-robin over the banks' release queues,
                                      response queue and output skid register
-sre_regs                1            registers, counters, message commands
+sre_regs                1            registers (CTRL included), counters
+                                     (SACK_SUPPRESSED included), message commands
 sre_cfg_cdc             1            four-phase crossing between clk_cfg and clk_core
 sre_sram_64x256         2 per bank   wrapper of fakeram7_64x256
 sre_rf_64x64            1 per bank   wrapper of fakeregfile_64x64
@@ -141,7 +143,7 @@ Cycle  Action
 1      router steers to the bank's row bus, bank queue
 2      R: placed SRAM and context read (on its parity, else cycle 3)
 3      M: bypass, window class, merge, register the word
-4      H: hold; lap decode of the word into the bank SACK register
+4      H: hold; SACK suppression; lap decode into the bank SACK register
 5      W: write the word; row merge in the east channel
 6      east merge into the SACK output register
 =====  ===========================================================
@@ -246,6 +248,36 @@ writes the context closed. Each is acknowledged to the register block
 after its context write. After a core reset each bank writes its 64
 contexts closed, one per cycle, and reports ready when done.
 
+4.8 SACK suppression
+--------------------
+
+Suppression is decided in stage H of the placed pipeline. Each bank holds
+its own register copy of the two ``CTRL`` bits, loaded from the register
+block in every cycle, so a write acts in every bank from the second cycle
+after the register block performs it. In H the placement's push into the
+SACK builder is dropped when its duplicate flag and the copy of
+``SUPPRESS_DUP``, or its late flag and the copy of ``SUPPRESS_LATE``, are
+both 1. The flags are registered in M with the rest of H, so the decision
+is one gate in front of the push.
+
+The map write in W does not change. A suppressed placement in the window
+writes its slot as before, and a late one writes nothing. Note that no
+port shows this write, because a duplicate writes the value that its slot
+already holds.
+
+The room reservation does not change either. A placement issues in R only
+when the SACK queue has room for it and for every placement in flight,
+each counted as a SACK. Its flags are known only in M, after it has issued,
+so R cannot tell a placement that will be suppressed from one that will
+not. The room that a suppressed placement reserved is free again once it
+has passed H.
+
+For every suppressed placement the bank raises ``sack_suppressed`` for one
+cycle, from a register loaded in H. The register block adds the banks'
+pulses in the event counter of ``SACK_SUPPRESSED``, which registers its
+inputs and their sum before the count, so the count lags stage H by up to
+four cycles.
+
 5 Clocks and resets
 ===================
 
@@ -319,6 +351,9 @@ plc_late            1      placement behind the commit PSN
 fl_drop_window      1      flushed pipeline, beyond the window
 fl_drop_closed      1      flushed pipeline, closed message
 fl_late             1      flush completion behind the commit PSN
+suppress_dup        1      CTRL bit 0, to the bank's own register copy
+suppress_late       1      CTRL bit 1, to the bank's own register copy
+sack_suppressed     1      placed pipeline suppressed a SACK
 ==================  =====  =====================================================
 
 6.3 Bank to collector and release unit

@@ -31,7 +31,13 @@ COUNTERS = (
     "LATE",
     "SACK_SENT",
     "RSP_SENT",
+    "SACK_SUPPRESSED",
 )
+
+# CTRL bits
+SUPPRESS_DUP    = 0x1
+SUPPRESS_LATE   = 0x2
+CTRL_MASK       = SUPPRESS_DUP | SUPPRESS_LATE
 
 # Window classes
 CLOSED  = "closed"
@@ -161,6 +167,7 @@ class Engine:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.cmd_psn = 0
         self.last_command = (0, False, False)
+        self.ctrl = 0
 
     # Helpers
     def _count(self, name):
@@ -188,6 +195,18 @@ class Engine:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.cmd_psn = 0
         self.last_command = (0, False, False)
+        self.ctrl = 0
+
+    # Control register
+    def write_ctrl(self, value):
+        self.ctrl = value & CTRL_MASK
+
+    def read_ctrl(self):
+        return self.ctrl
+
+    def suppressed(self, duplicate, late):
+        return ((duplicate and self.ctrl & SUPPRESS_DUP != 0) or
+                (late and self.ctrl & SUPPRESS_LATE != 0))
 
     # Message commands
     def open(self, msg, psn):
@@ -217,7 +236,7 @@ class Engine:
 
     # Placement
     def placement(self, msg, psn):
-        """Merge one placement and return its SACK, or None when dropped."""
+        """Merge one placement and return its SACK, or None when dropped or suppressed."""
         msg &= 0x3FF
         psn %= PSN_MOD
         self._count("PLC_ACCEPTED")
@@ -240,6 +259,11 @@ class Engine:
         else:
             duplicate = state.slot_set(state.placed, psn)
             state.placed[psn % WINDOW] = lap_bit(psn)
+
+        # The map is written as before, and only the SACK is dropped.
+        if self.suppressed(duplicate, late):
+            self._count("SACK_SUPPRESSED")
+            return None
         self._count("SACK_SENT")
         return Sack(msg, psn, state.commit, state.placed_map(), duplicate, late)
 

@@ -13,6 +13,8 @@ from sre_model import (
     OP_ATOMIC_WRITE,
     OP_FLUSH,
     PSN_MOD,
+    SUPPRESS_DUP,
+    SUPPRESS_LATE,
     WINDOW,
     psn_add,
 )
@@ -425,3 +427,121 @@ def test_covered_request_is_answered_with_its_own_psn():
     psns = [r.psn for r in responses]
     assert psns == [0, 5, 0]
     assert engine.read_counter("LATE") == 0
+
+
+# ----------------------------------------------------------------------------
+# SACK suppression
+# ----------------------------------------------------------------------------
+
+def test_ctrl_resets_to_zero_and_keeps_two_bits():
+    engine = Engine()
+    assert engine.read_ctrl() == 0
+    assert engine.read_counter("SACK_SUPPRESSED") == 0
+    engine.write_ctrl(0xFFFF_FFFF)
+    assert engine.read_ctrl() == SUPPRESS_DUP | SUPPRESS_LATE
+    engine.write_ctrl(0xFFFF_FFFC)
+    assert engine.read_ctrl() == 0
+    engine.write_ctrl(SUPPRESS_LATE)
+    engine.reset()
+    assert engine.read_ctrl() == 0
+
+
+@pytest.mark.parametrize("ctrl", [0, 1, 2, 3])
+def test_duplicate_and_late_suppression(ctrl):
+    engine = opened(100)
+    engine.write_ctrl(ctrl)
+    place_and_flush(engine, 100, 5)
+    for psn in (105, 106):
+        assert engine.placement(MSG, psn) is not None
+    sent = engine.read_counter("SACK_SENT")
+
+    # duplicates in the window, one of them marked by a FLUSH request
+    engine.arrival(MSG, 120, OP_FLUSH)
+    duplicates = [engine.placement(MSG, psn) for psn in (105, 106, 120)]
+
+    # late placements behind the commit PSN
+    lates = [engine.placement(MSG, psn) for psn in (100, 104)]
+
+    # a first placement is never suppressed
+    first = engine.placement(MSG, 107)
+    assert first is not None and not first.duplicate and not first.late
+    assert first.placed_psns() == [105, 106, 107, 120]
+
+    for sack in duplicates:
+        if ctrl & SUPPRESS_DUP:
+            assert sack is None
+        else:
+            assert sack.duplicate and not sack.late
+    for sack in lates:
+        if ctrl & SUPPRESS_LATE:
+            assert sack is None
+        else:
+            assert sack.late and not sack.duplicate
+    suppressed = (3 if ctrl & SUPPRESS_DUP else 0) + (2 if ctrl & SUPPRESS_LATE else 0)
+    assert engine.read_counter("SACK_SUPPRESSED") == suppressed
+    assert engine.read_counter("SACK_SENT") == sent + 6 - suppressed
+    assert engine.read_counter("LATE") == 2
+    assert engine.read_counter("PLC_ACCEPTED") == 13
+
+
+def test_suppressed_placement_still_writes_its_map():
+    engine = opened(0)
+    engine.write_ctrl(SUPPRESS_DUP | SUPPRESS_LATE)
+    engine.flush(MSG, 3)
+    assert engine.placement(MSG, 3) is None
+    assert engine.is_placed(MSG, 3)
+    sack = engine.placement(MSG, 4)
+    assert sack.placed_psns() == [3, 4]
+    assert engine.read_counter("SACK_SUPPRESSED") == 1
+
+
+def test_late_suppression_keeps_next_lap():
+    engine = opened(0)
+    engine.write_ctrl(SUPPRESS_LATE)
+    place_and_flush(engine, 0, WINDOW)
+    assert not engine.placement(MSG, 3 + WINDOW).duplicate
+    assert engine.placement(MSG, 3) is None
+    assert engine.is_placed(MSG, 3 + WINDOW)
+    sack = engine.placement(MSG, 3 + WINDOW)
+    assert sack.duplicate and sack.placed_psns() == [3 + WINDOW]
+    assert engine.read_counter("LATE") == 1
+
+
+def test_dropped_placements_are_not_suppressed():
+    engine = Engine(num_banks=8)
+    engine.write_ctrl(SUPPRESS_DUP | SUPPRESS_LATE)
+    assert engine.placement(MSG, 0) is None
+    engine.open(MSG, 1000)
+    assert engine.placement(MSG, 1000 + WINDOW) is None
+    assert engine.placement(8 << 6, 0) is None
+    assert engine.read_counter("SACK_SUPPRESSED") == 0
+    assert engine.read_counter("DROP_CLOSED") == 1
+    assert engine.read_counter("DROP_WINDOW") == 1
+
+
+def test_suppressed_count_clear_and_reset():
+    engine = opened(0)
+    engine.write_ctrl(SUPPRESS_DUP)
+    engine.placement(MSG, 1)
+    engine.placement(MSG, 1)
+    engine.placement(MSG, 1)
+    assert engine.read_counter("SACK_SUPPRESSED") == 2
+    engine.clear_counter("SACK_SUPPRESSED")
+    assert engine.read_counter("SACK_SUPPRESSED") == 0
+    engine.placement(MSG, 1)
+    assert engine.read_counter("SACK_SUPPRESSED") == 1
+    engine.reset()
+    assert engine.read_counter("SACK_SUPPRESSED") == 0
+    assert engine.read_ctrl() == 0
+
+
+def test_ctrl_change_applies_to_later_placements():
+    engine = opened(0)
+    engine.placement(MSG, 2)
+    assert engine.placement(MSG, 2).duplicate
+    engine.write_ctrl(SUPPRESS_DUP)
+    assert engine.placement(MSG, 2) is None
+    engine.write_ctrl(0)
+    assert engine.placement(MSG, 2).duplicate
+    assert engine.read_counter("SACK_SENT") == 3
+    assert engine.read_counter("SACK_SUPPRESSED") == 1
