@@ -23,6 +23,12 @@ simulate = ( poppy sim --timescale 1ns/1ps -nospecify -I $(3) -f $(1) --top $(2)
 simulate_random_start = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) \
   --two-state=random:$(4) --two-state-module $(3) $(5) > $(6) 2>&1
 
+# $(call simulate_plusargs,FILE_LIST,TOP,PLUSARGS,LOG): a four-state run from
+# X with plusargs, as one shell command that fails when the run does. Short
+# runs are quickest on one simulation thread, and the build is held to four.
+simulate_plusargs = poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 \
+  -f $(1) --top $(2) $(3) > $(4) 2>&1
+
 # ------------------------------------------------------------------------------
 # Layout netlists
 # ------------------------------------------------------------------------------
@@ -87,7 +93,7 @@ endef
 # The layout netlist is proved against the synthesized netlist, register by
 # register, and that netlist against the RTL. A direct proof of the placed
 # netlist against the RTL ended with no answer (exit 2) after 18 minutes.
-EQUIV_SYNTH      := $(BUILD)/synth/$(BLOCK).v
+EQUIV_SYNTH      := $(CHECK_SYNTH)
 EQUIV_SYNTH_COPY := $(VERIFY)/equiv-synth/synth.v
 
 # The layout is compared with the copy that was proved, not with the file,
