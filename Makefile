@@ -3,21 +3,37 @@
 # ==============================================================================
 
 BLOCK   := casement_sre
-BUILD   := build/flow/$(BLOCK)
-STAMPS  := $(BUILD)/stamps
 EARLY   := build/signoff_early
 CONFIG  := signoff/$(BLOCK).toml
 
 # Banks of the delivered build, as the RTL's default.
 NUM_BANKS ?= 5
 
-export BLOCK NUM_BANKS BUILD
+# The release build lays out release 1.2 and joins the CTRL change to its
+# routed database. FLOW=rtl lays out the RTL of rtl/ from synthesis on, in
+# a folder of its own, as CI does. CHECK_SYNTH is the synthesis of rtl/ that
+# the checks prove the layout against.
+FLOW ?= release
+ifeq ($(FLOW),rtl)
+BUILD       := build/flow/$(BLOCK)_rtl
+RELEASED    := $(BUILD)/final
+CHECK_SYNTH := $(BUILD)/synth/$(BLOCK).v
+else ifeq ($(FLOW),release)
+BUILD       := build/flow/$(BLOCK)
+RELEASED    := $(BUILD)/change
+CHECK_SYNTH := $(BUILD)/resynth/$(BLOCK).v
+else
+$(error FLOW is release or rtl, not $(FLOW))
+endif
+STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
+export BLOCK NUM_BANKS BUILD RELEASED
+
+.PHONY: all synth floorplan place cts route eco final change gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
         clean-flow FORCE
 
-all: final
+all: $(RELEASED)/$(BLOCK).def
 
 include model/model.mk
 include tools/tools.mk
@@ -29,11 +45,27 @@ include views.mk
 # ------------------------------------------------------------------------------
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Release 1.2 is rtl/ with the CTRL change taken back by a committed patch.
+BASE_RTL_DIR := build/rtl_1_2
+BASE_PATCH   := rtl/release_1_2.patch
+BASE_RTL     := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL))
+
+$(BASE_RTL) &: $(RTL) $(BASE_PATCH)
+	@rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
+	@cp $(RTL) $(BASE_RTL_DIR)/
+	patch -s -p2 --fuzz=0 -d $(BASE_RTL_DIR) < $(BASE_PATCH)
+
+ifeq ($(FLOW),rtl)
+SYNTH_RTL := $(RTL)
+else
+SYNTH_RTL := $(BASE_RTL)
+endif
+
 TECH        := flow/tech/asap7.tcl
 TECH_RC     := flow/tech/asap7_rc.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-SYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
+SYNTH_INPUTS     := $(SYNTH_RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc \
                     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan/swap.tcl \
                     flow/stages/floorplan.tcl
@@ -47,6 +79,15 @@ ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl $(HOOKS)
 ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stages/eco.tcl \
                     constraints/shift.sdc $(HOOKS)
 FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl $(HOOKS)
+
+# The CTRL change: its logic is synthesized on its own, and the whole RTL
+# once more for the names of its registers and the equivalence checks.
+CHANGE_SOURCES   := rtl/sre_pkg.sv rtl/sre_event_counter.sv flow/$(BLOCK)/change_bank.sv \
+                    flow/$(BLOCK)/change_regs.sv flow/$(BLOCK)/change_logic.sv
+RESYNTH_INPUTS   := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
+CHANGE_LOGIC_INPUTS := $(CHANGE_SOURCES) flow/$(BLOCK)/change_logic.sdc $(TECH) $(SYNTH_SCRIPT)
+CHANGE_INPUTS    := $(BUILD)/final/$(BLOCK).def $(BUILD)/change/change_cells.tcl flow/$(BLOCK)/change.tcl \
+                    flow/stages/change.tcl $(HOOKS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -67,6 +108,9 @@ $(STAMPS)/cts.sha:       $(CTS_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/route.sha:     $(ROUTE_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/eco.sha:       $(ECO_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/final.sha:     $(FINAL_INPUTS) FORCE ; $(stamp)
+$(STAMPS)/resynth.sha:   $(RESYNTH_INPUTS) FORCE ; $(call stamp,NUM_BANKS=$(NUM_BANKS))
+$(STAMPS)/change_logic.sha: $(CHANGE_LOGIC_INPUTS) FORCE ; $(call stamp,NUM_BANKS=$(NUM_BANKS))
+$(STAMPS)/change.sha:    $(CHANGE_INPUTS) FORCE ; $(stamp)
 
 FORCE:
 
@@ -80,8 +124,14 @@ cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
 eco:       $(BUILD)/eco/$(BLOCK).odb
 final:     $(BUILD)/final/$(BLOCK).def
-gds:       $(BUILD)/final/$(BLOCK).gds
-views:     $(BUILD)/final/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
+change:    $(BUILD)/change/$(BLOCK).def
+gds:       $(RELEASED)/$(BLOCK).gds
+views:     $(RELEASED)/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
+
+# The change's cells as Tcl lists, registers named as synthesis of the
+# whole RTL names them.
+$(BUILD)/change/change_cells.tcl: $(BUILD)/change_logic/change_logic.v $(BUILD)/resynth/$(BLOCK).v scripts/change_netlist.py
+	python3 scripts/change_netlist.py --netlist $< --registers $(BUILD)/resynth/registers.tsv --out $@
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -90,10 +140,10 @@ views:     $(BUILD)/final/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
 # memories have no layout and stay empty cells.
 MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef)
 
-$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def flow/gds_merge.py
+$(RELEASED)/$(BLOCK).gds: $(RELEASED)/$(BLOCK).def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $< --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
-	  $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; exit 1; }
-	@tail -1 $(BUILD)/final/gds.log
+	  $(addprefix --lef ,$(MACRO_LEFS)) > $(RELEASED)/gds.log 2>&1 || { cat $(RELEASED)/gds.log; exit 1; }
+	@tail -1 $(RELEASED)/gds.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -132,13 +182,13 @@ picture: $(BUILD)/place/$(BLOCK).odb
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/place/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --title placed --out $(BUILD)/place/layout.png > $(BUILD)/place/picture.log
 
-pictures: picture $(BUILD)/final/$(BLOCK).def
+pictures: picture $(RELEASED)/$(BLOCK).def
 	$(PYTHON_EXE) scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
 	  --def $(BUILD)/grt/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $(BUILD)/grt/congestion.png
-	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/final/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --title final --out $(BUILD)/final/layout.png > $(BUILD)/final/picture.log
-	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/final/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --show wires --width 1600 --title routed --out $(BUILD)/final/routed.png >> $(BUILD)/final/picture.log
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --title final --out $(RELEASED)/layout.png > $(RELEASED)/picture.log
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --show wires --width 1600 --title routed --out $(RELEASED)/routed.png >> $(RELEASED)/picture.log
 
 # ------------------------------------------------------------------------------
 # Wire RC of the estimates
@@ -221,11 +271,29 @@ $(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_pat
 $(PATH_SLACK): $(STAMPS)/retime.sha
 	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)
 
-own-checks: $(PATH_SLACK)
+# The change's routed database is measured the same way, on the estimate
+# that the change stage takes from its global routes.
+CHANGE_PATH_SLACK := $(BUILD)/change/path_slack.tsv
+
+$(STAMPS)/retime_change.sha: $(BUILD)/change/$(BLOCK).def $(BUILD)/change/extracted_setup_paths.tsv \
+                      $(BUILD)/change/grt_ss.spef $(BUILD)/change/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
+
+$(CHANGE_PATH_SLACK): $(STAMPS)/retime_change.sha
+	$(call run_logged,retime,RETIME_STAGE=change RETIME_ESTIMATE=$(BUILD)/change RETIME_IN=$(BUILD)/change/extracted_setup_paths.tsv \
+	  RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
+
+ifeq ($(FLOW),release)
+OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
+endif
+
+own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
-	echo "=== correlation"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
-	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(BUILD)/final/$(BLOCK).def \
+	echo "=== correlation, $(BUILD)/eco"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
+	if [ -n "$(OWN_CORRELATIONS)" ]; then \
+	  echo "=== correlation, $(BUILD)/change"; $(call CORRELATE,$(BUILD)/change,$(BUILD)/change,$(CHANGE_PATH_SLACK)) || status=1; \
+	fi; \
+	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
 	exit $$status
 
@@ -259,7 +327,7 @@ own-checks-bad: $(PATH_SLACK)
 	@if $(call CORRELATE,$(OWN)/bad/route,$(OWN)/bad/eco,$(OWN)/bad/path_slack_worse.tsv); then \
 	  echo "correlate passed worse slack"; exit 1; \
 	else echo "correlate failed worse slack, as it must"; fi
-	@python3 scripts/reserve_violation.py $(BUILD)/final/$(BLOCK).def $(OWN)/bad/final.def
+	@python3 scripts/reserve_violation.py $(RELEASED)/$(BLOCK).def $(OWN)/bad/final.def
 	@if python3 scripts/check_floorplan.py --def $(OWN)/bad/final.def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def > $(OWN)/bad/check_floorplan.log; then \
 	  echo "check_floorplan passed a wire on a reserved track"; exit 1; \
@@ -272,11 +340,11 @@ own-checks-bad: $(PATH_SLACK)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
-VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks
+VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks release-compare
 
 # The own checks only read the built layout, so they run beside the sign-off
 # command, each into its log under $(OWN).
-signoff: $(BUILD)/final/$(BLOCK).gds views
+signoff: $(RELEASED)/$(BLOCK).gds views
 	@mkdir -p $(OWN); status=0; \
 	( $(MAKE) --no-print-directory own-checks > $(OWN)/own-checks.log 2>&1; echo $$? > $(OWN)/own-checks.status; \
 	  for check in $(VERIFY_CHECKS); do \

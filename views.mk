@@ -27,7 +27,7 @@ endef
 # The project's SDC of each mode is read on the final netlist and parasitics
 # at SS and written back with every name and number resolved. The session's
 # slack is the reference that the hand-off copy must reproduce.
-$(VIEWS)/$(BLOCK)_%.sdc: constraints/%.sdc $(BUILD)/final/$(BLOCK).def scripts/sdc_slack.tcl
+$(VIEWS)/$(BLOCK)_%.sdc: constraints/%.sdc $(RELEASED)/$(BLOCK).def scripts/sdc_slack.tcl
 	$(call sta_logged,SLACK_CORNER=ss SLACK_LAYOUT=1 SLACK_SDC=$< SLACK_WRITE=$@,\
 	  scripts/sdc_slack.tcl,$(VIEW_CHECKS)/slack_$*_reference.log)
 
@@ -62,16 +62,16 @@ check-handoff-sdc-bad: $(VIEWS)/$(BLOCK)_func.sdc
 # Abstract
 # ------------------------------------------------------------------------------
 check-abstract: $(VIEWS)/$(BLOCK).lef
-	python3 scripts/check_abstract.py --lef $< --def $(BUILD)/final/$(BLOCK).def
+	python3 scripts/check_abstract.py --lef $< --def $(RELEASED)/$(BLOCK).def
 
 # The check must fail on a copy of the abstract with one reserved track
 # blocked, and name that track.
 check-abstract-bad: $(VIEWS)/$(BLOCK).lef
 	@mkdir -p $(VIEW_CHECKS)/bad
-	@python3 tests/cases/cover_reserved_track.py --lef $< --def $(BUILD)/final/$(BLOCK).def \
+	@python3 tests/cases/cover_reserved_track.py --lef $< --def $(RELEASED)/$(BLOCK).def \
 	  --out $(VIEW_CHECKS)/bad/covered_track.lef > $(VIEW_CHECKS)/bad/covered_track.txt
 	@if python3 scripts/check_abstract.py --lef $(VIEW_CHECKS)/bad/covered_track.lef \
-	  --def $(BUILD)/final/$(BLOCK).def > $(VIEW_CHECKS)/bad/check_abstract.txt; then \
+	  --def $(RELEASED)/$(BLOCK).def > $(VIEW_CHECKS)/bad/check_abstract.txt; then \
 	  echo "check_abstract passed a blocked reserved track"; exit 1; \
 	elif ! grep -qF "closed at $$(cat $(VIEW_CHECKS)/bad/covered_track.txt) " $(VIEW_CHECKS)/bad/check_abstract.txt; then \
 	  echo "check_abstract did not name the blocked track ($$(cat $(VIEW_CHECKS)/bad/covered_track.txt))"; exit 1; \
@@ -97,9 +97,9 @@ $(MODEL_SDC): $(VIEWS)/$(BLOCK)_func.sdc scripts/compare_timing_model.py
 	@mkdir -p $(dir $@)
 	python3 scripts/compare_timing_model.py constraints --sdc $< --out $@
 
-$(MODEL_WRAPPER): $(BUILD)/final/$(BLOCK).def scripts/compare_timing_model.py
+$(MODEL_WRAPPER): $(RELEASED)/$(BLOCK).def scripts/compare_timing_model.py
 	@mkdir -p $(dir $@)
-	python3 scripts/compare_timing_model.py wrapper --netlist $(BUILD)/final/$(BLOCK).v --block $(BLOCK) --out $@
+	python3 scripts/compare_timing_model.py wrapper --netlist $(RELEASED)/$(BLOCK).v --block $(BLOCK) --out $@
 
 $(VIEW_CHECKS)/flat_%.tsv: $(MODEL_SDC) scripts/port_timing.tcl
 	$(call sta_logged,PORT_CORNER=$* PORT_SDC=$< PORT_OUT=$@,\

@@ -4,19 +4,21 @@
 # Opens the global-route database with the estimate that the route stage
 # timed it on, and times each path of eco/extracted_setup_paths.tsv again
 # through exactly its pins and transitions. Writes eco/path_slack.tsv, or
-# reads RETIME_IN and writes RETIME_OUT where those are given.
+# reads RETIME_IN and writes RETIME_OUT where those are given. RETIME_STAGE
+# and RETIME_ESTIMATE name another database and the folder of its estimate.
 
 source flow/$::env(BLOCK)/setup.tcl
-open_stage grt
+open_stage [expr {[info exists ::env(RETIME_STAGE)] ? $::env(RETIME_STAGE) : "grt"}]
 set ::clock_tree_built 1
 read_sdc $::block(sdc)
 
 # The route stage wrote its estimate as SPEF, since a new estimate from the
 # saved guides differs from it by up to 6 ps at an end, and timed the clock
 # nets on their extraction.
-read_spef -corner ss $::block(build)/route/grt_ss.spef
-read_spef -corner ff $::block(build)/route/grt_ff.spef
-read_spef $::block(build)/route/clock.spef
+set estimate [expr {[info exists ::env(RETIME_ESTIMATE)] ? $::env(RETIME_ESTIMATE) : "$::block(build)/route"}]
+read_spef -corner ss $estimate/grt_ss.spef
+read_spef -corner ff $estimate/grt_ff.spef
+read_spef $estimate/clock.spef
 
 proc pin_or_port {name} {
   if {[string first / $name] >= 0} {

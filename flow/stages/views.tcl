@@ -6,7 +6,7 @@
 
 source flow/$::env(BLOCK)/setup.tcl
 set corner $::env(VIEW_CORNER)
-set final_dir $::block(build)/final
+set final_dir [expr {[info exists ::env(RELEASED)] ? $::env(RELEASED) : "$::block(build)/final"}]
 set out_dir   $::block(build)/views
 file mkdir $out_dir
 
