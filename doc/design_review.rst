@@ -165,3 +165,54 @@ C5    low       The package comment and the specification      Both name only th
                 while the duplicate read, the bypass and the
                 command select still did.
 ====  ========  =============================================  =============================================  ==============================================
+
+7 Review of the CTRL change
+===========================
+
+The ``CTRL`` register, the ``SACK_SUPPRESSED`` counter and the suppression
+in each bank (interface specification, section 4.4, and design
+specification, section 4.8) were reviewed apart from their making, with
+the requirements, the specifications and the change. The review began with the changes of mode. A write of ``CTRL`` was placed
+under random traffic at several ``sack_ready`` rates, 40 writes in a run,
+with ``clk_cfg`` also run faster than ``clk_core`` to bring the
+acknowledge as early as it can come. A suppressed placement was stepped
+one cycle at a time past a clearing write to ``SACK_SUPPRESSED``. Every
+placement was checked for a duplicate and a late flag together, and
+suppression ran with the SACK port held not ready at 5 to 10% of cycles.
+The review also ran a core reset under traffic with ``CTRL`` set, a random
+start state, the counter's wrap, 8 and 9 banks, and release 1.2 beside
+release 1.3 with ``CTRL`` at 0. Nothing broke in the RTL. A bank's copy of
+``CTRL`` lags the register by exactly one cycle, no placement accepted
+after the acknowledge used the old value, exactly one cycle's suppressions
+are lost to a clearing write, and the two flags were never 1 together.
+The findings are in the specifications and are listed below.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+D1    medium    The draft said that with ``sack_ready`` held   The interface specification, section 4.4,      bench, ``+test=suppress_directed`` (16
+                low placements stall exactly as in release     says that a placement issues only with room    suppressed placements pass a stalled port);
+                1.2. With the queue empty, ``CTRL`` at 1 and   for one more SACK and that a suppressed        release comparison with ``CTRL`` at 0
+                the port stalled, 16 duplicates passed, where  placement takes no entry, so suppressed
+                release 1.2 stops after 2.                     placements pass while the queue has room.
+D2    medium    A placement accepted in the cycle of the       Section 4.4 says that such a placement may be  bench scoreboard, which accepts either class
+                flush completion that moves the commit past    judged as a duplicate or as late, so either    there
+                its PSN is a duplicate, and one cycle later    bit may decide it.
+                late, so the other ``CTRL`` bit decides it.
+D3    medium    "An event in the cycle of the clearing write   Section 4.1 gives the rule as seen at the      bench, ``+test=suppress_directed`` (24
+                is lost" does not say which suppression that   ports: after the acknowledge a suppression is  trials around a clearing write)
+                is. It is the one decided three cycles before  counted, before it the suppression may be
+                the write is performed, which no port shows.   cleared, lost or counted.
+D4    medium    "A suppressed placement still writes its map"  The design specification, section 4.8, says    not covered by a test; the map write path is
+                cannot be seen at the ports: a duplicate       that no port shows the write. No fault is      unchanged from release 1.2
+                writes the value its slot holds, and a late    planned for it.
+                placement writes nothing.
+D5    low       Two new lines broke the column alignment of    Columns realigned.                             none
+                the register constants and the read mux.
+====  ========  =============================================  =============================================  ==============================================
+
+As no finding lies in the RTL, the sign-off's fault check plants the
+three likeliest wrong versions of the change instead, and the bench fails
+on each: ``x1_count_sent_sacks`` (the count takes every SACK),
+``x2_stale_ctrl_copy`` (a bank's copy of ``CTRL`` loads only with traffic)
+and ``x3_swapped_ctrl_bits``.

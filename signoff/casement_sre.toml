@@ -5,10 +5,22 @@
 include = "signoff/casement_sre.limits.toml"
 design  = "design.json"
 
+# The released layout is the routed database of release 1.2 with the CTRL
+# change joined to it, and the checks against the RTL take rtl/ as
+# synthesized on its own.
 [files]
-synth = "build/flow/casement_sre/synth/casement_sre.v"
-def   = "build/flow/casement_sre/final/casement_sre.def"
-gds   = "build/flow/casement_sre/final/casement_sre.gds"
+synth = "build/flow/casement_sre/resynth/casement_sre.v"
+def   = "build/flow/casement_sre/change/casement_sre.def"
+gds   = "build/flow/casement_sre/change/casement_sre.gds"
+
+# ------------------------------------------------------------------------------
+# Change against release 1.2
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/casement_sre/final/casement_sre.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the CTRL change is joined to the routed database of release 1.2 without moving any of its cells"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -33,6 +45,18 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Bench runs beyond the bench list
+# ------------------------------------------------------------------------------
+# The bench list holds twelve runs, and the suppression run took the place
+# of the fourth random run, which still counts for coverage and mutants
+# here. The release comparison repeats it against release 1.2.
+
+[[extra_bench]]
+top      = "casement_sre_tb"
+files    = ["tb/sre_tb_pkg.sv", "tb/casement_sre_tb.sv"]
+plusargs = ["+test=random +seed=4"]
 
 # ------------------------------------------------------------------------------
 # Inserted after synthesis
@@ -193,4 +217,21 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/c1_stale_commit_copy.patch"
+fails = "bench"
+
+# The review of the CTRL change found no fault in the RTL. These three
+# patches bring in the likeliest wrong versions of the change instead: a
+# count of every SACK, bank copies of CTRL that load only with traffic, and
+# the two CTRL bits swapped.
+
+[[fault]]
+patch = "tests/faults/x1_count_sent_sacks.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/x2_stale_ctrl_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/x3_swapped_ctrl_bits.patch"
 fails = "bench"
