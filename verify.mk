@@ -2,7 +2,7 @@
 # verify.mk : equivalence, scan shift and reset checks, and CI targets
 # ==============================================================================
 
-VERIFY := build/verify
+VERIFY := $(if $(filter rtl,$(FLOW)),build/verify_rtl,build/verify)
 
 VERIFY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -47,7 +47,7 @@ $(CELL_LIST): $(KIT_MODEL_FILES)
 # The last stage whose database is not older than that of the stage before
 # it, so that a database left from an earlier run is never taken. A stage
 # without a netlist of its own gets one written from its database.
-LAYOUT_STAGES  := place cts route eco final
+LAYOUT_STAGES  := place cts route eco final change
 LAYOUT_NETLIST := $(VERIFY)/layout/$(BLOCK).v
 
 layout-netlist:
@@ -117,11 +117,11 @@ xprop-rtl: $(VERIFY_RTL)
 	@printf '%s\n' $(VERIFY_RTL) tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(XPROP_BENCH) > $(VERIFY)/xprop/rtl.f
 	@$(call simulate,$(VERIFY)/xprop/rtl.f,xprop_tb,$(VERIFY)/xprop,$(VERIFY)/xprop/rtl.log)
 
-xprop-netlist: $(BUILD)/synth/$(BLOCK).v $(CELL_LIST)
-	@echo "xprop: $(BUILD)/synth/$(BLOCK).v"
+xprop-netlist: $(CHECK_SYNTH) $(CELL_LIST)
+	@echo "xprop: $(CHECK_SYNTH)"
 	@mkdir -p $(VERIFY)/xprop
 	@cat $(CELL_LIST) > $(VERIFY)/xprop/netlist.f
-	@printf '%s\n' $(BUILD)/synth/$(BLOCK).v $(XPROP_BENCH) >> $(VERIFY)/xprop/netlist.f
+	@printf '%s\n' $(CHECK_SYNTH) $(XPROP_BENCH) >> $(VERIFY)/xprop/netlist.f
 	@$(call simulate,$(VERIFY)/xprop/netlist.f,xprop_tb,$(VERIFY)/xprop,$(VERIFY)/xprop/netlist.log)
 
 # The RTL with the reset of the output valid of the skid registers removed
@@ -223,6 +223,41 @@ release-count-proof-bad: tests/formal/release_count.sby
 	  fi; \
 	done
 
+# A bank whose CTRL suppression bits run free gives every memory and clock
+# gate, and every port but the SACK port and the suppression count, the same
+# inputs and outputs in every cycle as a bank with both bits at 0. Task
+# drained holds sack_ready high, and task room assumes the same SACK room at
+# stage R in both banks. Tasks stalled and gated_write must fail.
+.PHONY: suppress-proof suppress-proof-bad
+
+SUPPRESS_GOOD := drained room
+SUPPRESS_BAD  := stalled gated_write
+
+# $(call suppress_writes,TASK): one task of the suppression proof
+suppress_writes = (cd tests/formal && sby -f -d $(abspath $(FORMAL))/suppress_$(1) suppress_writes.sby $(1)) \
+  > $(FORMAL)/suppress_$(1).log 2>&1
+
+suppress-proof: tests/formal/suppress_writes.sby
+	@mkdir -p $(FORMAL)
+	@for task in $(SUPPRESS_GOOD); do \
+	  if $(call suppress_writes,$$task) && grep -q "DONE (PASS" $(FORMAL)/suppress_$$task.log; then \
+	    echo "suppression proof passed its $$task task"; \
+	  else \
+	    tail -5 $(FORMAL)/suppress_$$task.log; echo "suppression proof did not pass its $$task task"; exit 1; \
+	  fi; \
+	done
+
+suppress-proof-bad: tests/formal/suppress_writes.sby
+	@mkdir -p $(FORMAL)
+	@for task in $(SUPPRESS_BAD); do \
+	  $(call suppress_writes,$$task); \
+	  if grep -q "DONE (FAIL" $(FORMAL)/suppress_$$task.log; then \
+	    echo "suppression proof failed its $$task task, as it must"; \
+	  else \
+	    tail -3 $(FORMAL)/suppress_$$task.log; echo "suppression proof did not fail its $$task task"; exit 1; \
+	  fi; \
+	done
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -242,7 +277,7 @@ ci-random-start:
 	$(MAKE) --no-print-directory random-start random-start-bad
 
 ci-formal:
-	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad
+	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad suppress-proof suppress-proof-bad
 
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth equiv
@@ -252,3 +287,102 @@ ci-scan: ci-flow
 
 ci-xprop: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-bad
+
+# ------------------------------------------------------------------------------
+# Release comparison
+# ------------------------------------------------------------------------------
+# Release 1.2 is rebuilt from a copy of the RTL and its reverse patch, with
+# every module and the package renamed r12_NAME. The bench runs on the pair
+# module, which takes the place of the top level and holds release 1.3
+# (renamed casement_sre_next) beside release 1.2. The comparison covers the
+# bench's runs with random traffic and the workload and stress runs, with
+# CTRL at its reset value. Every run must exit 0 with BENCH PASS and end in
+# COMPARE PASS.
+.PHONY: release-compare release-compare-bad
+
+COMPARE       := $(VERIFY)/compare
+COMPARE_PATCH := rtl/release_1_2.patch
+COMPARE_PAIR  := tests/compare/casement_sre_pair.sv
+COMPARE_CTRL  := tests/compare/ctrl_write_tb.sv
+COMPARE_BREAK := tests/cases/release_1_2_drop_duplicate_sack.sed
+COMPARE_RUNS  := +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3 +test=random,+seed=4 \
+                 +test=resets,+seed=5 +test=resets,+seed=6 +test=workload +test=stress
+
+# $(call release_1_2,DIR): release 1.2 with renamed modules in DIR. The patch
+# must apply exactly.
+release_1_2 = rm -rf $(1) && mkdir -p $(1) && cp rtl/*.sv $(1) && \
+  patch -s --fuzz=0 --no-backup-if-mismatch -d $(1) -p2 < $(COMPARE_PATCH) && \
+  names=$$(sed -n 's/^\(module\|package\) \+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' $(1)/*.sv | paste -sd'|') && \
+  sed -E -i "s/\b($$names)\b/r12_&/g" $(1)/*.sv
+
+# $(call compare_files,DIR,BENCH): the file list of release 1.3, release 1.2
+# from DIR, the pair and the bench. A file that the patch removes is left out.
+compare_files = { printf '%s\n' $(VERIFY_RTL) | sed 's|^rtl/$(BLOCK).sv$$|$(COMPARE)/next/$(BLOCK).sv|'; \
+  for file in $(notdir $(VERIFY_RTL)); do if [ -f $(1)/$$file ]; then echo $(1)/$$file; fi; done; \
+  printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(COMPARE_PAIR) $(2); }
+
+# $(call compare_verdict,LOG,EXIT_CODE): passes only a complete, clean run whose
+# last comparison line is COMPARE PASS
+compare_verdict = [ $(2) -eq 0 ] && grep -qx "BENCH PASS" $(1) && [ "$$(grep '^COMPARE ' $(1) | tail -1)" = "COMPARE PASS" ]
+
+$(COMPARE)/next/$(BLOCK).sv: rtl/$(BLOCK).sv
+	@mkdir -p $(dir $@)
+	@sed 's/^module $(BLOCK)$$/module $(BLOCK)_next/' $< > $@
+	@grep -q '^module $(BLOCK)_next$$' $@ || { echo "no module $(BLOCK) line in $<"; rm $@; exit 1; }
+
+release-compare: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE)/next/$(BLOCK).sv
+	@$(call release_1_2,$(COMPARE)/r12)
+	@$(call compare_files,$(COMPARE)/r12,$(BENCH_FILES)) > $(COMPARE)/files.f
+	@status=0; \
+	for run in $(COMPARE_RUNS); do \
+	  plusargs=$$(echo $$run | tr , ' '); \
+	  name=$$(echo $$run | sed 's/+test=//; s/,+seed=/-/; s/,/-/g'); \
+	  log=$(COMPARE)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(call simulate_plusargs,$(COMPARE)/files.f,$(BENCH_TOP),$$plusargs,$$log); \
+	  exit_code=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  counts=$$(sed -n 's/^COMPARE \([0-9]* core cycles\), [0-9]* register port cycles, \([0-9]* SACKs, [0-9]* responses\).*/\1, \2/p' $$log); \
+	  if $(call compare_verdict,$$log,$$exit_code); then \
+	    echo "$$plusargs: COMPARE PASS, $$counts, $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
+	  else \
+	    echo "$$plusargs: not passed (exit $$exit_code), see $$log"; \
+	    grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Two runs that must fail: release 1.2 without the SACKs of duplicate
+# placements, which the comparison must report, and a write of CTRL, after
+# which a run must not pass as compared.
+release-compare-bad: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE_CTRL) \
+                     $(COMPARE_BREAK) $(COMPARE)/next/$(BLOCK).sv
+	@$(call release_1_2,$(COMPARE)/bad/r12)
+	@sed -f $(COMPARE_BREAK) $(COMPARE)/bad/r12/sre_bank.sv > $(COMPARE)/bad/sre_bank.sv
+	@if cmp -s $(COMPARE)/bad/r12/sre_bank.sv $(COMPARE)/bad/sre_bank.sv; then \
+	  echo "$(COMPARE_BREAK) no longer changes release 1.2"; exit 1; fi
+	@mv $(COMPARE)/bad/sre_bank.sv $(COMPARE)/bad/r12/sre_bank.sv
+	@$(call compare_files,$(COMPARE)/bad/r12,$(BENCH_FILES)) > $(COMPARE)/bad/files.f
+	@log=$(COMPARE)/bad/random-1.log; \
+	$(call simulate_plusargs,$(COMPARE)/bad/files.f,$(BENCH_TOP),+test=random +seed=1,$$log); \
+	exit_code=$$?; \
+	if $(call compare_verdict,$$log,$$exit_code); then \
+	  echo "the comparison passed release 1.2 without duplicate SACKs"; exit 1; fi; \
+	if grep -m 1 "^COMPARE FAIL " $$log; then \
+	  echo "the comparison failed release 1.2 without duplicate SACKs, as it must"; \
+	else \
+	  grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; echo "the run failed, but not on a comparison"; exit 1; \
+	fi
+	@$(call release_1_2,$(COMPARE)/bad/ctrl/r12)
+	@$(call compare_files,$(COMPARE)/bad/ctrl/r12,$(COMPARE_CTRL)) > $(COMPARE)/bad/ctrl/files.f
+	@log=$(COMPARE)/bad/ctrl/ctrl.log; \
+	$(call simulate_plusargs,$(COMPARE)/bad/ctrl/files.f,ctrl_write_tb,,$$log); \
+	exit_code=$$?; \
+	if $(call compare_verdict,$$log,$$exit_code); then \
+	  echo "a run that writes CTRL passed as compared"; exit 1; fi; \
+	if [ $$exit_code -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(grep '^COMPARE ' $$log | tail -1)" = "COMPARE STOPPED" ]; then \
+	  grep -m 1 "^COMPARE STOPPED " $$log; \
+	  echo "the comparison stopped at the write of CTRL, and the run did not pass, as it must"; \
+	else \
+	  grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; echo "the CTRL run did not end in COMPARE STOPPED"; exit 1; \
+	fi

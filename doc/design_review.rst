@@ -203,10 +203,11 @@ D3    medium    "An event in the cycle of the clearing write   Section 4.1 gives
                 is lost" does not say which suppression that   ports: after the acknowledge a suppression is  trials around a clearing write)
                 is. It is the one decided three cycles before  counted, before it the suppression may be
                 the write is performed, which no port shows.   cleared, lost or counted.
-D4    medium    "A suppressed placement still writes its map"  The design specification, section 4.8, says    not covered by a test; the map write path is
-                cannot be seen at the ports: a duplicate       that no port shows the write. No fault is      unchanged from release 1.2
-                writes the value its slot holds, and a late    planned for it.
-                placement writes nothing.
+D4    medium    "A suppressed placement still writes its map"  The design specification, section 4.8, says    ``make suppress-proof``: a bank with
+                cannot be seen at the ports: a duplicate       that no port shows the write. No fault is      suppression free equals one without it at
+                writes the value its slot holds, and a late    planned for it.                                every memory pin, with ``sack_ready`` at 1 or
+                placement writes nothing.                                                                     with equal room at stage R; it fails on a
+                                                                                                              bank that drops the write
 D5    low       Two new lines broke the column alignment of    Columns realigned.                             none
                 the register constants and the read mux.
 ====  ========  =============================================  =============================================  ==============================================

@@ -263,7 +263,12 @@ is one gate in front of the push.
 The map write in W does not change. A suppressed placement in the window
 writes its slot as before, and a late one writes nothing. Note that no
 port shows this write, because a duplicate writes the value that its slot
-already holds.
+already holds. A proof (``make suppress-proof``) therefore shows that a
+bank whose ``CTRL`` bits are free drives every memory pin exactly as a bank
+with both bits at 0, as long as both see the same room at stage R, which
+holds whenever ``sack_ready`` stays high. With the SACK port stalled, a
+suppressed placement leaves room that the other bank's queue holds, so
+later placements may issue earlier, but they write the same words.
 
 The room reservation does not change either. A placement issues in R only
 when the SACK queue has room for it and for every placement in flight,
