@@ -271,16 +271,26 @@ $(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_pat
 $(PATH_SLACK): $(STAMPS)/retime.sha
 	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)
 
-# The change's routed database is measured the same way, on the estimate
-# that the change stage takes from its global routes.
+# The change's routed database is measured the same way. Every net keeps
+# the route stage's estimate but those that the change routed again, which
+# take the change stage's.
 CHANGE_PATH_SLACK := $(BUILD)/change/path_slack.tsv
+CHANGE_ESTIMATE   := $(BUILD)/change/estimate
 
-$(STAMPS)/retime_change.sha: $(BUILD)/change/$(BLOCK).def $(BUILD)/change/extracted_setup_paths.tsv \
-                      $(BUILD)/change/grt_ss.spef $(BUILD)/change/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
+$(CHANGE_ESTIMATE)/touched_clock.spef: $(BUILD)/change/$(BLOCK).def scripts/spef_subset.py
+	@mkdir -p $(dir $@)
+	@for corner in ss ff; do \
+	  python3 scripts/spef_subset.py --spef $(BUILD)/change/grt_$$corner.spef --nets $(BUILD)/change/routed_nets.txt \
+	    --out $(CHANGE_ESTIMATE)/touched_grt_$$corner.spef || exit 1; \
+	done
+	python3 scripts/spef_subset.py --spef $(BUILD)/change/clock.spef --nets $(BUILD)/change/routed_clock_nets.txt --out $@
+
+$(STAMPS)/retime_change.sha: $(BUILD)/change/$(BLOCK).def $(CHANGE_ESTIMATE)/touched_clock.spef $(BUILD)/route/grt_ss.spef \
+                      $(BUILD)/route/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
 
 $(CHANGE_PATH_SLACK): $(STAMPS)/retime_change.sha
-	$(call run_logged,retime,RETIME_STAGE=change RETIME_ESTIMATE=$(BUILD)/change RETIME_IN=$(BUILD)/change/extracted_setup_paths.tsv \
-	  RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
+	$(call run_logged,retime,RETIME_STAGE=change RETIME_CHANGE=$(CHANGE_ESTIMATE) RETIME_TABLES=$(CHANGE_ESTIMATE) \
+	  RETIME_IN=$(BUILD)/change/extracted_setup_paths.tsv RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
 
 ifeq ($(FLOW),release)
 OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
@@ -291,7 +301,7 @@ own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
 	echo "=== correlation, $(BUILD)/eco"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
 	if [ -n "$(OWN_CORRELATIONS)" ]; then \
-	  echo "=== correlation, $(BUILD)/change"; $(call CORRELATE,$(BUILD)/change,$(BUILD)/change,$(CHANGE_PATH_SLACK)) || status=1; \
+	  echo "=== correlation, $(BUILD)/change"; $(call CORRELATE,$(CHANGE_ESTIMATE),$(BUILD)/change,$(CHANGE_PATH_SLACK)) || status=1; \
 	fi; \
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \

@@ -30,9 +30,13 @@ a stage fails.
 2.1 Layout stages
 -----------------
 
-``make final`` runs the stages below in order, and ``make STAGE`` stops
-after the stage named. The work of each stage is given in the following
-table.
+``make`` runs the stages below in order, and ``make STAGE`` stops after
+the stage named. The release build lays out release 1.2, whose RTL is
+``rtl/`` with the CTRL change taken back by ``rtl/release_1_2.patch``, and
+the change stage then joins the change to release 1.2's final database.
+``make FLOW=rtl`` lays out ``rtl/`` itself from synthesis on, in
+``build/flow/casement_sre_rtl``, without the change stage, as CI does. The
+work of each stage is given in the following table.
 
 ==========  ==========================================================================================
 Target      Work
@@ -50,6 +54,9 @@ route       clock extraction on a trial detailed route that is taken back, globa
 eco         for the functional mode and then the shift mode, extraction and timing at SS and FF, and
             where a check misses, repair with no margin and the touched nets routed again
 final       fill, final database and netlist, extraction and timing
+resynth     synthesis of ``rtl/`` as the synth stage does it, for the register names of the change and
+            for the checks against the RTL (release build only)
+change      the CTRL change's logic, synthesized alone, joined to the final database (section 2.4)
 ==========  ==========================================================================================
 
 The nets under case analysis (``scan_en``, ``scan_mode``) are repaired once
@@ -75,6 +82,10 @@ eco                          MODE.spef, MODE_eco.spef, hold_paths_MODE.rpt, extr
                              extracted_setup_slack.tsv, extracted_setup_paths.tsv, path_slack.tsv, drc.rpt
 extract_MODE, eco_MODE       timing.tsv
 final                        casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt, hold_paths.rpt
+change_logic                 change_logic.v, the change's logic synthesized alone
+change                       change_cells.tcl, casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt,
+                             hold_paths.rpt, routed_nets.txt, drc.rpt, the estimate and extraction tables and
+                             SPEF files of the correlation, path_slack.tsv, registers.tsv
 ===========================  =================================================================================
 
 A ``timing.tsv`` holds the worst setup slack, total negative slack and worst
@@ -94,13 +105,13 @@ table.
 ===============  ===========================================================================================
 Target           Result
 ===============  ===========================================================================================
-gds              ``final/casement_sre.gds``, streamed by KLayout from the final DEF with the kit's cell
-                 layouts, in which the two fake memories stay empty cells
+gds              ``change/casement_sre.gds`` (``final/`` with ``FLOW=rtl``), streamed by KLayout from the
+                 released DEF with the kit's cell layouts, in which the two fake memories stay empty cells
 views            the GDS, the LEF abstract, timing models at SS, TT and FF (one session for each corner,
                  from constraints without the driving cell) and the hand-off SDC of each mode, in ``views/``
 signoff          the GDS and views, the sign-off command on ``signoff/casement_sre.toml``, then own-checks,
-                 scan-flush, xprop and equiv, failing if any part fails (``SIGNOFF_ARGS=--record`` writes
-                 ``runs/signoff.csv``)
+                 scan-flush, xprop, equiv, random-start, view-checks and release-compare, failing if any
+                 part fails (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``)
 own-checks       the stage margins, the global-route estimate against extraction, and the floorplan,
                  threshold, utilization and M7 targets on the routed DEF, each of which must fail once on a
                  broken copy in ``own-checks-bad``
@@ -111,6 +122,9 @@ pictures         the placed and final layouts and the routed wires, drawn from t
 ci-flow          the flow through detailed routing, the gate of the routed layout against the pending list,
                  the early sign-off run and the floorplan check with its bad case
 early            the sign-off command on the placed DEF, whose best verdict is PARTIAL
+release-compare  release 1.2 and release 1.3 side by side in the bench's random, resets, workload and stress
+                 runs with CTRL at 0, failing at the first output that differs
+                 (``release-compare-bad`` must fail a broken release 1.2 and a run that writes CTRL)
 check-floorplan  the floorplan and scan targets on the placed DEF, which ``check-floorplan-bad`` must fail
 ===============  ===========================================================================================
 
@@ -145,11 +159,49 @@ route       cts/casement_sre.odb, flow/stages/route.tcl, the common set
 eco         route/casement_sre.odb, the block's eco.tcl, flow/stages/eco.tcl, constraints/shift.sdc,
             the common set
 final       eco/casement_sre.odb, flow/stages/final.tcl, the common set
+resynth     the RTL files listed in design.json, as synth hashes them
+change      final/casement_sre.def (the database beside it), change/change_cells.tcl, the block's
+            change.tcl, flow/stages/change.tcl, the common set
 ==========  ==========================================================================================
 
 Note that ``constraints/func.sdc`` is hashed by synthesis and the floorplan
 only. The later stages read it too, but see a change to it only through a
 changed database.
+
+2.4 Functional change
+---------------------
+
+The change stage adds the CTRL change of release 1.3 to the routed
+database of release 1.2 without moving any of its cells. The change's
+logic (``flow/casement_sre/change_logic.sv`` with its bank and register
+parts) holds exactly what the change adds: the bank registers of the
+``CTRL`` bits, the suppressed push and the count pulse of each bank, and
+``CTRL``, the counter and the read data of the register block. It is
+synthesized on its own and joined to existing nets, and its registers take
+the names that synthesis of ``rtl/`` gives them, looked up in that
+synthesis's register record by ``scripts/change_netlist.py``. Its inputs
+are the outputs of release 1.2's registers (the held duplicate, late, valid
+and SACK flags of each bank, and the register access), and its outputs take
+over the SACK builder's reads of each bank's push and the input of the read
+data register. A reader of the push belongs to the builder when every
+register that it reaches lies in ``u_sack_builder``, and the stage stops if
+a reader reaches both.
+
+Each new cell starts at the mean of the cells that drive its inputs and
+read its outputs, a register only at its readers. The fill around each
+start is lifted in windows that grow in 2 um steps until they hold three
+times the cell's width, the legalizer places the new cells with every
+other cell held, and the lifted fill that no new cell covers is put back
+under its own name and place. New registers are scan flops, hang on the
+clock net of the nearest register whose clock comes from ``clk_core``
+through buffers alone, take the reset from the nearest net of the reset
+tree with the right polarity, and enter the scan chain just ahead of the
+nearest register. The nets of new cells and of rewired pins lose their
+wires and are routed again, globally and then in detail. Where a check then
+misses, including the slew and capacitance limits, a repair runs on which
+every base cell is marked not to be touched, and its new cells are placed
+and routed the same way. The stage stops if any base cell has moved or
+changed.
 
 3 Block files
 =============
@@ -171,6 +223,11 @@ flow/casement_sre/floorplan.tcl  outline, tracks, tiles, macros and pins, and th
 flow/casement_sre/pdn.tcl        supply mesh and macro stacks
 flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers
 flow/casement_sre/eco.tcl        repair on extracted parasitics and the nets to route again
+flow/casement_sre/change.tcl     the nets that the CTRL change's inputs join, the pins that its outputs take
+                                 over, the root of the reset tree, and the fill window's step
+flow/casement_sre/change_*.sv    the CTRL change's logic, in the engine's hierarchy
+flow/casement_sre/change_logic   the change logic's clock for its own synthesis, at 600 ps
+.sdc
 constraints/func.sdc             functional mode, read by every stage
 constraints/shift.sdc            scan-shift mode, read by the ECO
 design.json                      RTL files, clocks, resets, bench, macros

@@ -118,6 +118,40 @@ rises. An access that reaches the core side during the sweep waits until
 the sweep ends. The behaviour in detail is given in the interface
 specification, section 7.
 
+4.1 Registers
+-------------
+
+Software reaches the registers through the ``cfg_`` port at the byte
+addresses in the following table, which is that of release 1.3. Release
+1.2 lacks ``CTRL`` and ``SACK_SUPPRESSED``, and reads 0 at both addresses.
+
+==========  ===============  =====  ===========================================
+Address     Name             Type   Content
+==========  ===============  =====  ===========================================
+16'h0000    ID               RO     32'h5352_4501
+16'h0004    PARAMS           RO     [3:0] NUM_BANKS, [15:8] messages per bank
+16'h0008    CTRL             RW     [0] SUPPRESS_DUP, [1] SUPPRESS_LATE
+16'h0010    CMD_PSN          RW     [23:0] opening PSN for the next open
+16'h0014    CMD              RW     message open and close commands
+16'h0020    ARR_FORWARDED    RC     FLUSH and ATOMIC_WRITE arrivals accepted
+16'h0024    ARR_IGNORED      RC     arrivals with any other opcode
+16'h0028    BAD_ID           RC     events and commands with bank >= NUM_BANKS
+16'h002C    PLC_ACCEPTED     RC     placements accepted at the port
+16'h0030    FLS_ACCEPTED     RC     flush completions accepted at the port
+16'h0034    DROP_WINDOW      RC     events beyond the window
+16'h0038    DROP_CLOSED      RC     events for a closed message
+16'h003C    LATE             RC     placements and flushes behind the commit PSN
+16'h0040    SACK_SENT        RC     SACKs taken at the SACK port
+16'h0044    RSP_SENT         RC     responses taken at the response port
+16'h0048    SACK_SUPPRESSED  RC     placements whose SACK was suppressed
+==========  ===============  =====  ===========================================
+
+``CTRL`` resets to 0, and the block then sends a SACK for every placement
+that is not dropped, as release 1.2 does. A write of ``CTRL`` applies to
+every placement accepted after its ``cfg_ack``, and a placement accepted
+before it may be handled with either value (interface specification,
+section 4.4).
+
 5 Timing budgets
 ================
 

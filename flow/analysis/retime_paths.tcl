@@ -4,8 +4,14 @@
 # Opens the global-route database with the estimate that the route stage
 # timed it on, and times each path of eco/extracted_setup_paths.tsv again
 # through exactly its pins and transitions. Writes eco/path_slack.tsv, or
-# reads RETIME_IN and writes RETIME_OUT where those are given. RETIME_STAGE
-# and RETIME_ESTIMATE name another database and the folder of its estimate.
+# reads RETIME_IN and writes RETIME_OUT where those are given.
+#
+# For the change stage's database, RETIME_STAGE is change and RETIME_CHANGE
+# names the folder of the nets that the change routed again. Every other
+# net keeps the route stage's estimate, and those nets take the change
+# stage's, read over it, with the clock nets among them on the change's
+# extraction. RETIME_TABLES names a folder for the estimate's net
+# capacitance and end slack tables.
 
 source flow/$::env(BLOCK)/setup.tcl
 open_stage [expr {[info exists ::env(RETIME_STAGE)] ? $::env(RETIME_STAGE) : "grt"}]
@@ -15,10 +21,19 @@ read_sdc $::block(sdc)
 # The route stage wrote its estimate as SPEF, since a new estimate from the
 # saved guides differs from it by up to 6 ps at an end, and timed the clock
 # nets on their extraction.
-set estimate [expr {[info exists ::env(RETIME_ESTIMATE)] ? $::env(RETIME_ESTIMATE) : "$::block(build)/route"}]
-read_spef -corner ss $estimate/grt_ss.spef
-read_spef -corner ff $estimate/grt_ff.spef
-read_spef $estimate/clock.spef
+read_spef -corner ss $::block(build)/route/grt_ss.spef
+read_spef -corner ff $::block(build)/route/grt_ff.spef
+read_spef $::block(build)/route/clock.spef
+if {[info exists ::env(RETIME_CHANGE)]} {
+  read_spef -corner ss $::env(RETIME_CHANGE)/touched_grt_ss.spef
+  read_spef -corner ff $::env(RETIME_CHANGE)/touched_grt_ff.spef
+  read_spef $::env(RETIME_CHANGE)/touched_clock.spef
+}
+if {[info exists ::env(RETIME_TABLES)]} {
+  file mkdir $::env(RETIME_TABLES)
+  report_net_capacitance $::env(RETIME_TABLES)/grt_capacitance.tsv
+  report_endpoint_slack $::env(RETIME_TABLES)/grt_setup_slack.tsv
+}
 
 proc pin_or_port {name} {
   if {[string first / $name] >= 0} {

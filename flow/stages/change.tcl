@@ -527,15 +527,15 @@ report_worst_paths $report_dir/extracted_setup_paths.tsv 1000
 # ------------------------------------------------------------------------------
 # Estimate
 # ------------------------------------------------------------------------------
-# The global routes give the estimate that the slack correlation compares
-# with extraction. As at the route stage, the clock nets are timed on their
-# extraction.
+# The global routes give the estimate of the nets that the change routed
+# again, which the slack correlation reads over the route stage's estimate.
+# As at the route stage, the clock nets are timed on their extraction.
 set clock_nets {}
 foreach net [$design getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
 }
 write_spef -nets [get_nets $clock_nets] $report_dir/clock.spef
+set nets_file [open $report_dir/routed_clock_nets.txt w]
+puts $nets_file [join [lsort [lmap name $clock_nets { expr {[dict exists $routed $name] ? $name : [continue]} }]] "\n"]
+close $nets_file
 estimate_parasitics -global_routing -spef_file $report_dir/grt.spef
-read_spef $report_dir/clock.spef
-report_net_capacitance $report_dir/grt_capacitance.tsv
-report_endpoint_slack $report_dir/grt_setup_slack.tsv
