@@ -9,7 +9,7 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of run 020: SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
+![Layout of release 1.3, the change database of run 024 (the run 021 layout of release 1.2 with the CTRL change joined): SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
 
 **Status: not signed off.** Release 1.2 is the layout of run 021 (commit
 `0268cfb`). Its whole run (run 021, from a fresh clone with an empty build
