@@ -131,6 +131,7 @@ views:     $(RELEASED)/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
 # The change's cells as Tcl lists, registers named as synthesis of the
 # whole RTL names them.
 $(BUILD)/change/change_cells.tcl: $(BUILD)/change_logic/change_logic.v $(BUILD)/resynth/$(BLOCK).v scripts/change_netlist.py
+	@mkdir -p $(dir $@)
 	python3 scripts/change_netlist.py --netlist $< --registers $(BUILD)/resynth/registers.tsv --out $@
 
 # ------------------------------------------------------------------------------
