@@ -31,6 +31,7 @@ export BLOCK NUM_BANKS BUILD RELEASED
 
 .PHONY: all synth floorplan place cts route eco final change gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
+        change-registers \
         clean-flow FORCE
 
 all: $(RELEASED)/$(BLOCK).def
@@ -296,6 +297,11 @@ $(CHANGE_PATH_SLACK): $(STAMPS)/retime_change.sha
 ifeq ($(FLOW),release)
 OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
 endif
+
+# Clock leaf, clock arrival and slack of each register of the change
+change-registers: $(BUILD)/change/$(BLOCK).def flow/analysis/change_registers.tcl
+	$(PNR) flow/analysis/change_registers.tcl > $(BUILD)/change/registers.log 2>&1 || { tail -20 $(BUILD)/change/registers.log; exit 1; }
+	@grep "^Change registers" $(BUILD)/change/registers.log
 
 own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \

@@ -25,6 +25,7 @@ foreach cell $change_cells {
   lassign $cell name master
   if {![string match DFF* $master]} continue
   set inst [[ord::get_db_block] findInst $name]
+  set name [string map {[ \\[ ] \\]} $name]
   set leaf [[$inst findITerm CLK] getNet]
   set clock_pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
   set arrival [pin_value $clock_pin arrival_max_rise]

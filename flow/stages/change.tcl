@@ -91,7 +91,9 @@ foreach cell $change_cells {
   if {$lib_master eq "NULL"} {
     error "no master $master"
   }
-  set inst [odb::dbInst_create $design $lib_master $name]
+  # Brackets are escaped, as in every name that the netlist reader stored,
+  # so that the DEF, the netlist and the SPEF name the cell alike.
+  set inst [odb::dbInst_create $design $lib_master [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "instance $name exists in the base"
   }
