@@ -6,7 +6,7 @@
 
 source flow/$::env(BLOCK)/setup.tcl
 set corner $::env(INSERTION_CORNER)
-set final_dir $::block(build)/final
+set final_dir [expr {[info exists ::env(RELEASED)] ? $::env(RELEASED) : "$::block(build)/final"}]
 
 set libs [expr {$corner eq "tt" ? [string map {_SS_ _TT_} $::tech(libs,ss)] : $::tech(libs,$corner)}]
 foreach lib $libs {

@@ -6,7 +6,7 @@
 
 source flow/$::env(BLOCK)/setup.tcl
 set corner $::env(PORT_CORNER)
-set final_dir $::block(build)/final
+set final_dir [expr {[info exists ::env(RELEASED)] ? $::env(RELEASED) : "$::block(build)/final"}]
 
 if {[info exists ::env(PORT_MODEL)]} {
   read_liberty $::env(PORT_MODEL)
