@@ -298,10 +298,13 @@ ifeq ($(FLOW),release)
 OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
 endif
 
-# Clock leaf, clock arrival and slack of each register of the change
+# Clock leaf, clock arrival and slack of each register of the change, and
+# the clock arrival at the other registers of those leaves before and after
 change-registers: $(BUILD)/change/$(BLOCK).def flow/analysis/change_registers.tcl
 	$(PNR) flow/analysis/change_registers.tcl > $(BUILD)/change/registers.log 2>&1 || { tail -20 $(BUILD)/change/registers.log; exit 1; }
+	LEAVES_STAGE=final $(PNR) flow/analysis/change_registers.tcl >> $(BUILD)/change/registers.log 2>&1 || { tail -20 $(BUILD)/change/registers.log; exit 1; }
 	@grep "^Change registers" $(BUILD)/change/registers.log
+	@paste $(BUILD)/change/leaves_final.tsv $(BUILD)/change/leaves_change.tsv | cut -f1,3,5,8,11 | column -t
 
 own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \

@@ -123,7 +123,8 @@ ci-flow          the flow through detailed routing, the gate of the routed layou
                  the early sign-off run and the floorplan check with its bad case
 early            the sign-off command on the placed DEF, whose best verdict is PARTIAL
 change-registers the clock leaf, clock arrival at SS and worst slack into and out of each register of the
-                 change, in ``change/registers.tsv``
+                 change, in ``change/registers.tsv``, and the arrival at the other registers of those leaves
+                 in both databases, in ``change/leaves_*.tsv``
 release-compare  release 1.2 and release 1.3 side by side in the bench's random, resets, workload and stress
                  runs with CTRL at 0, failing at the first output that differs
                  (``release-compare-bad`` must fail a broken release 1.2 and a run that writes CTRL)
