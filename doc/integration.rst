@@ -19,11 +19,13 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is that of run 021 (commit ``0268cfb``), release 1.2, the first
-with the map parts of the design specification (section 4.6), so its
-placement, clock trees and routes are new; run 017 (commit ``3ec3c72``) is
-the layout of release 1.1, and run 010 the earlier layout that run 011
-signed off.
+layout is the change database of run 024 (commit ``c62900d``), release
+1.3: the run 021 layout of release 1.2 (commit ``0268cfb``) with the CTRL
+change joined by an ECO, which moved none of its cells. Figures marked
+run 021 were measured on release 1.2 and were not measured again; the
+change touched 849 of its nets and added 307 cells. Run 017 (commit
+``3ec3c72``) is the layout of release 1.1, and run 010 the earlier layout
+that run 011 signed off.
 ``make views`` writes the views of the current layout, and ``make
 view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 
@@ -63,26 +65,31 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 021). The least figure is taken from the early arrivals and the
+delivered layout (run 024). The least figure is taken from the early arrivals and the
 greatest from the late ones, as the timing models give them. Skew is the
 greatest less the least.
 
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 14757  331.9       385.4          53.5
-SS      clk_core  SRAM clock pins           10     132.0       345.6          213.6
-SS      clk_core  register file clock pins  5      351.2       377.6          26.4
+SS      clk_core  registers                 14814  332.8       386.2          53.5
+SS      clk_core  SRAM clock pins           10     132.7       346.4          213.7
+SS      clk_core  register file clock pins  5      352.0       378.4          26.4
 SS      clk_cfg   registers                 79     56.0        60.8           4.8
-TT      clk_core  registers                 14757  250.9       290.5          39.7
-TT      clk_core  SRAM clock pins           10     101.9       261.7          159.8
-TT      clk_core  register file clock pins  5      261.8       282.5          20.8
+TT      clk_core  registers                 14814  251.6       291.2          39.6
+TT      clk_core  SRAM clock pins           10     102.5       262.4          159.9
+TT      clk_core  register file clock pins  5      262.4       283.2          20.8
 TT      clk_cfg   registers                 79     41.8        45.8           4.0
-FF      clk_core  registers                 14757  203.4       237.4          34.0
-FF      clk_core  SRAM clock pins           10     84.0        213.4          129.4
-FF      clk_core  register file clock pins  5      209.9       228.1          18.3
+FF      clk_core  registers                 14814  204.0       238.0          34.0
+FF      clk_core  SRAM clock pins           10     84.5        214.0          129.5
+FF      clk_core  register file clock pins  5      210.4       228.7          18.3
 FF      clk_cfg   registers                 79     33.7        37.3           3.6
 ======  ========  ========================  =====  ==========  =============  =========
+
+The 57 registers of the CTRL change hang on 16 leaves of the release 1.2
+tree. Leaf 165 took 25 of them, and the clock at its other 18 registers,
+the input skid registers of the placement lane among them, arrives 22.4
+ps later at SS than in release 1.2 (run 024, ``make change-registers``).
 
 The SRAMs are clocked about one buffer stage before the registers around
 them, as the floorplan and clocking specification (section 7.2) explains,
@@ -191,28 +198,28 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 021 layout these are
-``u_sack_collector.g_row[2].word_q[179]$_DFF_P_/CLK``
+that mean (``-reference_pin``). In the run 024 layout these are
+``g_bank[1].u_bank.u_flush_queue.u_queue.entry[2][26]$_DFFE_PP_/CLK``
 for ``clk_core`` in func mode,
-``u_regs.cmd_psn[10]$_DFFE_PP_/CLK`` for ``clk_core`` in
-shift mode and ``u_cfg_cdc.cfg_rdata[1]$_DFFE_PP_/CLK``
+``g_bank[0].u_bank.u_scanner.written_context[14]$_DFF_P_/CLK`` for
+``clk_core`` in shift mode and ``u_cfg_cdc.cfg_rdata[1]$_DFFE_PP_/CLK``
 for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
 with that under the project's SDC, on the delivered layout's netlist and
-extraction (run 021, ``make check-handoff-sdc``). The shift mode holds both resets
+extraction (run 024, ``make check-handoff-sdc``). The shift mode holds both resets
 inactive, as its constraints have since commit ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +40.441              +40.441              +30.534              +30.534
-shift   +4517.203            +4517.203            +30.534              +30.534
+func    +40.059              +40.059              +25.788              +25.788
+shift   +4517.442            +4517.442            +23.310              +23.310
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout differ from these by a few ps (run 021).
+same layout differ from these by a few ps (run 024).
 
 7 Timing models
 ===============
@@ -249,44 +256,45 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 021, ``make compare-models``). Setup and hold are the requirements at the
+(run 024, ``make compare-models`` with the flat timing of the released
+database, commit ``27b9078``). Setup and hold are the requirements at the
 pin, counted from the clock edge at the block's clock pin. The insertion
 rows carry the 5% derate.
 
 =========================  ============  ===============  ===============  ===============
 Figure                     Group         SS model / diff  TT model / diff  FF model / diff
 =========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      -21.6 / 0.5      -34.8 / 0.3      -37.6 / 0.2
-input setup                ``plc_``      0.4 / 4.0        -4.0 / 2.6       -1.1 / 0.2
-input setup                ``fls_``      -62.8 / 0.5      -59.0 / 0.3      -53.3 / 0.2
-input setup                ``sack_``     70.1 / 2.4       43.0 / 0.4       34.8 / 1.3
-input setup                ``rsp_``      -24.1 / 0.0      -35.0 / 1.9      -35.9 / 3.0
+input setup                ``arr_``      -22.5 / 0.5      -35.5 / 0.3      -38.2 / 0.2
+input setup                ``plc_``      -0.1 / 4.0       -4.1 / 2.6       -1.2 / 0.2
+input setup                ``fls_``      -64.4 / 0.5      -60.2 / 0.3      -54.2 / 0.2
+input setup                ``sack_``     69.4 / 2.4       42.4 / 0.4       34.2 / 1.3
+input setup                ``rsp_``      -24.9 / 0.0      -35.6 / 1.9      -36.5 / 3.0
 input setup                ``cfg_``      85.8 / 0.0       50.1 / 0.0       33.4 / 0.0
-input setup                ``scan_``     121.3 / 0.3      75.5 / 0.1       49.6 / 0.2
+input setup                ``scan_``     121.3 / 0.2      75.5 / 0.1       49.6 / 0.2
 input setup                ``rst_``      4.4 / 0.0        -3.1 / 0.0       -3.9 / 0.0
-input hold                 ``arr_``      252.5 / 1.2      203.5 / 1.2      174.7 / 0.6
-input hold                 ``plc_``      291.8 / 1.0      217.9 / 1.3      177.5 / 0.6
-input hold                 ``fls_``      275.4 / 2.2      212.2 / 0.9      177.2 / 0.6
-input hold                 ``sack_``     229.6 / 5.6      177.0 / 2.7      147.3 / 0.6
-input hold                 ``rsp_``      251.6 / -0.1     199.7 / 0.0      169.3 / 0.0
+input hold                 ``arr_``      253.4 / 1.2      204.2 / 1.2      175.3 / 0.6
+input hold                 ``plc_``      325.4 / 1.0      239.6 / 1.4      191.3 / 0.7
+input hold                 ``fls_``      276.9 / 2.2      213.5 / 0.9      178.3 / 0.6
+input hold                 ``sack_``     230.5 / 5.6      177.7 / 2.7      147.9 / 0.6
+input hold                 ``rsp_``      252.4 / -0.1     200.4 / 0.0      169.9 / 0.0
 input hold                 ``cfg_``      8.9 / 0.6        13.3 / 0.4       13.8 / 0.2
-input hold                 ``scan_``     282.8 / -0.3     212.8 / -0.2     174.2 / -0.2
-clock to output, latest    ``arr_``      591.9 / -0.1     423.9 / 0.1      328.2 / 0.1
-clock to output, latest    ``plc_``      591.8 / 0.3      424.7 / 0.0      329.3 / 0.1
-clock to output, latest    ``fls_``      552.8 / -0.1     401.6 / 0.1      315.5 / 0.1
-clock to output, latest    ``sack_``     758.7 / 0.7      537.6 / 0.5      408.9 / 0.4
-clock to output, latest    ``rsp_``      594.3 / -0.1     425.4 / 0.1      329.1 / 0.1
-clock to output, latest    ``cfg_``      314.1 / 0.4      208.1 / 0.2      149.3 / 0.1
-clock to output, latest    ``scan_``     682.6 / 0.5      505.6 / 0.5      403.3 / 0.3
-clock to output, earliest  ``arr_``      513.1 / -0.3     369.1 / -0.2     287.3 / 0.0
-clock to output, earliest  ``plc_``      513.7 / -0.3     369.6 / -0.1     287.6 / 0.0
-clock to output, earliest  ``fls_``      473.6 / -0.3     348.6 / -0.2     276.0 / -0.2
-clock to output, earliest  ``sack_``     472.4 / -0.7     343.3 / -0.6     268.8 / -0.3
-clock to output, earliest  ``rsp_``      464.1 / -0.4     338.7 / -0.1     266.6 / -0.2
+input hold                 ``scan_``     283.6 / -0.2     213.5 / -0.1     174.8 / -0.2
+clock to output, latest    ``arr_``      592.9 / -0.1     424.7 / 0.1      328.8 / 0.1
+clock to output, latest    ``plc_``      592.7 / 0.4      425.4 / 0.0      330.0 / 0.1
+clock to output, latest    ``fls_``      553.7 / -0.1     402.4 / 0.1      316.2 / 0.1
+clock to output, latest    ``sack_``     759.5 / 0.7      538.3 / 0.5      409.5 / 0.4
+clock to output, latest    ``rsp_``      595.2 / -0.1     426.1 / 0.1      329.7 / 0.1
+clock to output, latest    ``cfg_``      314.1 / 0.4      208.2 / 0.2      149.3 / 0.1
+clock to output, latest    ``scan_``     683.5 / 0.5      506.3 / 0.5      403.9 / 0.3
+clock to output, earliest  ``arr_``      513.9 / -0.3     369.8 / -0.2     287.9 / 0.0
+clock to output, earliest  ``plc_``      514.6 / -0.2     370.3 / -0.1     288.2 / 0.0
+clock to output, earliest  ``fls_``      474.5 / -0.3     349.3 / -0.2     276.6 / -0.2
+clock to output, earliest  ``sack_``     473.2 / -0.7     343.9 / -0.6     269.3 / -0.3
+clock to output, earliest  ``rsp_``      464.9 / -0.4     339.4 / -0.1     267.2 / -0.2
 clock to output, earliest  ``cfg_``      217.5 / -0.2     150.6 / -0.1     111.1 / -0.1
 clock to output, earliest  ``scan_``     218.0 / -0.7     148.9 / -0.4     109.7 / -0.3
-insertion, min             ``clk_core``  125.4 / 0.0      96.8 / 0.0       79.8 / 0.0
-insertion, max             ``clk_core``  404.6 / 0.0      305.1 / 0.0      249.3 / 0.0
+insertion, min             ``clk_core``  126.1 / 0.0      97.4 / 0.0       80.3 / 0.0
+insertion, max             ``clk_core``  405.5 / 0.0      305.8 / 0.0      249.9 / 0.0
 insertion, min             ``clk_cfg``   53.2 / 0.0       39.7 / 0.0       32.0 / 0.0
 insertion, max             ``clk_cfg``   63.8 / 0.0       48.1 / 0.0       39.1 / 0.0
 =========================  ============  ===============  ===============  ===============
@@ -296,8 +304,10 @@ the hold of ``sack_ready`` at SS. In the run 017 layout the hold of the
 ``fls_`` inputs differed by 21.8 ps at SS and 13.4 ps at TT, since the
 models are written by the router's timer, which takes the early delay of
 two AO32x1 gates before the flush skid register lower than the sign-off
-timer (OpenSTA) does. In the run 021 layout that difference is 2.2 ps,
-and its cause was not traced again. A model's error of this kind lies on
+timer (OpenSTA) does. In the run 021 and run 024 layouts that difference
+is 2.2 ps, and its cause was not traced again. The hold of the ``plc_``
+inputs rose from 291.8 ps at SS in release 1.2 to 325.4 ps, with the clock
+of leaf 165 (section 3). A model's error of this kind lies on
 the safe side, since it asks more hold than the block needs.
 
 8 Physical
@@ -348,7 +358,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 021) all 1,356
+of a reserved track, and in the delivered layout (run 024) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -381,8 +391,8 @@ the block's feed points to the block's share.
 9 Power
 =======
 
-The power of the block over the sign-off workload of 13.17 us was
-measured at TT by the sign-off command in run 021 on the delivered layout,
+The power of the block over the sign-off workload of 13.24 us was
+measured at TT by the sign-off command in run 024 on the delivered layout,
 as given in the following table.
 
 =================  ===============
@@ -392,20 +402,18 @@ memories           108.8
 sequential         13.0
 combinational      7.5
 clock tree         5.4
-total              134.7
+total              134.8
 =================  ===============
 
 The block draws this from its one supply. The following table gives each
 rail's mean current (the power over the supply voltage) and its static
-drop in the same run, with the M9 straps as the sources. The mean drops
-were read in run 014, on an earlier placement with the same grid, and
-were not measured again.
+drop in the same run, with the M9 straps as the sources.
 
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
-VDD     0.70         192            11.7, 1.67%           1.2
-VSS     0            192            12.2, 1.74%           1.1
+VDD     0.70         193            11.7, 1.67%           1.2
+VSS     0            193            12.2, 1.74%           1.2
 ======  ===========  =============  ====================  ==================
 
 10 Test
@@ -415,13 +423,19 @@ Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The chains of the
-delivered layout (run 021, ``make scan-flush``) are given in the following table.
+delivered layout (run 024, ``make scan-flush``) are given in the following table. The CTRL
+change's 57 registers joined chains 2, 3, 4 and 12.
 
 =======================  ============  =====  =============
 Chains                   Registers     Flops  Polarity
 =======================  ============  =====  =============
-4, 9, 14                 clk_core      983    inverting
-0 to 13 but 4 and 9      clk_core      984    non-inverting
+9, 14                    clk_core      983    inverting
+0, 1, 5 to 8, 10, 11,    clk_core      984    non-inverting
+13
+2                        clk_core      1019   inverting
+3                        clk_core      1002   non-inverting
+4                        clk_core      985    inverting
+12                       clk_core      986    non-inverting
 15                       clk_cfg       79     inverting
 =======================  ============  =====  =============
 
