@@ -112,7 +112,9 @@ random, two reset, the workload and the stress runs with ``CTRL`` at 0
 every memory pin as a bank without suppression, with ``sack_ready`` at 1 or
 with equal room at stage R (``make suppress-proof``). Throughput stays at
 1,000 placements and 1,000 flushes per 1,000 cycles, and latency at 7 and
-9 cycles.
+9 cycles. Three of the sign-off's 50 mutants fell in the change (the
+counter's adder, a bank's copy of ``SUPPRESS_LATE`` and the duplicate
+term of the suppression), and the bench caught all three.
 
 4 The ECO
 =========
@@ -246,4 +248,9 @@ release comparison matched in all 8 runs.
 6 Release run
 =============
 
-The release run on this build and commit is recorded as run 025.
+The release run on this build and commit (run 025, ``signoff run
+signoff/casement_sre.toml --release -j 4`` with the locked limits beside
+the checkout) started as soon as this run ended. It had passed lock,
+rebuilt, size, structure, design, equiv, frozen and crossings, and not
+ended, when this record was committed, since the whole sign-off of this
+design takes about 2.6 hours. Its verdict is not recorded here.
