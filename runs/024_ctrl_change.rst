@@ -248,9 +248,5 @@ release comparison matched in all 8 runs.
 6 Release run
 =============
 
-The release run on this build and commit (run 025, ``signoff run
-signoff/casement_sre.toml --release -j 4`` with the locked limits beside
-the checkout) started as soon as this run ended. It had passed lock,
-rebuilt, size, structure, design, equiv, frozen and crossings, and not
-ended, when this record was committed, since the whole sign-off of this
-design takes about 2.6 hours. Its verdict is not recorded here.
+The release run on this build and commit is run 025, which gave
+``SIGNOFF PASS casement_sre: 32 passed``.

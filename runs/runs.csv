@@ -62,3 +62,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 023,eco,5,31.7,0.0,,0,,,,eecfce1+,trial b: layers M5 to M7 for the same nets; 45 of 1000 paths over 25 ps (median +2.0 ps); not adopted
 023,grt,5,34.5,0.0,,0,,,,eecfce1+,trial c: run 021 global routes timed on the router's forecast from the extraction rules; 20 of 1000 paths over 25 ps; not adopted
 024,signoff,5,40.0,0.0,11.8,0,0,,84572,c62900d,CTRL change joined to the run 021 database: whole run from a fresh clone SIGNOFF PASS 31 checks (lock; frozen 307 added 0 moved 849 nets rerouted; faults 13 of 13); own slack correlation fails (5 of 1000 paths over 25 ps); view checks failed on the wrong flat database (fixed in 27b9078)
+025,release,5,40.0,0.0,11.8,0,0,,84572,c62900d,signoff run --release on the run 024 build: SIGNOFF PASS 32 checks (lock, frozen, faults 13 of 13 and record among them); release 1.3 not signed off (slack correlation pending)

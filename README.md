@@ -19,8 +19,8 @@ specification, section 4.4). Its whole run (run 024, commit `c62900d`,
 from a fresh clone with an empty build folder and the locked limits beside
 the checkout) gave `SIGNOFF PASS casement_sre: 31 passed`, the lock and the
 frozen check against release 1.2 among them. Its release run (run 025, on
-that build and commit) was started after it and had not ended when these
-figures were committed, so release 1.3 has no release verdict yet. Every project check passed but the
+that build and commit) gave `SIGNOFF PASS casement_sre: 32 passed`, the
+lock and the record among them. Every project check passed but the
 slack correlation between global route and extraction: on the change
 database 5 of the 1,000 worst paths differ by more than 25 ps,
 against 7 in release 1.2. That miss stands in `signoff/pending` after six
@@ -125,10 +125,8 @@ open. Every other check passed.
   them; the project's checks passed but the slack correlation and the view
   checks' model comparison (section above); exit 2.
 - `signoff run signoff/casement_sre.toml --release -j 4` on that build and
-  commit: run 025, started at once after run 024. The whole run took 10,277
-  s, and the release run had passed its first checks (lock, rebuilt, size,
-  structure, design, equiv, frozen, crossings) but not ended when this
-  README was committed. Its verdict is open.
+  commit (run 025): SIGNOFF PASS, 32 checks, the lock, frozen, 13 of 13
+  faults and the record among them; 8,224 s, exit 0.
 
 The commits after `c62900d` fix two analysis scripts and add records and
 documents. What each build makes is given below.
