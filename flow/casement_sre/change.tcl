@@ -12,6 +12,18 @@ set design [ord::get_db_block]
 # Step of the window of fill lifted around each new cell's start, in um.
 set ::block(change_fill_window) 2.0
 
+# Clock load that the change may add to one leaf, in fF. A BUFx4 leaf
+# slows by 1.32 ps per fF at SS, so 5 ps allows 3.8 fF, but the measured
+# shift came out about 1.3 times the estimate because the whole leaf is
+# routed again, and 3.0 fF is kept. A new register counts its 0.46 fF clock
+# pin and 0.1 fF for each um to the leaf, which rounds up the 0.07 fF of
+# wire per um that release 1.3's leaves grew by. The reach is half the tree
+# builder's 40 um cluster diameter.
+set ::block(change_leaf_load)  3.0
+set ::block(change_leaf_pin)   0.46
+set ::block(change_leaf_wire)  0.1
+set ::block(change_leaf_reach) 20.0
+
 proc register_net {name pin} {
   set inst [find_instance $name]
   set net [[$inst findITerm $pin] getNet]

@@ -44,6 +44,17 @@ set change_takeover {}
 set change_tree {}
 source flow/$::block(name)/change.tcl
 
+# Clock leaf bounds, which the environment can override to test the stop
+foreach key {change_leaf_load change_leaf_pin change_leaf_wire change_leaf_reach} {
+  set variable [string toupper $key]
+  if {[info exists ::env($variable)]} {
+    set ::block($key) $::env($variable)
+  }
+  if {![info exists ::block($key)] || ![string is double -strict $::block($key)]} {
+    error "the block gives no $key"
+  }
+}
+
 dict for {port direction} $change_ports {
   set kind [expr {[dict exists $change_join $port] ? "join" :
                   [dict exists $change_takeover $port] ? "takeover" :
@@ -299,10 +310,10 @@ check_base $before $added
 # ------------------------------------------------------------------------------
 # Clock, reset and scan
 # ------------------------------------------------------------------------------
-# New registers hang on the clock net of the nearest base register whose
-# clock comes from the clock port through buffers alone, and cells that read the reset on the nearest net of its tree with
-# the same polarity. Each new register enters the scan chain just ahead of
-# the nearest base register.
+# New registers hang on clock leaves, the nets of base registers whose clock
+# comes from the clock port through buffers alone. Cells that read the reset
+# take the nearest net of its tree with the same polarity. Each new register
+# enters the scan chain just ahead of the nearest base register.
 proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -344,12 +355,14 @@ proc clock_source {net} {
 }
 
 set base_registers {}
+set base_leaves {}
 foreach inst [$design getInsts] {
   if {[lsearch -exact $added $inst] >= 0 || ![is_register $inst]} continue
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} continue
   if {[clock_source $clock] ne [dict get $change_tree clk]} continue
   lappend base_registers [$inst getLocation] $inst
+  lappend base_leaves [$inst getLocation] $clock
 }
 
 dict for {port root} $change_tree {
@@ -391,20 +404,15 @@ dict for {port root} $change_tree {
   dict set tree_candidates $port $candidates
 }
 
-set chained 0
 foreach entry $tree_pins {
   lassign $entry iterm port
-  set inst [$iterm getInst]
-  if {$port eq "clk"} {
-    set base [nearest [$inst getLocation] $base_registers]
-    $iterm connect [[$base findITerm CLK] getNet]
-  } else {
-    set net [nearest [$inst getLocation] [dict get $tree_candidates $port]]
-    $iterm connect $net
-    lappend rewired $net
-  }
+  if {$port eq "clk"} continue
+  set net [nearest [[$iterm getInst] getLocation] [dict get $tree_candidates $port]]
+  $iterm connect $net
+  lappend rewired $net
 }
 
+set chained 0
 foreach inst $added {
   if {![is_register $inst]} continue
   set base [nearest [$inst getLocation] $base_registers]
@@ -414,10 +422,67 @@ foreach inst $added {
   [$inst findITerm SE] connect [[$base findITerm SE] getNet]
   $scan_in disconnect
   $scan_in connect [[$inst findITerm QN] getNet]
-  lappend rewired $chain_net [[$base findITerm CLK] getNet] [[$base findITerm SE] getNet]
+  lappend rewired $chain_net [[$base findITerm SE] getNet]
   incr chained
 }
 puts "Change: $chained registers joined to the scan chains"
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+# Every new register delays the clock at its leaf's base registers, whose
+# hold and port budgets were signed off without it, so the load added to a
+# leaf is bounded. A register counts its clock pin and a wire as long as
+# its distance to the nearest register of the leaf. Pairs are taken in
+# order of distance, so a register whose nearest leaf is full goes to the
+# next nearest with room within change_leaf_reach um, and the stage stops
+# when none is left.
+set limit [ord::microns_to_dbu $::block(change_leaf_reach)]
+set pairs {}
+foreach entry $tree_pins {
+  lassign $entry iterm port
+  if {$port ne "clk"} continue
+  set point [[$iterm getInst] getLocation]
+  set reach {}
+  foreach {location leaf} $base_leaves {
+    set d [distance $point $location]
+    if {![dict exists $reach $leaf] || $d < [dict get $reach $leaf]} {
+      dict set reach $leaf $d
+    }
+  }
+  dict for {leaf d} $reach {
+    if {$d <= $limit} {
+      lappend pairs [list $d $iterm $leaf]
+    }
+  }
+}
+
+set leaf_load {}
+set leaf_registers {}
+set hung {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair d iterm leaf
+  if {[dict exists $hung $iterm]} continue
+  set load [expr {$::block(change_leaf_pin) + $::block(change_leaf_wire) * [ord::dbu_to_microns $d]}]
+  if {[dict exists $leaf_load $leaf]} {
+    set load [expr {$load + [dict get $leaf_load $leaf]}]
+  }
+  if {$load > $::block(change_leaf_load)} continue
+  $iterm connect $leaf
+  dict set leaf_load $leaf $load
+  dict lappend leaf_registers $leaf $iterm
+  dict set hung $iterm $d
+}
+foreach entry $tree_pins {
+  lassign $entry iterm port
+  if {$port eq "clk" && ![dict exists $hung $iterm]} {
+    error "register [plain_name [[$iterm getInst] getName]]: no clock leaf within $::block(change_leaf_reach) um\
+      has room for its load (at most $::block(change_leaf_load) fF added to a leaf)"
+  }
+}
+puts [format "Change: %d registers on %d clock leaves, at most %d and %.2f fF on a leaf, farthest %.1f um from its leaf" \
+  [dict size $hung] [dict size $leaf_load] [tcl::mathfunc::max 0 {*}[lmap list [dict values $leaf_registers] { llength $list }]] \
+  [tcl::mathfunc::max 0 {*}[dict values $leaf_load]] [ord::dbu_to_microns [tcl::mathfunc::max 0 {*}[dict values $hung]]]]
 
 # ------------------------------------------------------------------------------
 # Routing
