@@ -31,7 +31,7 @@ export BLOCK NUM_BANKS BUILD RELEASED
 
 .PHONY: all synth floorplan place cts route eco final change gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
-        change-registers \
+        change-registers change-leaf-bad check-sram-clocks check-sram-clocks-bad \
         clean-flow FORCE
 
 all: $(RELEASED)/$(BLOCK).def
@@ -74,12 +74,12 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) 
 # constraints and the hooks.
 HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc $(wildcard tools/hooks/*.tcl)
 PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl $(HOOKS)
-CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/scan/order.tcl \
+CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/sram_clocks.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)
 ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl $(HOOKS)
 ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stages/eco.tcl \
                     constraints/shift.sdc $(HOOKS)
-FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl $(HOOKS)
+FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl flow/$(BLOCK)/sram_clocks.tcl $(HOOKS)
 
 # The CTRL change: its logic is synthesized on its own, and the whole RTL
 # once more for the names of its registers and the equivalence checks.
@@ -306,6 +306,36 @@ change-registers: $(BUILD)/change/$(BLOCK).def flow/analysis/change_registers.tc
 	@grep "^Change registers" $(BUILD)/change/registers.log
 	@paste $(BUILD)/change/leaves_final.tsv $(BUILD)/change/leaves_change.tsv | cut -f1,3,5,8,11 | column -t
 
+# The change stage must stop when no clock leaf has room for a register.
+change-leaf-bad: $(BUILD)/change/$(BLOCK).def
+	@mkdir -p $(BUILD)/change_bad
+	@if CHANGE_LEAF_LOAD=0.4 $(PNR) flow/stages/change.tcl > $(BUILD)/change_bad/change.log 2>&1; then \
+	  echo "the change stage passed a clock load bound that no leaf meets"; exit 1; \
+	elif grep -q "no clock leaf within .* has room" $(BUILD)/change_bad/change.log; then \
+	  echo "the change stage stopped on the clock load bound, as it must"; \
+	else tail -20 $(BUILD)/change_bad/change.log; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+# The lead of each SRAM's clock over its partner registers at SS, after the
+# tree and on the extracted final layout. The check must fail on the tree
+# stage's layout with one SRAM hung on the clock port's net.
+SRAM_COUNT      := $(shell echo $$(( $(NUM_BANKS) * 3 )))
+SRAM_ON_ROOT    := g_bank\[0\].u_bank.u_flushed_sram.u_macro
+CHECK_SRAM_CLOCKS = python3 scripts/check_sram_clocks.py --macros $(SRAM_COUNT)
+
+check-sram-clocks: $(BUILD)/final/$(BLOCK).def
+	$(CHECK_SRAM_CLOCKS) $(BUILD)/cts/sram_clocks.tsv $(BUILD)/final/sram_clocks.tsv
+
+check-sram-clocks-bad: $(BUILD)/cts/$(BLOCK).odb
+	@mkdir -p $(BUILD)/sram_bad
+	@SRAM_ON_ROOT='$(SRAM_ON_ROOT)' SRAM_REPORT=$(BUILD)/sram_bad/sram_clocks.tsv \
+	  $(PNR) flow/analysis/sram_on_root.tcl > $(BUILD)/sram_bad/report.log 2>&1 || { tail -20 $(BUILD)/sram_bad/report.log; exit 1; }
+	@if $(CHECK_SRAM_CLOCKS) $(BUILD)/sram_bad/sram_clocks.tsv; then \
+	  echo "check_sram_clocks passed an SRAM on the clock port's net"; exit 1; \
+	else echo "check_sram_clocks failed an SRAM on the clock port's net, as it must"; fi
+
 own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
@@ -315,6 +345,7 @@ own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	fi; \
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
+	echo "=== SRAM clocks"; $(CHECK_SRAM_CLOCKS) $(BUILD)/cts/sram_clocks.tsv $(BUILD)/final/sram_clocks.tsv || status=1; \
 	exit $$status
 
 # Each own check must fail once on a broken copy of its input: a stage

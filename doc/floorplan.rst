@@ -270,18 +270,43 @@ against the ungated registers.
 
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well before the registers. Their clock pins are therefore taken off before
-the tree is built. Each SRAM then gets a clock buffer of its own, placed
-3 um outside its pin edge and fed from the input of the parent of the leaf
-buffer nearest to its clock pin, two stages above the registers around it.
-The SRAM is so clocked about one stage early, which gives hold margin on
-its inputs (50 ps at every corner) and takes as much from the setup of its
-address and write data. The write-data registers of a bank hang on early
-leaves, so a buffer fed one stage above the leaf left the SRAM no earlier
-than they are, and three stages put it some 200 ps ahead and broke the
-setup of the address. The buffer keeps the SRAM's 25 fF clock pin off the
-tree, whose stages were sized without it. Joined to the tree directly, the
-pins slowed a tree buffer to 229 ps, and the registers below it missed hold
-by 221 ps.
+the tree is built. Each SRAM then gets a BUFx12 clock buffer of its own,
+placed 3 um outside its pin edge, which keeps the SRAM's 25 fF clock pin
+off the tree, whose stages were sized without it. Joined to the tree
+directly, the pins slowed a tree buffer to 229 ps, and the registers below
+it missed hold by 221 ps.
+
+An SRAM is clocked ahead of its partner registers, the registers that
+launch its inputs or capture its read data, by a planned lead measured at
+SS from the mean of their clock arrivals. The lead and its window are given
+in the following table.
+
+=============  ========  ========================================================
+Figure         Value     Reason
+=============  ========  ========================================================
+planned lead   100 ps    served in run 017, where the tree met every margin
+lowest lead    60 ps     covers the 50 ps hold of the SRAM inputs, with the
+                         8 ps hold uncertainty, so that they need no hold buffers
+highest lead   140 ps    stays well under the 218 ps clock-to-output of the read
+                         data, whose hold at the partners the lead spends, and
+                         under the 200 ps that broke the address setup
+=============  ========  ========================================================
+
+The buffer's input is tapped from the tree net within 100 um whose arrival,
+with the buffer's delay, comes nearest the planned lead, at a cost of
+0.25 ps for each um of new clock wire. A tree net feeds two SRAM buffers at
+most. Taps that miss the target by more than 15 ps are chosen again with
+the buffer's measured delay, up to three times, and the tree stage stops
+with an error if any SRAM then lies outside the window. The flow reports
+each SRAM's lead after the tree and on the extracted final layout, and the
+project's check holds both to the window.
+
+Taps chosen by depth alone (the parent of the leaf buffer nearest the SRAM,
+or the root where the tree was shallower) gave leads from -49 to 254 ps.
+In run 021 such a tap put bank 0's flushed SRAM on the root net, 270 ps
+ahead of its partners, and the tree stage's hold repair then found 718
+failing ends and inserted 2,452 hold buffers. Three of them sat on the
+worst setup path and cost 86.7 ps of it.
 
 7.3 clk_cfg
 -----------

@@ -122,13 +122,17 @@ pictures         the placed and final layouts and the routed wires, drawn from t
 ci-flow          the flow through detailed routing, the gate of the routed layout against the pending list,
                  the early sign-off run and the floorplan check with its bad case
 early            the sign-off command on the placed DEF, whose best verdict is PARTIAL
-change-registers the clock leaf, clock arrival at SS and worst slack into and out of each register of the
-                 change, in ``change/registers.tsv``, and the arrival at the other registers of those leaves
+change-          the clock leaf, clock arrival at SS and worst slack into and out of each register of the
+registers        change, in ``change/registers.tsv``, and the arrival at the other registers of those leaves
                  in both databases, in ``change/leaves_*.tsv``
 release-compare  release 1.2 and release 1.3 side by side in the bench's random, resets, workload and stress
                  runs with CTRL at 0, failing at the first output that differs
                  (``release-compare-bad`` must fail a broken release 1.2 and a run that writes CTRL)
 check-floorplan  the floorplan and scan targets on the placed DEF, which ``check-floorplan-bad`` must fail
+check-sram-      each SRAM's clock lead over its partner registers at SS after the tree and on the extracted
+clocks           final layout, against the window of the floorplan and clocking specification, section 7.2;
+                 part of own-checks, and ``check-sram-clocks-bad`` must fail it with one SRAM on the root
+change-leaf-bad  the change stage run with a clock load bound that no leaf meets, which must stop it
 ===============  ===========================================================================================
 
 2.3 Reruns
@@ -195,16 +199,42 @@ read its outputs, a register only at its readers. The fill around each
 start is lifted in windows that grow in 2 um steps until they hold three
 times the cell's width, the legalizer places the new cells with every
 other cell held, and the lifted fill that no new cell covers is put back
-under its own name and place. New registers are scan flops, hang on the
-clock net of the nearest register whose clock comes from ``clk_core``
-through buffers alone, take the reset from the nearest net of the reset
-tree with the right polarity, and enter the scan chain just ahead of the
-nearest register. The nets of new cells and of rewired pins lose their
-wires and are routed again, globally and then in detail. Where a check then
-misses, including the slew and capacitance limits, a repair runs on which
-every base cell is marked not to be touched, and its new cells are placed
-and routed the same way. The stage stops if any base cell has moved or
-changed.
+under its own name and place. New registers are scan flops, take the
+reset from the nearest net of the reset tree with the right polarity, and
+enter the scan chain just ahead of the nearest register. The nets of new
+cells and of rewired pins lose their wires and are routed again, globally
+and then in detail. Where a check then misses, including the slew and
+capacitance limits, a repair runs on which every base cell is marked not
+to be touched, and its new cells are placed and routed the same way. The
+stage stops if any base cell has moved or changed.
+
+New registers hang on clock leaves, the nets of the base registers whose
+clock comes from ``clk_core`` through buffers alone. Each new register
+delays the clock at the base registers of its leaf, whose hold and port
+budgets were signed off without it, so the load that the change adds to
+one leaf is bounded. A register counts its clock pin and 0.1 fF for each um
+to the nearest register of the leaf. The pairs of register and leaf are
+taken in order of distance, so a register whose nearest leaf is full goes
+to the next nearest with room, and the stage stops with an error naming
+the register when no leaf within reach has room. The block sets the bounds
+in the following table, and the environment variables of the same names in
+capitals override them.
+
+=====================  =======  =============================================================
+Setting                Value    Reason
+=====================  =======  =============================================================
+change_leaf_load       3.0 fF   5 ps at 1.32 ps per fF of a BUFx4 leaf at SS is 3.8 fF, less the
+                                1.3 times that the routed shift came out over the estimate
+change_leaf_pin        0.46 fF  clock pin of the scan flop
+change_leaf_wire       0.1 fF   per um, rounded up from the 0.07 fF per um of release 1.3's leaves
+change_leaf_reach      20 um    half the tree builder's 40 um cluster diameter
+=====================  =======  =============================================================
+
+Note that the bound is an estimate. The router lays each leaf that takes a
+register again, and on release 1.3's inputs the mean arrival at the base
+registers of such a leaf moved by 1.9 to 6.9 ps, against 0.9 ps on the
+leaves left alone. Without the bound one leaf took 25 of the 57 registers
+and its base registers moved by 22.4 ps.
 
 3 Block files
 =============
@@ -224,10 +254,13 @@ flow/casement_sre/setup.tcl      the technology set-up, sourced first, then the 
 flow/casement_sre/floorplan.tcl  outline, tracks, tiles, macros and pins, and the M9 strap positions for the
                                  mesh
 flow/casement_sre/pdn.tcl        supply mesh and macro stacks
-flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers
+flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers, tapped by arrival
+flow/casement_sre/sram_clocks    the SRAMs' planned clock lead and its window, and the report of each
+.tcl                             SRAM's lead over its partner registers
 flow/casement_sre/eco.tcl        repair on extracted parasitics and the nets to route again
 flow/casement_sre/change.tcl     the nets that the CTRL change's inputs join, the pins that its outputs take
-                                 over, the root of the reset tree, and the fill window's step
+                                 over, the root of the reset tree, the fill window's step and the bounds of
+                                 the clock load added to a leaf (section 2.4)
 flow/casement_sre/change_*.sv    the CTRL change's logic, in the engine's hierarchy
 flow/casement_sre/change_logic   the change logic's clock for its own synthesis, at 600 ps
 .sdc

@@ -37,15 +37,23 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own, fed from the input of the parent
-# of the leaf buffer nearest to its clock pin, two stages above the
-# registers around it. The SRAM is so clocked about one stage early, which
-# gives hold margin on its inputs (50 ps at every corner) and takes as much
-# from the setup of its address and write data. The buffer keeps the SRAM's
-# 25 fF clock pin off the tree, whose stages were sized without it.
-proc leaf_buffers {net} {
-  set found {}
-  set todo [list $net]
+# Each SRAM gets a clock buffer of its own 3 um outside its pin edge, which
+# keeps its 25 fF clock pin off the tree's sized stages. The buffer's feed is
+# the tree net within reach whose arrival gives the SRAM the planned lead
+# over its partner registers. Taps chosen by depth alone put one SRAM on the
+# root net, 270 ps ahead, and the hold repair behind it cost 2,452 buffers.
+source flow/$::block(name)/sram_clocks.tcl
+
+# The port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::block(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_nets {root} {
+  set nets [list $root]
+  set todo [list $root]
   while {[llength $todo]} {
     set todo [lassign $todo current]
     foreach iterm [$current getITerms] {
@@ -54,58 +62,92 @@ proc leaf_buffers {net} {
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
+      lappend nets $output
       lappend todo $output
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-          lappend found $inst
-          break
-        }
-      }
     }
   }
-  return $found
+  return $nets
 }
 
-proc tree_driver {net} {
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+# Arrival at SS and distance of the net's load nearest to a point, which
+# counts the net's own wire up to there.
+proc nearest_load {net x y} {
+  set best ""
+  set best_distance 1e30
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
     }
   }
-  return ""
+  if {$best eq ""} { return "" }
+  return [list [pin_arrival $best] [ord::dbu_to_microns $best_distance]]
 }
 
-set sram_lead_stages 2
+# Tree net whose arrival plus the SRAM buffer's delay comes nearest the
+# target, with 0.25 ps for each um of new clock wire, within 100 um. A net
+# feeds two SRAM buffers at most: nine on the net above the clock gates of a
+# column slowed it by up to 150 ps.
+set sram_tap_reach 100.0
+set sram_tap_wire_delay 0.3
+set sram_tap_wire_cost 0.25
+proc best_tap {candidates target delay x y} {
+  set best ""
+  set best_cost 1e30
+  foreach net $candidates {
+    if {[dict exists $::sram_tapped [$net getName]] && [dict get $::sram_tapped [$net getName]] >= 2} continue
+    set load [nearest_load $net $x $y]
+    if {$load eq ""} continue
+    lassign $load arrival distance
+    if {$distance > $::sram_tap_reach} continue
+    set estimate [expr {$arrival + $delay + $::sram_tap_wire_delay * $distance}]
+    set cost [expr {abs($estimate - $target) + $::sram_tap_wire_cost * $distance}]
+    if {$cost < $best_cost} {
+      set best [list $net $estimate]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 set macro_pins {}
-set leaves {}
+set candidates {}
 foreach pair $macro_clocks {
   lassign $pair iterm root
   dict lappend macro_pins [list [$iterm getInst] $root] $iterm
-  if {![dict exists $leaves [$root getName]]} {
-    dict set leaves [$root getName] [leaf_buffers $root]
+  if {![dict exists $candidates [$root getName]]} {
+    dict set candidates [$root getName] [tree_nets $root]
   }
 }
 
+# First taps, with the buffer's delay at SS into an SRAM clock pin. A BUFx4
+# took 87 ps there, which left the SRAMs of the top row no tap early enough.
+set sram_buffer [lindex $::tech(clock_buffers) end]
+set sram_buffer_delay 50.0
+set sram_tapped {}
+set taps {}
 set index 0
 dict for {key iterms} $macro_pins {
   lassign $key inst root
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach buffer [dict get $leaves [$root getName]] {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
+  set box [$inst getBBox]
+  set outside [ord::microns_to_dbu 3.0]
+  set bx [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $outside : [$box xMax] + $outside}]
+  set target [expr {[mean_arrival [sram_partners $inst]] - $::block(sram_lead)}]
+  set tap [best_tap [dict get $candidates [$root getName]] $target $sram_buffer_delay $bx $y]
+  if {$tap eq ""} {
+    error "no clock tree net within $sram_tap_reach um of [$inst getName]"
   }
-  set feed [expr {$best eq "" ? $root : [[$best findITerm A] getNet]}]
-  for {set stage 1} {$stage < $sram_lead_stages} {incr stage} {
-    set driver [tree_driver $feed]
-    if {$driver eq ""} break
-    set feed [[$driver findITerm A] getNet]
-  }
+  set feed [lindex $tap 0]
+  dict incr sram_tapped [$feed getName]
   set wanted {}
   foreach iterm $iterms {
     $iterm connect $feed
@@ -115,22 +157,50 @@ dict for {key iterms} $macro_pins {
   foreach pin [get_pins -of_objects [get_nets [$feed getName]]] {
     if {[string map {\\ {}} [get_full_name $pin]] in $wanted} { lappend pins $pin }
   }
-
-  # The buffer stands 3 um outside the SRAM's pin edge.
-  set box [$inst getBBox]
-  set outside [ord::microns_to_dbu 3.0]
-  set bx [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $outside : [$box xMax] + $outside}]
-  insert_buffer -buffer_cell [lindex $::tech(clock_buffers) 0] -load_pins $pins \
+  insert_buffer -buffer_cell $sram_buffer -load_pins $pins \
     -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  set buffer ""
+  foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  dict set taps $index [list $inst $root $bx $y $target $buffer]
   incr index
 }
 
-# ------------------------------------------------------------------------------
-# Timing behind the tree
-# ------------------------------------------------------------------------------
-# The port budgets count from the mean arrival at the registers, so the
-# constraints are read again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::block(sdc)
-set_propagated_clock [all_clocks]
+# Up to three more passes move each tap that missed its target by more than
+# 15 ps, now with the buffer's own measured delay.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {index tap} $taps {
+    lassign $tap inst root bx y target buffer
+    set arrival [get_property [dict get [sram_pins $inst] clock] arrival_max_rise]
+    set target [expr {[mean_arrival [sram_partners $inst]] - $::block(sram_lead)}]
+    if {abs($arrival - $target) <= 15.0} continue
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    set delay [expr {$arrival - [pin_arrival $input]}]
+    dict incr sram_tapped [$old getName] -1
+    set tap [best_tap [dict get $candidates [$root getName]] $target $delay $bx $y]
+    if {$tap eq ""} {
+      error "no clock tree net within $sram_tap_reach um of [$inst getName]"
+    }
+    set feed [lindex $tap 0]
+    dict incr sram_tapped [$feed getName]
+    if {[$feed getName] eq [$old getName]} continue
+    puts [format "SRAM clock tap of %s: %.1f ps against %.1f, moved from %s to %s for %.1f" [$inst getName] $arrival \
+      $target [$old getName] [$feed getName] [lindex $tap 1]]
+    $input disconnect
+    $input connect $feed
+    incr moved
+  }
+  if {!$moved} break
+}
+
+estimate_parasitics -placement
+file mkdir $::block(build)/cts
+if {[report_sram_clocks $::block(build)/cts/sram_clocks_tree.tsv]} {
+  error "no clock tap gives every SRAM a lead of $::block(sram_lead_min) to $::block(sram_lead_max) ps"
+}
+

@@ -32,6 +32,7 @@ estimate_parasitics -placement
 report_threshold_mix
 report_design_area
 report_clock_skew -digits 1
+report_sram_clocks $report_dir/sram_clocks.tsv
 report_stage_timing cts
 report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/hold_paths.rpt

@@ -32,6 +32,8 @@ read_spef $report_dir/$::block(name).spef
 report_threshold_mix
 report_design_area
 report_clock_skew -digits 1
+source flow/$::block(name)/sram_clocks.tcl
+report_sram_clocks $report_dir/sram_clocks.tsv
 report_stage_timing final
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $report_dir/setup_paths.rpt
