@@ -58,6 +58,15 @@ $(EQUIV_REF): $(VERIFY_RTL) flow/tech/asap7.tcl flow/$(BLOCK)/setup.tcl
 drop_scan_out = perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(1) > $(2) && \
   if grep -qE '^\s*output\s.*\bscan_out\b' $(2); then echo "scan_out is still a port of $(2)"; exit 1; fi
 
+# Takes the spare flops off a netlist's copy, each output held at 0. Their
+# only loads are scan inputs, which scan_en at 0 masks, but eqcheck pairs
+# every register pin and ends with no answer (exit 2, unmatched-registers)
+# where a scan input rests on a register without a partner. Its own setting
+# for such registers (unread: spare) works only with free registers and a
+# reset. The spare gates stay, without loads, and are not dropped.
+drop_spare_flops = perl -pi -e 'BEGIN { $$/ = ";" } if (/^\s*SDFH\w+\s+spare_\w+\s*\(/ && /\.QN\((\w+)\)/) { $$_ = "\n assign $$1 = 1\x27b0;" }' $(1) && \
+  echo "spare flops taken off the copy: $$(grep -c '^ assign spare_\w* = 1.b0;' $(1))"
+
 # $(call equivalence,NAME,JOB,GOLDEN,NETLIST): proves NETLIST against GOLDEN
 # with the job template tools/eqcheck/JOB.yaml.in, in build/verify/NAME.
 # eqcheck refuses paths through symbolic links and inputs in its working
@@ -69,6 +78,7 @@ define equivalence
 	@cp $(3) $(VERIFY)/$(1)/in/golden.v
 	@if [ -f $(3).boxes ]; then cp $(3).boxes $(VERIFY)/$(1)/in/golden.v.boxes; fi
 	@$(call drop_scan_out,$(4),$(VERIFY)/$(1)/in/net.v)
+	@$(call drop_spare_flops,$(VERIFY)/$(1)/in/net.v)
 	@sed -e "s|@TOP@|$(BLOCK)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	  -e "s|@LIBERTY@|$(subst $(verify_space),$(verify_comma) ,$(foreach lib,$(VERIFY_LIBERTY),'$(lib)'))|" \
 	  tools/eqcheck/$(2).yaml.in > $(VERIFY)/$(1)/job.yaml
