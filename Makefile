@@ -9,21 +9,21 @@ CONFIG  := signoff/$(BLOCK).toml
 # Banks of the delivered build, as the RTL's default.
 NUM_BANKS ?= 5
 
-# The release build lays out release 1.2 and joins the CTRL change to its
-# routed database. FLOW=rtl lays out the RTL of rtl/ from synthesis on, in
-# a folder of its own, as CI does. CHECK_SYNTH is the synthesis of rtl/ that
-# the checks prove the layout against.
-FLOW ?= release
+# Release 2.0 lays out rtl/ from synthesis on. FLOW=change lays out the RTL
+# of release 1.2 and joins the CTRL change to its routed database by the
+# change stage, as release 1.3 was made, in a folder of its own. CHECK_SYNTH
+# is the synthesis of rtl/ that the checks prove the layout against.
+FLOW ?= rtl
 ifeq ($(FLOW),rtl)
-BUILD       := build/flow/$(BLOCK)_rtl
+BUILD       := build/flow/$(BLOCK)
 RELEASED    := $(BUILD)/final
 CHECK_SYNTH := $(BUILD)/synth/$(BLOCK).v
-else ifeq ($(FLOW),release)
-BUILD       := build/flow/$(BLOCK)
+else ifeq ($(FLOW),change)
+BUILD       := build/flow/$(BLOCK)_change
 RELEASED    := $(BUILD)/change
 CHECK_SYNTH := $(BUILD)/resynth/$(BLOCK).v
 else
-$(error FLOW is release or rtl, not $(FLOW))
+$(error FLOW is rtl or change, not $(FLOW))
 endif
 STAMPS := $(BUILD)/stamps
 
@@ -31,7 +31,7 @@ export BLOCK NUM_BANKS BUILD RELEASED
 
 .PHONY: all synth floorplan place cts route eco final change gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
-        change-registers change-leaf-bad check-sram-clocks check-sram-clocks-bad \
+        change-registers change-leaf-bad check-sram-clocks check-sram-clocks-bad check-spares check-spares-bad \
         clean-flow FORCE
 
 all: $(RELEASED)/$(BLOCK).def
@@ -73,7 +73,8 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) 
 # Every layout stage reads the technology and block set-up, the functional
 # constraints and the hooks.
 HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc $(wildcard tools/hooks/*.tcl)
-PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/scan/stitch.tcl flow/stages/place.tcl $(HOOKS)
+PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/$(BLOCK)/spares.tcl flow/scan/stitch.tcl \
+                    flow/stages/place.tcl $(HOOKS)
 CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/sram_clocks.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)
 ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl $(HOOKS)
@@ -294,7 +295,7 @@ $(CHANGE_PATH_SLACK): $(STAMPS)/retime_change.sha
 	$(call run_logged,retime,RETIME_STAGE=change RETIME_CHANGE=$(CHANGE_ESTIMATE) RETIME_TABLES=$(CHANGE_ESTIMATE) \
 	  RETIME_IN=$(BUILD)/change/extracted_setup_paths.tsv RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
 
-ifeq ($(FLOW),release)
+ifeq ($(FLOW),change)
 OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
 endif
 
@@ -336,6 +337,28 @@ check-sram-clocks-bad: $(BUILD)/cts/$(BLOCK).odb
 	  echo "check_sram_clocks passed an SRAM on the clock port's net"; exit 1; \
 	else echo "check_sram_clocks failed an SRAM on the clock port's net, as it must"; fi
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The spares of the final layout against the floorplan's plan. The check
+# must fail on a layout with one spare removed, one spare input left
+# floating and one spare output joined to a functional net.
+CHECK_SPARES = python3 scripts/check_spares.py $(addprefix --lef ,$(PICTURE_LEFS))
+SPARE_BREAKS := missing floating loaded
+SPARES_DEF   ?= $(RELEASED)/$(BLOCK).def
+
+check-spares: $(SPARES_DEF)
+	$(CHECK_SPARES) --def $<
+
+check-spares-bad: $(SPARES_DEF)
+	@mkdir -p $(OWN)/spares-bad
+	@for kind in $(SPARE_BREAKS); do \
+	  python3 tests/cases/break_spares.py $< $(OWN)/spares-bad/$$kind.def --break $$kind || exit 1; \
+	  if $(CHECK_SPARES) --def $(OWN)/spares-bad/$$kind.def > $(OWN)/spares-bad/$$kind.log; then \
+	    echo "check_spares passed the $$kind break"; exit 1; \
+	  else grep FAIL $(OWN)/spares-bad/$$kind.log | head -3; echo "check_spares failed the $$kind break, as it must"; fi; \
+	done
+
 own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
@@ -346,6 +369,7 @@ own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
 	echo "=== SRAM clocks"; $(CHECK_SRAM_CLOCKS) $(BUILD)/cts/sram_clocks.tsv $(BUILD)/final/sram_clocks.tsv || status=1; \
+	if [ "$(FLOW)" = rtl ]; then echo "=== spare cells"; $(CHECK_SPARES) --def $(RELEASED)/$(BLOCK).def || status=1; fi; \
 	exit $$status
 
 # Each own check must fail once on a broken copy of its input: a stage
@@ -421,6 +445,8 @@ ci-flow: $(BUILD)/route/$(BLOCK).odb
 	$(MAKE) --no-print-directory route-gate || status=1; \
 	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def --out $(CI_EARLY) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory check-sram-clocks-bad || status=1; \
+	$(MAKE) --no-print-directory check-spares check-spares-bad SPARES_DEF=$(BUILD)/route/$(BLOCK).def || status=1; \
 	exit $$status
 
 clean-flow:

@@ -2,7 +2,7 @@
 # verify.mk : equivalence, scan shift and reset checks, and CI targets
 # ==============================================================================
 
-VERIFY := $(if $(filter rtl,$(FLOW)),build/verify_rtl,build/verify)
+VERIFY := $(if $(filter change,$(FLOW)),build/verify_change,build/verify)
 
 VERIFY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -383,3 +383,138 @@ misses there are repaired by an ECO on the routed database with no margin,
 since the wires are then extracted. In run 011 only the first stages of the
 two reset synchronizers missed shift hold, and a 10 ps margin had made the
 ECO add 511 buffers to ends that met; without it the ECO adds a few.
+
+10 Spare cells
+==============
+
+10.1 Content
+------------
+
+A late functional change is to be made in metal only, with every base layer of
+the released layout kept. The layout therefore carries spare cells from
+placement on, in clusters of fourteen cells. The content of a cluster is
+given in the following table.
+
+===============  =====  ===============================================
+Cell             Count  Reason
+===============  =====  ===============================================
+INVx2, LVT       2      inversion, and the true output of a spare flop,
+                        since SDFH has only QN
+NAND2x1, LVT     2      any function, with the NOR gates
+NOR2x1, LVT      2      any function, with the NAND gates
+AOI21x1, LVT     1      enables and synchronous clears in one stage
+OAI21x1, LVT     1      enables and synchronous sets in one stage
+AOI22x1, LVT     1      a 2:1 multiplexer with an inverter, such as a
+                        register's load or hold
+XOR2x2, LVT      1      counter bits and comparisons
+BUFx4, LVT       1      a long new wire or a fan-out to several banks
+SDFHx1, RVT      2      state
+TIELOx1, RVT     1      the tie of every spare input of the cluster
+===============  =====  ===============================================
+
+The gates have the smallest drive that synthesis may use (the kit's
+sub-unit drives are barred), since a spare drives a short wire to nearby
+loads. A metal-only change can neither resize a cell nor change its
+threshold, so the spare gates are LVT and give the speed that the resizer
+would otherwise provide. LVT is not counted against the SLVT share. The
+spare flops are the block's own scan flop, with the drive and threshold of
+almost every register, so that their chain links hold like the others.
+They have no reset. No register of the block has a clear pin, its resets
+being synchronous, so a new register takes its reset through a spare gate
+on D. The ratio of 5.5 gates to a flop follows the last change, which had
+4.4 synthesized gates to a register, many of them complex gates that take
+two spares each.
+
+10.2 Count and spread
+---------------------
+
+The core is cut into squares of 20 um, and every square whose rows cover a
+quarter of it or more gets one cluster, at the row site nearest its
+centre, so that a cell seldom lies more than 20 um from a cluster.
+Further clusters are placed over the units that the last change touched. Release 1.3's
+CTRL change (305 cells, of which 57 registers) added 3 registers and a few
+gates on each bank's SACK path and 42 registers in the register block,
+32 of them the ``SACK_SUPPRESSED`` counter. A unit's placed cells are cut
+into equal slices along its longer extent, and a cluster stands at the cell
+nearest the median of each slice. The clusters are listed in the following
+table.
+
+==================================  ========  ======  =====  =====
+Group                               Clusters  Gates   Flops  Cells
+==================================  ========  ======  =====  =====
+grid of 20 um squares               77        847     154    1,078
+SACK builder of each bank           2 each    110     20     140
+SACK collector                      2         22      4      28
+register block                      16        176     32     224
+total                               105       1,155   210    1,470
+==================================  ========  ======  =====  =====
+
+The plan is sized for a change of that kind and size. In the delivered
+build, 80% of the register block's cells lie in an area of 33 x 15 um at
+the south-east corner, and 21 clusters stand within 10 um of it: 42 flops
+and 231 gates, against the 42 registers and about 190 synthesized gates of
+the CTRL change's register part. Each bank's SACK path has its own 4 flops
+and 22 gates, against the 3 registers and few gates of that change, and the
+4 grid clusters of its channel beside them. A change that needs more than
+this near one unit takes spares from farther away, over longer wires, or
+takes a change of the base layers.
+
+10.3 Connections
+----------------
+
+Every input of a spare gate and the D input of each spare flop are joined
+to the tie net of their cluster, which one TIELOx1 drives. A change cuts a
+pin off the tie net and routes the new signal to it, and joins an output,
+which is left open, to its new loads. Both are edits of wires and vias
+alone. The inputs are tied through a cell rather than to the rails, and
+one tie cell for each cluster keeps every tie net within its cluster.
+
+The spare flops are clocked by ``clk_core`` ahead of the clock tree, so
+the tree builder takes them as sinks and balances them with the registers
+around them. A new register then needs no clock wire. They are stitched
+into the scan chains with every other scan flop, with SE on ``scan_en``,
+so the shift test covers a spare before a change puts it to use. Taking a
+spare into a change leaves its chain link as it is.
+
+Repair and resizing must leave the spares as placed. The gates, the tie
+cells and the tie nets are marked don't-touch. The flops are not, because a
+don't-touch flop stops the tree builder (ODB-0370). They stay as they are
+all the same, since a tied D starts no path and their only loads are scan
+inputs. The spare check (section 10.4) holds the final layout to the
+planned cell types.
+
+10.4 Area and check
+-------------------
+
+The spares are made after global placement and ahead of the scan stitch.
+Global placement so runs as without them, and legalization moves only
+their neighbours, by a few sites. The outline is unchanged. The
+utilization with and without the spares is given in the following table.
+
+=============================  ==============  ==============
+Quantity                       Without spares  With spares
+=============================  ==============  ==============
+spare cells                    0               1,470
+spare area                     0               197.5 um2
+starting utilization           61.2%           61.6%
+placed cells, placement        80,569          82,078
+design area, placement         28,724 um2      28,944 um2
+utilization, placement         65.8%           66.3%
+placed cells, final            83,011          84,950
+utilization, final             66.4%           67.0%
+=============================  ==============  ==============
+
+The starting utilization adds the spare area to the synthesized cell and
+macro area of section 2. The other figures come from two layouts of
+``rtl/`` in the same flow, one of them without spares. At placement the
+layout with spares has 1,509 more cells and 220 um2 more design area, of
+which the spares are 1,470 cells and 197.5 um2. In the final layout it has
+1,939 more cells and 231 um2 more, the clock tree and repair having added
+430 cells more than without spares.
+
+Every spare instance is named ``spare_GROUP_N_KIND``, for example
+``spare_regs_3_xor0``. ``scripts/check_spares.py`` counts the spares of a
+layout by cell type and area against this plan, and fails where a cluster
+is incomplete, an input is floating or tied elsewhere, an output has a
+functional load, a spare flop is off the ``clk_core`` tree or ``scan_en``,
+or an extra cluster stands more than 10 um from the cells of its unit.

@@ -388,6 +388,61 @@ to the block alone. A chip that feeds the block through its own grid must
 share the total drop between the levels, because the drops add, and hold
 the block's feed points to the block's share.
 
+8.4 Spare cells
+---------------
+
+From release 2.0 on, the layout carries 105 clusters of spare cells for a
+later change in metal only. Each cluster holds 11 gates, 2 scan flops and
+the tie cell of their inputs, and every instance is named
+``spare_GROUP_N_KIND``. Their content, count and placement are given in the
+CASEMENT-SRE floorplan and clocking specification, section 10. The spares
+of the release 2.0 layout (a layout of ``rtl/`` in the current flow) are
+listed by area in the following table, which ``scripts/check_spares.py
+--rst`` writes from the final DEF.
+
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
+Area            Clusters  INVx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  AOI22x1  XOR2x2  BUFx4  SDFHx1  TIELOx1
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
+south band      45        90     90       90      45       45       45       45      45     90      45
+west band       7         14     14       14      7        7        7        7       7      14      7
+east band       7         14     14       14      7        7        7        7       7      14      7
+free tile       21        42     42       42      21       21       21       21      21     42      21
+tile of bank 0  6         12     12       12      6        6        6        6       6      12      6
+tile of bank 1  4         8      8        8       4        4        4        4       4      8       4
+tile of bank 2  5         10     10       10      5        5        5        5       5      10      5
+tile of bank 3  5         10     10       10      5        5        5        5       5      10      5
+tile of bank 4  5         10     10       10      5        5        5        5       5      10      5
+total           105       210    210      210     105      105      105      105     105    210     105
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
+
+The areas are those of the floorplan. A tile's clusters stand in its logic
+channel, the register block's 16 clusters in the east part of the south
+band.
+
+A change that uses the spares keeps every cell in place, with its size and
+threshold. Only the routing layers (M1 to M7) and their vias change. A
+spare input is taken off its cluster's tie net by removing the wire and via
+that reach its pin, and the new signal is routed to the pin. The new loads
+of a spare output are routed from its pin, which is open until then. Inputs
+that the new function does not need stay on the tie net (at 0), or join the
+gate's other input. The spare gates are LVT at the smallest drive, so a
+spare should drive wires of a few tens of micrometres at most, with the
+cluster's BUFx4 for a longer wire.
+
+A spare flop is already a sink of the ``clk_core`` tree, on the leaf that
+the tree builder gave it, and has its SE on ``scan_en`` and its SI and QN in
+a scan chain. A change moves only its D from the tie net to the new logic
+and routes QN, the inverted state, to the new loads. Its chain stays as it
+is, so the new register is covered by the shift test. The flop has no
+reset, so a reset or an enable takes a spare gate on D.
+
+A spare taken into use must be renamed in the database to the name that
+synthesis of the new RTL gives its function, so that the equivalence check
+pairs it and the spare check no longer counts it. The spare check then
+needs the used clusters taken off its plan. The equivalence check takes
+every remaining spare flop off its copy of the netlist, since their only
+loads are scan inputs, which ``scan_en`` at 0 masks.
+
 9 Power
 =======
 

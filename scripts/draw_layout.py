@@ -4,7 +4,8 @@
 # ==============================================================================
 """Draws a DEF with its macros outlined and named by bank, its signal pins on
 the die edge, and either the standard cells coloured by unit (units) or the
-signal wires coloured by layer (wires). Supply straps are never drawn.
+signal wires coloured by layer (wires). Spare cells are drawn over either in
+a colour of their own. Supply straps are never drawn.
 
     draw_layout.py --def LAYOUT.def --lef TECH.lef --lef CELLS.lef [--lef ...]
                    --out PICTURE.png [--show units|wires] [--width PX] [--title TEXT]
@@ -32,6 +33,8 @@ TILE_LINE   = (120, 124, 150)
 LABEL       = (240, 240, 244)
 BAND_LABEL  = (200, 202, 214)
 UNASSIGNED  = (112, 112, 120)
+SPARE       = (255, 60, 160)
+SPARE_RING  = (0, 0, 0)
 
 # Cells are matched by the hierarchical prefix that synthesis keeps in the
 # register names. Banks take one colour each, from the cool end.
@@ -48,7 +51,10 @@ UNITS = [
 ]
 LAYERS = {"M1": (110, 120, 150), "M2": (60, 150, 230), "M3": (80, 200, 90), "M4": (240, 200, 60),
           "M5": (245, 120, 50), "M6": (230, 60, 100), "M7": (170, 100, 240)}
-SKIPPED = re.compile(r"^(FILLER|TAP|PHY)_")
+# Fill, taps and end caps, by master, since the change stage puts fill back
+# under names of its own
+SKIPPED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_PATTERN = re.compile(r"^(spare_[a-z]+\d*_\d+)_")
 MACRO_ROLES = ("placed", "flushed", "context")
 
 # A net of more pins than this carries a clock, reset or broadcast and
@@ -173,6 +179,8 @@ def add_wire(wires, layer, line, point_pattern, half_widths):
 # Units
 # ------------------------------------------------------------------------------
 def unit_of(name):
+    if SPARE_PATTERN.match(name):
+        return "spare"
     match = BANK_PATTERN.match(name)
     if match:
         return f"bank{match.group(1)}"
@@ -193,7 +201,8 @@ def assign_units(cells, nets):
             for name in members:
                 neighbours[name].append(members)
 
-    frontier = {name for name, key in unit.items() if key}
+    # Spares are tied off and lend no unit to their neighbours on the chains.
+    frontier = {name for name, key in unit.items() if key and key != "spare"}
     while frontier:
         votes = defaultdict(Counter)
         for name in frontier:
@@ -347,7 +356,7 @@ def split_cells(layout, sizes):
     missing = sorted({master for _, master, *_ in layout["cells"] if master not in sizes})
     if missing:
         sys.exit(f"no LEF size for {len(missing)} cells, such as {missing[0]}")
-    cells = [cell for cell in layout["cells"] if not SKIPPED.match(cell[0])]
+    cells = [cell for cell in layout["cells"] if not SKIPPED.match(cell[1])]
     return ([cell for cell in cells if sizes[cell[1]][1] <= 2.0],
             [cell for cell in cells if sizes[cell[1]][1] > 2.0])
 
@@ -412,6 +421,25 @@ def draw_floorplan(canvas, layout, sizes, macros, filled):
         canvas.text(label, (left + right) / 2, (top + bottom) / 2, colour=BAND_LABEL, vertical=vertical)
 
     canvas.outline((canvas.left, canvas.top, canvas.left + canvas.columns, canvas.top + canvas.rows), TILE_LINE)
+
+
+def draw_spares(canvas, cells, sizes, dbu):
+    """Each spare cluster as one solid box in a dark ring, at least three
+    pixels across, so that it shows over cells and wires alike."""
+    clusters = defaultdict(list)
+    for name, master, x, y, orientation in cells:
+        match = SPARE_PATTERN.match(name)
+        if match:
+            clusters[match.group(1)].append(footprint(sizes, dbu, x, y, master, orientation))
+    for boxes in clusters.values():
+        left, top, right, bottom = canvas.box(min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                              max(b[2] for b in boxes), max(b[3] for b in boxes))
+        middle_x, middle_y = (left + right) // 2, (top + bottom) // 2
+        left, right = min(left, middle_x - 1), max(right, middle_x + 2)
+        top, bottom = min(top, middle_y - 1), max(bottom, middle_y + 2)
+        canvas.image[top - 1:bottom + 1, left - 1:right + 1] = SPARE_RING
+        canvas.image[top:bottom, left:right] = SPARE
+    return len(clusters)
 
 
 def draw_pins(canvas, layout, colour_of):
@@ -480,6 +508,8 @@ def main():
         legend = [entry for entry in legend + [(None, "unassigned", UNASSIGNED)] if counts[entry[0]]]
     else:
         legend = [(layer, layer, colour) for layer, colour in LAYERS.items() if layout["wires"][layer]]
+    if counts["spare"]:
+        legend.append(("spare", "spare cells", SPARE))
     colours = {key: colour for key, _, colour in legend}
     canvas = Canvas(layout, args.width, len(legend) + 1)
     draw_rows(canvas, layout)
@@ -488,12 +518,15 @@ def main():
     if args.show == "units":
         boxes = defaultdict(list)
         for name, master, x, y, orientation in cells:
-            boxes[unit[name]].append(db.Box(*footprint(sizes, layout["dbu"], x, y, master, orientation)))
+            if unit[name] != "spare":
+                boxes[unit[name]].append(db.Box(*footprint(sizes, layout["dbu"], x, y, master, orientation)))
         canvas.paint([(colours[key], smooth(canvas.share(group))) for key, group in boxes.items()], CELL_GAIN)
     else:
-        canvas.paint([(colours[layer], canvas.share(layout["wires"][layer])) for layer, *_ in legend], WIRE_GAIN)
+        canvas.paint([(colours[layer], canvas.share(layout["wires"][layer])) for layer, *_ in legend if layer in LAYERS],
+                     WIRE_GAIN)
 
     draw_floorplan(canvas, layout, sizes, macros, filled=args.show == "units")
+    spare_clusters = draw_spares(canvas, cells, sizes, layout["dbu"])
 
     # Pins by the unit or layer of their net
     if args.show == "units":
@@ -510,6 +543,9 @@ def main():
         draw_title(canvas, layout, args.title, "signal wires")
     for index, (key, label, colour) in enumerate(legend):
         canvas.legend(index, label, colour)
+        if key == "spare":
+            print(f"  {label:22s} {counts[key]:9,d} cells in {spare_clusters} clusters")
+            continue
         amount = counts[key] if args.show == "units" else len(layout["wires"][key])
         print(f"  {label:22s} {amount:9,d} {'cells' if args.show == 'units' else 'wire shapes'}")
     canvas.legend(len(legend), f"pins in the colour of their {'unit' if args.show == 'units' else 'layer'}")

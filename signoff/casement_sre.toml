@@ -5,22 +5,10 @@
 include = "signoff/casement_sre.limits.toml"
 design  = "design.json"
 
-# The released layout is the routed database of release 1.2 with the CTRL
-# change joined to it, and the checks against the RTL take rtl/ as
-# synthesized on its own.
 [files]
-synth = "build/flow/casement_sre/resynth/casement_sre.v"
-def   = "build/flow/casement_sre/change/casement_sre.def"
-gds   = "build/flow/casement_sre/change/casement_sre.gds"
-
-# ------------------------------------------------------------------------------
-# Change against release 1.2
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "build/flow/casement_sre/final/casement_sre.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the CTRL change is joined to the routed database of release 1.2 without moving any of its cells"
+synth = "build/flow/casement_sre/synth/casement_sre.v"
+def   = "build/flow/casement_sre/final/casement_sre.def"
+gds   = "build/flow/casement_sre/final/casement_sre.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

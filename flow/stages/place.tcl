@@ -13,6 +13,14 @@ set report_dir $::block(build)/place
 global_placement -timing_driven -density $::block(place_density)
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Made on the global placement, which they leave as it is, and ahead of the
+# stitch, so that the spare flops join the chains. Legalization moves their
+# neighbours by a few sites.
+source flow/$::block(name)/spares.tcl
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 source flow/scan/stitch.tcl
