@@ -30,23 +30,28 @@ a stage fails.
 2.1 Layout stages
 -----------------
 
-``make`` runs the stages below in order, and ``make STAGE`` stops after
-the stage named. The release build lays out release 1.2, whose RTL is
-``rtl/`` with the CTRL change taken back by ``rtl/release_1_2.patch``, and
-the change stage then joins the change to release 1.2's final database.
-``make FLOW=rtl`` lays out ``rtl/`` itself from synthesis on, in
-``build/flow/casement_sre_rtl``, without the change stage, as CI does. The
-work of each stage is given in the following table.
+``make`` runs the stages below in order, from synthesis to the final
+stage, and ``make STAGE`` stops after the stage named. It lays out
+``rtl/`` itself (``FLOW=rtl``, the default), as release 2.0 and CI do.
+``make FLOW=change`` keeps the recipe of release 1.3 in
+``build/flow/casement_sre_change``: it lays out the RTL of release 1.2,
+which is ``rtl/`` with the CTRL change taken back by
+``rtl/release_1_2.patch``, and the change stage then joins the change to
+that final database. Built by the current flow, it is not release 1.3
+itself, whose commit the README names. The work of each stage is given in
+the following table.
 
 ==========  ==========================================================================================
 Target      Work
 ==========  ==========================================================================================
 synth       synthesis against the functional constraints at SS, with the don't-use list of section 4
 floorplan   outline, tiles and pins, taps, supply mesh, M7 reservation, grid check, scan flop swap
-place       timing-driven global placement at a density of 0.70, scan stitching by location, port
-            buffers, electrical repair, setup repair to the placement margin, SLVT cap
-cts         clock trees, chains cut again in tree order, electrical repair, setup repair, and hold
-            repair that may spend setup only down to the clock-tree margin
+place       timing-driven global placement at a density of 0.70, spare cells (floorplan specification,
+            section 10), scan stitching by location, port buffers, electrical repair, setup repair to
+            the placement margin, SLVT cap
+cts         clock trees, SRAM clock taps chosen by arrival, chains cut again in tree order,
+            electrical repair, setup repair, and hold repair that may spend setup only down to the
+            clock-tree margin
 route       clock extraction on a trial detailed route that is taken back, global route with the
             layer adjustments, setup and hold repair with the clock nets on their extraction,
             incremental global route and antenna repair, saved as ``grt``, then detailed routing, which
@@ -55,7 +60,7 @@ eco         for the functional mode and then the shift mode, extraction and timi
             where a check misses, repair with no margin and the touched nets routed again
 final       fill, final database and netlist, extraction and timing
 resynth     synthesis of ``rtl/`` as the synth stage does it, for the register names of the change and
-            for the checks against the RTL (release build only)
+            for the checks against the RTL (``FLOW=change`` only)
 change      the CTRL change's logic, synthesized alone, joined to the final database (section 2.4)
 ==========  ==========================================================================================
 
@@ -105,16 +110,17 @@ table.
 ===============  ===========================================================================================
 Target           Result
 ===============  ===========================================================================================
-gds              ``change/casement_sre.gds`` (``final/`` with ``FLOW=rtl``), streamed by KLayout from the
+gds              ``final/casement_sre.gds`` (``change/`` with ``FLOW=change``), streamed by KLayout from the
                  released DEF with the kit's cell layouts, in which the two fake memories stay empty cells
 views            the GDS, the LEF abstract, timing models at SS, TT and FF (one session for each corner,
                  from constraints without the driving cell) and the hand-off SDC of each mode, in ``views/``
 signoff          the GDS and views, the sign-off command on ``signoff/casement_sre.toml``, then own-checks,
                  scan-flush, xprop, equiv, random-start, view-checks and release-compare, failing if any
                  part fails (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``)
-own-checks       the stage margins, the global-route estimate against extraction, and the floorplan,
-                 threshold, utilization and M7 targets on the routed DEF, each of which must fail once on a
-                 broken copy in ``own-checks-bad``
+own-checks       the stage margins, the global-route estimate against extraction, the floorplan,
+                 threshold, utilization and M7 targets on the routed DEF, the SRAM clock leads and the
+                 spare cells, each of which must fail once on a broken copy (``own-checks-bad``,
+                 ``check-sram-clocks-bad``, ``check-spares-bad``)
 layer-rc         the wire RC table of the estimates (section 6)
 route-compare    global against detailed routes of the data nets on the worst paths (section 7)
 pictures         the placed and final layouts and the routed wires, drawn from the DEF files, and the
@@ -133,6 +139,9 @@ check-sram-      each SRAM's clock lead over its partner registers at SS after t
 clocks           final layout, against the window of the floorplan and clocking specification, section 7.2;
                  part of own-checks, and ``check-sram-clocks-bad`` must fail it with one SRAM on the root
 change-leaf-bad  the change stage run with a clock load bound that no leaf meets, which must stop it
+check-spares     the spare cells of the final DEF against the plan of the floorplan specification, section
+                 10; ``check-spares-bad`` must fail a layout with a spare removed, an input floating and an
+                 output loaded
 ===============  ===========================================================================================
 
 2.3 Reruns

@@ -63,3 +63,12 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 023,grt,5,34.5,0.0,,0,,,,eecfce1+,trial c: run 021 global routes timed on the router's forecast from the extraction rules; 20 of 1000 paths over 25 ps; not adopted
 024,signoff,5,40.0,0.0,11.8,0,0,,84572,c62900d,CTRL change joined to the run 021 database: whole run from a fresh clone SIGNOFF PASS 31 checks (lock; frozen 307 added 0 moved 849 nets rerouted; faults 13 of 13); own slack correlation fails (5 of 1000 paths over 25 ps); view checks failed on the wrong flat database (fixed in 27b9078)
 025,release,5,40.0,0.0,11.8,0,0,,84572,c62900d,signoff run --release on the run 024 build: SIGNOFF PASS 32 checks (lock, frozen, faults 13 of 13 and record among them); release 1.3 not signed off (slack correlation pending)
+026,cts,5,57.9,0.0,16.6,,,28905,81153,e680f5b,SRAM clock taps by arrival (leads 75 to 123 ps at SS); tree-stage hold repair 23 ends and 59 buffers (run 021: 718 and 2452)
+026,eco,5,45.4,0.0,13.0,0,0,,83011,e680f5b,rtl/ at density 0.70 with taps by arrival; 41 of 1000 paths over 25 ps (median +1.2 ps); baseline of the trials
+026,eco,5,48.0,0.0,12.6,0,0,,84950,dd6cc41,the same with 1470 spare cells; equiv scan-flush spare check and sign-off lvs power ir equiv structure placement pass
+026,eco,5,57.6,0.0,13.3,0,0,,,e680f5b+,baseline at density 0.68; 77 of 1000 paths over 25 ps
+026,eco,5,50.5,0.0,12.8,0,0,,,e680f5b+,baseline at density 0.72; 65 of 1000 paths over 25 ps
+026,eco,5,53.0,0.0,13.0,0,0,,,e680f5b+,trial A: slow drivers of the worst paths sized up; 130/65/213 paths over at 0.68/0.70/0.72; not adopted
+026,eco,5,46.3,0.0,13.0,0,0,,,e680f5b+,trial B: nets over the SRAMs priced at 0.955; 39/57/22 paths over at 0.68/0.70/0.72; not adopted
+026,eco,5,46.3,0.0,13.0,0,0,,,e680f5b+,trial C: shared trunks split or sized; 84/88/101 paths over; not adopted
+026,eco,5,50.3,0.0,12.9,0,0,,,e680f5b+,trial G: via resistance times 1.531; 21/44/177 paths over; not adopted

@@ -9,7 +9,7 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of release 1.3, the change database of run 024 (the run 021 layout of release 1.2 with the CTRL change joined): SRAM tiles in three rows named by bank, standard cells coloured by unit, pins on the west, east and south edges](doc/layout.png)
+![Layout of release 2.0 as make builds it from rtl/ at this line of commits: SRAM tiles in three rows named by bank, standard cells coloured by unit, the 105 clusters of spare cells in pink, pins on the west, east and south edges](doc/layout.png)
 
 **Status: not signed off.** Release 1.3 is the routed database of release
 1.2 (the run 021 layout) with the CTRL change of release 1.3 joined to it
@@ -26,6 +26,15 @@ database 5 of the 1,000 worst paths differ by more than 25 ps,
 against 7 in release 1.2. That miss stands in `signoff/pending` after six
 attempts (runs 012, 016, 019 and 023) and was not worked on for release
 1.3.
+
+Release 2.0 is being laid out from `rtl/` itself through the whole flow,
+as the next tape-out base: its SRAM clock taps are now chosen by arrival,
+which took the tree stage's hold repair from 718 failing ends and 2,452
+buffers (run 021) to a few dozen, and it carries 1,470 spare cells for a
+later change in metal only (floorplan specification, sections 7.2 and 10;
+run 026). A seventh attempt at the slack correlation (run 026) adopted
+nothing. Its whole run and release run are still to be made, so the
+figures below remain those of release 1.3.
 
 ## Targets and results
 
@@ -95,7 +104,7 @@ crowding factor did not help (run 023). On the change database three of
 the five misses run through the change's own suppression gates, where
 extraction is faster than the estimate.
 
-Listed misses and weaknesses of run 024:
+Listed misses and weaknesses of runs 024 and 026:
 
 - The view checks failed in the run, because the flat port timing read
   release 1.2's database while the models came from the change database;
@@ -103,8 +112,20 @@ Listed misses and weaknesses of run 024:
 - Leaf 165 of the clock tree took 25 of the change's 57 registers, and the
   clock at its other 18 registers came 22.4 ps later at SS, which raised the
   input hold that `plc_data` asks of the level above from 291.2 to 324.8 ps.
-  Every slack and budget still passes. The change stage does not cap the
-  new registers of a leaf.
+  Every slack and budget still passes. The change stage now bounds the
+  clock load that a change adds to one leaf (3.0 fF within 20 um; flow
+  document, section 2.4): on release 1.3's inputs the worst shift falls to
+  6.9 ps, which is still over the 5 ps that the bound aims at, and the
+  bound was fitted on that one change. Release 1.3's database was not
+  rebuilt.
+- The picture of release 1.3 gave 84,677 cells in its header against the
+  84,572 placed cells of sign-off: it counted by instance name, and the
+  change stage had put back 105 fill cells under names of its own. The
+  picture now leaves out fill, taps and end caps by their cell type, and
+  counts 84,572 on that layout.
+- On the new base without spares the slack correlation gave 41 of the
+  1,000 worst paths over 25 ps at density 0.70, and 77 and 65 at 0.68 and
+  0.72, against 7 in run 021 (run 026).
 - A suppressed placement's map write cannot be seen at the ports (review
   finding D4); the proof covers it only with `sack_ready` high or equal room
   in both banks.
@@ -133,8 +154,9 @@ documents. What each build makes is given below.
 
 | Release | Commit | Built by | Layout |
 |---|---|---|---|
-| 1.3 | `c62900d` | `make` (release build): release 1.2 laid out from `rtl/` and `rtl/release_1_2.patch`, then the change stage | change database, run 024 |
-| 1.2 | `0268cfb` | `make final` on that commit, or the release build of any later commit up to its final stage | run 021 layout |
+| 2.0 | this line of commits | `make`: `rtl/` from synthesis to the final stage, with the SRAM taps by arrival and the spare cells | whole run still to be made |
+| 1.3 | `c62900d` | `make` on that commit (its release build): release 1.2 laid out from `rtl/` and `rtl/release_1_2.patch`, then the change stage | change database, run 024 |
+| 1.2 | `0268cfb` | `make final` on that commit, or `make final` on `c62900d` | run 021 layout |
 | 1.1 | `3ec3c72` | `make final` on that commit | run 017 layout |
 | 1.0 | `bf2ead0` | `make final` on that commit | run 014 layout |
 
@@ -156,14 +178,15 @@ reset checks, and ends with a line of passed and failed steps.
 
 | Command | Result |
 |---|---|
-| `make` | the release build under `build/flow/casement_sre/`: release 1.2 from synthesis to its final database, then the change stage (`make final` stops at release 1.2, `make change` at the change database) |
-| `make FLOW=rtl final` | `rtl/` laid out from synthesis on under `build/flow/casement_sre_rtl/`, without the change stage |
+| `make` | `rtl/` laid out from synthesis to the final database under `build/flow/casement_sre/` (`FLOW=rtl`, the default) |
+| `make FLOW=change` | the recipe of release 1.3 under `build/flow/casement_sre_change/`: release 1.2's RTL laid out by the current flow, then the change stage; not release 1.3 itself, which its commit builds |
 | `make views` | hand-off views of the released database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode |
 | `make view-checks` | abstract, hand-off SDC, timing-model and clock-insertion checks of the views |
-| `make signoff` | the release build, the sign-off command, then the project's own checks |
-| `make own-checks` | stage margins, correlation of estimates with extraction on release 1.2 and on the change database, floorplan, scan and M7 checks |
-| `make change-registers` | clock leaf, arrival and slack of the change's registers, and the arrival at the other registers of their leaves |
-| `make release-compare` | release 1.2 and 1.3 side by side in the bench's random runs with CTRL at 0 |
+| `make signoff` | the build, its GDS and views, the sign-off command, then the project's own checks |
+| `make own-checks` | stage margins, correlation of estimates with extraction, floorplan, scan and M7 checks, SRAM clock leads and spare cells |
+| `make check-sram-clocks`, `make check-spares` | each SRAM's clock lead against its window, and the spares against their plan; the `-bad` targets must fail |
+| `make FLOW=change change-registers`, `change-leaf-bad` | clock leaf, arrival and slack of the change's registers; the change stage stopped by a leaf bound that no leaf meets |
+| `make release-compare` | release 1.2's RTL and `rtl/` side by side in the bench's random runs with CTRL at 0 |
 | `make suppress-proof` | proof that suppression never changes a bank's memory writes |
 | `make layer-rc` | refits the estimates' wire RC to the routed layout (by hand; see the flow document) |
 | `make route-compare` | global against detailed routes of the data nets on the worst paths that miss the slack correlation |
