@@ -88,10 +88,11 @@ MODEL_SDC     := $(VIEW_CHECKS)/measure.sdc
 MODEL_WRAPPER := $(VIEW_CHECKS)/wrapper.v
 
 # The router's timer takes the early delay of the AO32x1 gates before the
-# flush and placement skid registers lower than sta does, so the models ask
-# up to 18 ps more hold on fls_data than the flat timing. The error is on the
-# safe side and stays.
-MODEL_EXPLAINED := hold:fls_
+# flush, placement and arrival skid registers lower than sta does, so the
+# models ask up to 18 ps more hold on fls_ and arr_ inputs than the flat
+# timing (on release 2.0, arr_valid's AO32x1 falls in 23.7 ps against
+# 38.2 ps at SS). The error is on the safe side and stays.
+MODEL_EXPLAINED := hold:fls_ hold:arr_
 
 $(MODEL_SDC): $(VIEWS)/$(BLOCK)_func.sdc scripts/compare_timing_model.py
 	@mkdir -p $(dir $@)

@@ -330,13 +330,14 @@ The chains are stitched by location after global placement. The flops are
 ordered in bands 8 um high from south to north, running west to east and
 back in turn, and cut into chains of equal length. The stages of each
 synchronizer stay together and in order, so that every stage feeds only
-the next one and no chain ends on a first stage. The chains of the
-delivered build are listed below.
+the next one and no chain ends on a first stage. The spare flops
+(section 10) are stitched with the others. The chains of release 2.0 are
+listed below.
 
 ==========  ===============  ==============
 Chains      Registers        Flops a chain
 ==========  ===============  ==============
-0 to 14     ``clk_core``     970 or 971
+0 to 14     ``clk_core``     1,001 or 1,002
 15          ``clk_cfg``      79
 ==========  ===============  ==============
 
@@ -505,7 +506,7 @@ utilization, final             66.4%           67.0%
 =============================  ==============  ==============
 
 The starting utilization adds the spare area to the synthesized cell and
-macro area of section 2. The other figures come from two layouts of
+macro area of section 2. The other figures come from run 026, two layouts of
 ``rtl/`` in the same flow, one of them without spares. At placement the
 layout with spares has 1,509 more cells and 220 um2 more design area, of
 which the spares are 1,470 cells and 197.5 um2. In the final layout it has

@@ -19,13 +19,15 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is the change database of run 024 (commit ``c62900d``), release
-1.3: the run 021 layout of release 1.2 (commit ``0268cfb``) with the CTRL
-change joined by an ECO, which moved none of its cells. Figures marked
-run 021 were measured on release 1.2 and were not measured again; the
-change touched 849 of its nets and added 307 cells. Run 017 (commit
-``3ec3c72``) is the layout of release 1.1, and run 010 the earlier layout
-that run 011 signed off.
+layout is that of run 027, release 2.0, in which
+``rtl/`` is laid out whole from synthesis on. Its SRAM clock taps are
+chosen by arrival (section 3), and it carries 1,470 spare cells for a
+later change in metal only (section 8.4). Placement, clock trees and routes
+are new, so no figure of an earlier layout carries over. Release 1.3 was
+the change database of run 024 (commit ``c62900d``), the run 021 layout of
+release 1.2 (commit ``0268cfb``) with the CTRL change joined by an ECO.
+Run 017 (commit ``3ec3c72``) is the layout of release 1.1, and run 010 the
+earlier layout that run 011 signed off.
 ``make views`` writes the views of the current layout, and ``make
 view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 
@@ -65,37 +67,40 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 024). The least figure is taken from the early arrivals and the
-greatest from the late ones, as the timing models give them. Skew is the
-greatest less the least.
+delivered layout (run 027). The least figure is taken from the early
+arrivals and the greatest from the late ones, as the timing models give
+them. Skew is the greatest less the least. The registers include the 210
+spare flops (section 8.4).
 
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 14814  332.8       386.2          53.5
-SS      clk_core  SRAM clock pins           10     132.7       346.4          213.7
-SS      clk_core  register file clock pins  5      352.0       378.4          26.4
-SS      clk_cfg   registers                 79     56.0        60.8           4.8
-TT      clk_core  registers                 14814  251.6       291.2          39.6
-TT      clk_core  SRAM clock pins           10     102.5       262.4          159.9
-TT      clk_core  register file clock pins  5      262.4       283.2          20.8
-TT      clk_cfg   registers                 79     41.8        45.8           4.0
-FF      clk_core  registers                 14814  204.0       238.0          34.0
-FF      clk_core  SRAM clock pins           10     84.5        214.0          129.5
-FF      clk_core  register file clock pins  5      210.4       228.7          18.3
-FF      clk_cfg   registers                 79     33.7        37.3           3.6
+SS      clk_core  registers                 15024  343.2       402.4          59.2
+SS      clk_core  SRAM clock pins           10     257.7       305.2          47.5
+SS      clk_core  register file clock pins  5      270.9       301.5          30.6
+SS      clk_cfg   registers                 79     54.2        58.1           3.8
+TT      clk_core  registers                 15024  253.8       297.0          43.2
+TT      clk_core  SRAM clock pins           10     192.4       226.4          34.0
+TT      clk_core  register file clock pins  5      205.4       227.9          22.5
+TT      clk_cfg   registers                 79     40.7        43.7           3.0
+FF      clk_core  registers                 15024  199.2       238.4          39.2
+FF      clk_core  SRAM clock pins           10     152.9       181.7          28.7
+FF      clk_core  register file clock pins  5      167.4       185.3          17.9
+FF      clk_cfg   registers                 79     33.0        35.6           2.5
 ======  ========  ========================  =====  ==========  =============  =========
 
-The 57 registers of the CTRL change hang on 16 leaves of the release 1.2
-tree. Leaf 165 took 25 of them, and the clock at its other 18 registers,
-the input skid registers of the placement lane among them, arrives 22.4
-ps later at SS than in release 1.2 (run 024, ``make change-registers``).
-
-The SRAMs are clocked about one buffer stage before the registers around
-them, as the floorplan and clocking specification (section 7.2) explains,
-so their least insertion lies well below that of the registers. The
-timing models carry the least and greatest insertion of all sinks of each
-clock as their clock tree delays. The sign-off timer adds a 5% derate to
+Each of the 15 memories is clocked ahead of its partner registers, those
+that launch its inputs or capture its read data, by a lead of about 100 ps
+at SS. Its clock buffer is tapped from the tree net whose arrival comes
+nearest that lead, as the floorplan and clocking specification (section
+7.2) explains. In the delivered layout the leads at SS lie between 86.9
+and 122.8 ps, within the window of 60 to 140 ps (run 027, ``make
+check-sram-clocks``). The memories' insertion therefore lies below that of
+the registers, but no longer far below it. In release 1.3 the taps were
+chosen by depth, two SRAMs hung on the root net, and the least SRAM
+insertion at SS was 132.7 ps (run 024), against 257.7 ps in release 2.0. The timing
+models carry the least and greatest insertion of all sinks of each clock
+as their clock tree delays. The sign-off timer adds a 5% derate to
 late delays and takes 5% off early ones.
 
 4 Resets
@@ -129,8 +134,9 @@ specification, section 7.
 -------------
 
 Software reaches the registers through the ``cfg_`` port at the byte
-addresses in the following table, which is that of release 1.3. Release
-1.2 lacks ``CTRL`` and ``SACK_SUPPRESSED``, and reads 0 at both addresses.
+addresses in the following table, which holds from release 1.3 on.
+Release 1.2 lacks ``CTRL`` and ``SACK_SUPPRESSED``, and reads 0 at both
+addresses.
 
 ==========  ===============  =====  ===========================================
 Address     Name             Type   Content
@@ -198,28 +204,27 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 024 layout these are
-``g_bank[1].u_bank.u_flush_queue.u_queue.entry[2][26]$_DFFE_PP_/CLK``
-for ``clk_core`` in func mode,
-``g_bank[0].u_bank.u_scanner.written_context[14]$_DFF_P_/CLK`` for
-``clk_core`` in shift mode and ``u_cfg_cdc.cfg_rdata[1]$_DFFE_PP_/CLK``
+that mean (``-reference_pin``). In the run 027 layout these are
+``g_bank[1].u_bank.flushed_word[143]$_DFFE_PP_/CLK`` for ``clk_core`` in
+func mode, ``g_bank[4].u_bank.u_scanner.s3_commit[13]$_DFF_P_/CLK`` for
+``clk_core`` in shift mode and ``u_cfg_cdc.hold_addr[5]$_DFFE_PP_/CLK``
 for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
 with that under the project's SDC, on the delivered layout's netlist and
-extraction (run 024, ``make check-handoff-sdc``). The shift mode holds both resets
-inactive, as its constraints have since commit ``0297993``.
+extraction (run 027, ``make check-handoff-sdc``). The shift mode holds both
+resets inactive, as its constraints have since commit ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +40.059              +40.059              +25.788              +25.788
-shift   +4517.442            +4517.442            +23.310              +23.310
+func    +48.437              +48.437              +31.494              +31.494
+shift   +4514.360            +4514.360            +31.494              +31.494
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout differ from these by a few ps (run 024).
+same layout can differ from these by a few ps, as they did in run 024.
 
 7 Timing models
 ===============
@@ -245,7 +250,7 @@ constraints do, by 5% early and late.
 The reset pins carry a setup arc against their clock, since a model
 cannot hold the block's own bound on them (one period from the pin,
 regardless of clock latency). The area in the models is that of the cells
-(28,443 um2), not that of the die, which the abstract gives.
+(28,648 um2 in run 027), not that of the die, which the abstract gives.
 
 7.2 Comparison with the block
 -----------------------------
@@ -256,59 +261,64 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 024, ``make compare-models`` with the flat timing of the released
-database, commit ``27b9078``). Setup and hold are the requirements at the
-pin, counted from the clock edge at the block's clock pin. The insertion
+(run 027, ``make compare-models``). Setup and hold are the requirements at
+the pin, counted from the clock edge at the block's clock pin. The insertion
 rows carry the 5% derate.
 
 =========================  ============  ===============  ===============  ===============
 Figure                     Group         SS model / diff  TT model / diff  FF model / diff
 =========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      -22.5 / 0.5      -35.5 / 0.3      -38.2 / 0.2
-input setup                ``plc_``      -0.1 / 4.0       -4.1 / 2.6       -1.2 / 0.2
-input setup                ``fls_``      -64.4 / 0.5      -60.2 / 0.3      -54.2 / 0.2
-input setup                ``sack_``     69.4 / 2.4       42.4 / 0.4       34.2 / 1.3
-input setup                ``rsp_``      -24.9 / 0.0      -35.6 / 1.9      -36.5 / 3.0
-input setup                ``cfg_``      85.8 / 0.0       50.1 / 0.0       33.4 / 0.0
-input setup                ``scan_``     121.3 / 0.2      75.5 / 0.1       49.6 / 0.2
-input setup                ``rst_``      4.4 / 0.0        -3.1 / 0.0       -3.9 / 0.0
-input hold                 ``arr_``      253.4 / 1.2      204.2 / 1.2      175.3 / 0.6
-input hold                 ``plc_``      325.4 / 1.0      239.6 / 1.4      191.3 / 0.7
-input hold                 ``fls_``      276.9 / 2.2      213.5 / 0.9      178.3 / 0.6
-input hold                 ``sack_``     230.5 / 5.6      177.7 / 2.7      147.9 / 0.6
-input hold                 ``rsp_``      252.4 / -0.1     200.4 / 0.0      169.9 / 0.0
-input hold                 ``cfg_``      8.9 / 0.6        13.3 / 0.4       13.8 / 0.2
-input hold                 ``scan_``     283.6 / -0.2     213.5 / -0.1     174.8 / -0.2
-clock to output, latest    ``arr_``      592.9 / -0.1     424.7 / 0.1      328.8 / 0.1
-clock to output, latest    ``plc_``      592.7 / 0.4      425.4 / 0.0      330.0 / 0.1
-clock to output, latest    ``fls_``      553.7 / -0.1     402.4 / 0.1      316.2 / 0.1
-clock to output, latest    ``sack_``     759.5 / 0.7      538.3 / 0.5      409.5 / 0.4
-clock to output, latest    ``rsp_``      595.2 / -0.1     426.1 / 0.1      329.7 / 0.1
-clock to output, latest    ``cfg_``      314.1 / 0.4      208.2 / 0.2      149.3 / 0.1
-clock to output, latest    ``scan_``     683.5 / 0.5      506.3 / 0.5      403.9 / 0.3
-clock to output, earliest  ``arr_``      513.9 / -0.3     369.8 / -0.2     287.9 / 0.0
-clock to output, earliest  ``plc_``      514.6 / -0.2     370.3 / -0.1     288.2 / 0.0
-clock to output, earliest  ``fls_``      474.5 / -0.3     349.3 / -0.2     276.6 / -0.2
-clock to output, earliest  ``sack_``     473.2 / -0.7     343.9 / -0.6     269.3 / -0.3
-clock to output, earliest  ``rsp_``      464.9 / -0.4     339.4 / -0.1     267.2 / -0.2
-clock to output, earliest  ``cfg_``      217.5 / -0.2     150.6 / -0.1     111.1 / -0.1
-clock to output, earliest  ``scan_``     218.0 / -0.7     148.9 / -0.4     109.7 / -0.3
-insertion, min             ``clk_core``  126.1 / 0.0      97.4 / 0.0       80.3 / 0.0
-insertion, max             ``clk_core``  405.5 / 0.0      305.8 / 0.0      249.9 / 0.0
-insertion, min             ``clk_cfg``   53.2 / 0.0       39.7 / 0.0       32.0 / 0.0
-insertion, max             ``clk_cfg``   63.8 / 0.0       48.1 / 0.0       39.1 / 0.0
+input setup                ``arr_``      -57.6 / 0.6      -73.4 / 0.3      -66.8 / -0.1
+input setup                ``plc_``      -37.2 / 0.5      -24.7 / 0.2      -10.4 / 0.2
+input setup                ``fls_``      -111.0 / 0.4     -78.0 / 0.2      -53.7 / 0.2
+input setup                ``sack_``     42.0 / 0.1       25.5 / 0.0       28.3 / 0.8
+input setup                ``rsp_``      -23.8 / 0.2      -30.4 / 3.8      -28.6 / 2.8
+input setup                ``cfg_``      90.2 / 0.0       54.0 / -0.1      36.2 / 0.0
+input setup                ``scan_``     60.9 / 0.3       36.5 / 0.2       20.8 / -0.1
+input setup                ``rst_``      36.8 / 0.0       18.4 / -0.1      11.0 / -0.1
+input hold                 ``arr_``      308.9 / 15.5     229.2 / 11.2     185.7 / 7.9
+input hold                 ``plc_``      308.9 / 1.3      229.3 / 1.1      185.3 / 0.6
+input hold                 ``fls_``      308.3 / 0.9      231.2 / 1.1      187.2 / 0.6
+input hold                 ``sack_``     310.5 / 0.0      232.7 / 0.0      188.2 / 0.1
+input hold                 ``rsp_``      263.0 / 0.0      202.5 / 0.0      168.4 / 0.0
+input hold                 ``cfg_``      -4.2 / 0.8       3.8 / 0.8        6.0 / 0.2
+input hold                 ``scan_``     294.4 / -0.3     221.9 / 0.1      183.2 / 0.2
+clock to output, latest    ``arr_``      683.4 / 0.6      489.4 / 1.0      380.6 / 0.4
+clock to output, latest    ``plc_``      726.9 / 0.5      516.1 / 0.6      394.2 / 0.3
+clock to output, latest    ``fls_``      657.5 / 0.7      477.9 / 0.5      378.6 / 0.5
+clock to output, latest    ``sack_``     816.6 / 0.8      591.8 / 1.1      461.7 / 0.4
+clock to output, latest    ``rsp_``      609.6 / 0.4      434.5 / 0.2      334.4 / 0.2
+clock to output, latest    ``cfg_``      307.0 / 0.4      203.7 / 0.2      146.2 / 0.2
+clock to output, latest    ``scan_``     682.7 / 0.5      491.1 / 0.9      380.3 / 0.4
+clock to output, earliest  ``arr_``      584.6 / -0.1     426.4 / 0.0      331.7 / 0.0
+clock to output, earliest  ``plc_``      638.2 / -0.2     453.8 / -0.1     346.9 / -0.1
+clock to output, earliest  ``fls_``      566.0 / 0.0      416.5 / 0.0      327.4 / 0.0
+clock to output, earliest  ``sack_``     486.3 / -0.8     348.1 / -0.5     269.2 / -0.3
+clock to output, earliest  ``rsp_``      491.5 / -0.6     354.1 / -0.3     274.8 / -0.2
+clock to output, earliest  ``cfg_``      214.3 / -0.1     148.5 / -0.1     109.7 / 0.0
+clock to output, earliest  ``scan_``     297.6 / -0.7     201.3 / -0.5     145.5 / -0.3
+insertion, min             ``clk_core``  244.8 / -0.1     182.8 / 0.1      145.4 / 0.1
+insertion, max             ``clk_core``  422.5 / 0.0      311.9 / 0.1      250.4 / 0.1
+insertion, min             ``clk_cfg``   51.5 / 0.0       38.7 / 0.0       31.4 / 0.0
+insertion, max             ``clk_cfg``   61.0 / 0.0       45.9 / 0.0       37.3 / 0.0
 =========================  ============  ===============  ===============  ===============
 
-Every figure agrees within 10 ps; the largest difference is 5.6 ps, on
-the hold of ``sack_ready`` at SS. In the run 017 layout the hold of the
-``fls_`` inputs differed by 21.8 ps at SS and 13.4 ps at TT, since the
-models are written by the router's timer, which takes the early delay of
-two AO32x1 gates before the flush skid register lower than the sign-off
-timer (OpenSTA) does. In the run 021 and run 024 layouts that difference
-is 2.2 ps, and its cause was not traced again. The hold of the ``plc_``
-inputs rose from 291.8 ps at SS in release 1.2 to 325.4 ps, with the clock
-of leaf 165 (section 3). A model's error of this kind lies on
-the safe side, since it asks more hold than the block needs.
+Every figure but the hold of ``arr_valid`` agrees within 10 ps. There the
+model asks 15.5 ps more hold than the flat timing at SS, 11.2 ps more at TT
+and 7.9 ps more at FF. The shortest path from ``arr_valid`` passes an
+AO21x1 and an AO32x1 gate into the input skid register of the arrival lane.
+The models are written by the router's timer, which takes the early delay
+of that AO32x1 lower than the sign-off timer (OpenSTA) does: on the run 027
+layout its falling output comes 23.7 ps after its input against 38.2 ps at
+SS. The ``fls_`` inputs differed in the same way in the run 017 layout, by
+21.8 ps at SS. The comparison counts the hold of both groups as explained.
+A model's error of this kind lies on the safe side, since it asks more
+hold than the block needs.
+
+The hold of the ``plc_`` inputs at SS was 291.8 ps in release 1.2 (run
+021) and rose to 325.4 ps in release 1.3 (run 024), where 25 registers of
+the CTRL change joined the clock leaf of the placement lane's skid
+registers. In release 2.0 it is 308.9 ps (run 027).
 
 8 Physical
 ==========
@@ -358,7 +368,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 024) all 1,356
+of a reserved track, and in the delivered layout (run 027) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -396,9 +406,8 @@ later change in metal only. Each cluster holds 11 gates, 2 scan flops and
 the tie cell of their inputs, and every instance is named
 ``spare_GROUP_N_KIND``. Their content, count and placement are given in the
 CASEMENT-SRE floorplan and clocking specification, section 10. The spares
-of the release 2.0 layout (a layout of ``rtl/`` in the current flow) are
-listed by area in the following table, which ``scripts/check_spares.py
---rst`` writes from the final DEF.
+of the delivered layout (run 027) are listed by area in the following
+table, which ``scripts/check_spares.py --rst`` writes from the final DEF.
 
 ==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
 Area            Clusters  INVx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  AOI22x1  XOR2x2  BUFx4  SDFHx1  TIELOx1
@@ -446,9 +455,10 @@ loads are scan inputs, which ``scan_en`` at 0 masks.
 9 Power
 =======
 
+
 The power of the block over the sign-off workload of 13.24 us was
-measured at TT by the sign-off command in run 024 on the delivered layout,
-as given in the following table.
+measured at TT by the sign-off command in run 024 on the release 1.3
+layout, as given in the following table.
 
 =================  ===============
 Part               Power (mW)
@@ -477,22 +487,18 @@ VSS     0            193            12.2, 1.74%           1.2
 Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Shift
 runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
-inverting output, so a chain of an odd length inverts. The chains of the
-delivered layout (run 024, ``make scan-flush``) are given in the following table. The CTRL
-change's 57 registers joined chains 2, 3, 4 and 12.
+inverting output, so a chain of an odd length inverts. The 210 spare
+flops (section 8.4) are stitched into the ``clk_core`` chains with the
+other registers. The chains of the delivered layout (run 027, ``make
+scan-flush``) are given in the following table.
 
-=======================  ============  =====  =============
-Chains                   Registers     Flops  Polarity
-=======================  ============  =====  =============
-9, 14                    clk_core      983    inverting
-0, 1, 5 to 8, 10, 11,    clk_core      984    non-inverting
-13
-2                        clk_core      1019   inverting
-3                        clk_core      1002   non-inverting
-4                        clk_core      985    inverting
-12                       clk_core      986    non-inverting
-15                       clk_cfg       79     inverting
-=======================  ============  =====  =============
+==============================  ============  =====  =============
+Chains                          Registers     Flops  Polarity
+==============================  ============  =====  =============
+0, 1, 3, 5, 6, 8, 10, 11, 13    clk_core      1002   non-inverting
+2, 4, 7, 9, 12, 14              clk_core      1001   inverting
+15                              clk_cfg       79     inverting
+==============================  ============  =====  =============
 
 11 Memory models
 ================
