@@ -270,8 +270,8 @@ against the ungated registers.
 
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well before the registers. Their clock pins are therefore taken off before
-the tree is built. Each SRAM then gets a BUFx12 clock buffer of its own,
-placed 3 um outside its pin edge, which keeps the SRAM's 25 fF clock pin
+the tree is built. Each SRAM then gets a clock buffer of its own (a
+BUFx12, or a BUFx4 as given below), placed 3 um outside its pin edge, which keeps the SRAM's 25 fF clock pin
 off the tree, whose stages were sized without it. Joined to the tree
 directly, the pins slowed a tree buffer to 229 ps, and the registers below
 it missed hold by 221 ps.
@@ -294,10 +294,13 @@ highest lead   140 ps    stays well under the 218 ps clock-to-output of the read
 
 The buffer's input is tapped from the tree net within 100 um whose arrival,
 with the buffer's delay, comes nearest the planned lead, at a cost of
-0.25 ps for each um of new clock wire. A tree net feeds two SRAM buffers at
-most. Taps that miss the target by more than 15 ps are chosen again with
-the buffer's measured delay, up to three times, and the tree stage stops
-with an error if any SRAM then lies outside the window. The flow reports
+0.25 ps for each um of new clock wire, and a net that would leave the lead
+more than 30 ps from the plan is taken only when no other is left. A tree
+net feeds two SRAM buffers at most. Taps that miss the target by more than
+15 ps are chosen again with the buffer's measured delay, up to six times.
+Where no net in reach brings a BUFx12 within 30 ps of the plan, the buffer
+becomes a BUFx4, some 35 ps slower, which reaches the earlier nets. The
+tree stage stops with an error if any SRAM then lies outside the window. The flow reports
 each SRAM's lead after the tree and on the extracted final layout, and the
 project's check holds both to the window.
 

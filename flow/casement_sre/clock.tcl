@@ -97,6 +97,7 @@ proc nearest_load {net x y} {
 # feeds two SRAM buffers at most: nine on the net above the clock gates of a
 # column slowed it by up to 150 ps.
 set sram_tap_reach 100.0
+set sram_tap_tolerance [expr {min($::block(sram_lead) - $::block(sram_lead_min), $::block(sram_lead_max) - $::block(sram_lead)) - 10.0}]
 set sram_tap_wire_delay 0.3
 set sram_tap_wire_cost 0.25
 proc best_tap {candidates target delay x y} {
@@ -110,6 +111,9 @@ proc best_tap {candidates target delay x y} {
     if {$distance > $::sram_tap_reach} continue
     set estimate [expr {$arrival + $delay + $::sram_tap_wire_delay * $distance}]
     set cost [expr {abs($estimate - $target) + $::sram_tap_wire_cost * $distance}]
+    if {abs($estimate - $target) > $::sram_tap_tolerance} {
+      set cost [expr {$cost + 1000.0}]
+    }
     if {$cost < $best_cost} {
       set best [list $net $estimate]
       set best_cost $cost
@@ -129,9 +133,13 @@ foreach pair $macro_clocks {
 }
 
 # First taps, with the buffer's delay at SS into an SRAM clock pin. A BUFx4
-# took 87 ps there, which left the SRAMs of the top row no tap early enough.
+# took 87 ps there, which left the SRAMs of the top row no tap early enough,
+# so the BUFx12 serves, and a BUFx4 only where the BUFx12 leaves an SRAM
+# outside the window (35 ps slower, as measured).
 set sram_buffer [lindex $::tech(clock_buffers) end]
 set sram_buffer_delay 50.0
+set sram_slow_buffer [lindex $::tech(clock_buffers) 0]
+set sram_slow_buffer_extra 35.0
 set sram_tapped {}
 set taps {}
 set index 0
@@ -168,9 +176,9 @@ dict for {key iterms} $macro_pins {
   incr index
 }
 
-# Up to three more passes move each tap that missed its target by more than
+# Up to six more passes move each tap that missed its target by more than
 # 15 ps, now with the buffer's own measured delay.
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
   set moved 0
   dict for {index tap} $taps {
@@ -186,9 +194,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$tap eq ""} {
       error "no clock tree net within $sram_tap_reach um of [$inst getName]"
     }
+    set swapped 0
+    if {abs([lindex $tap 1] - $target) > $sram_tap_tolerance && [[$buffer getMaster] getName] eq $sram_buffer} {
+      set slow_tap [best_tap [dict get $candidates [$root getName]] $target [expr {$delay + $sram_slow_buffer_extra}] $bx $y]
+      if {abs([lindex $slow_tap 1] - $target) < abs([lindex $tap 1] - $target)} {
+        set tap $slow_tap
+        $buffer swapMaster [[ord::get_db] findMaster $sram_slow_buffer]
+        puts "SRAM clock buffer of [$inst getName] is now a $sram_slow_buffer"
+        set swapped 1
+      }
+    }
     set feed [lindex $tap 0]
     dict incr sram_tapped [$feed getName]
-    if {[$feed getName] eq [$old getName]} continue
+    if {[$feed getName] eq [$old getName]} {
+      incr moved $swapped
+      continue
+    }
     puts [format "SRAM clock tap of %s: %.1f ps against %.1f, moved from %s to %s for %.1f" [$inst getName] $arrival \
       $target [$old getName] [$feed getName] [lindex $tap 1]]
     $input disconnect
@@ -203,4 +224,3 @@ file mkdir $::block(build)/cts
 if {[report_sram_clocks $::block(build)/cts/sram_clocks_tree.tsv]} {
   error "no clock tap gives every SRAM a lead of $::block(sram_lead_min) to $::block(sram_lead_max) ps"
 }
-
