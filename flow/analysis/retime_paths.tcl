@@ -44,6 +44,12 @@ proc pin_or_port {name} {
 
 set edge_option {^ rise v fall}
 
+# The cell of a pin, or the port itself
+proc cell_of {name} {
+  set slash [string last / $name]
+  expr {$slash < 0 ? $name : [string range $name 0 [expr {$slash - 1}]]}
+}
+
 set in_file  [expr {[info exists ::env(RETIME_IN)] ? $::env(RETIME_IN) : "$::block(build)/eco/extracted_setup_paths.tsv"}]
 set out_file [expr {[info exists ::env(RETIME_OUT)] ? $::env(RETIME_OUT) : "$::block(build)/eco/path_slack.tsv"}]
 set paths [open $in_file]
@@ -75,9 +81,25 @@ while {[gets $paths line] >= 0} {
   if {[llength $again] != 1} {
     error "path $rank to $endpoint: [llength $again] paths on the estimate instead of one"
   }
-  set count [llength [get_property [lindex $again 0] points]]
+  # Where the two timings take different arcs inside one cell (a full
+  # adder's carry to its sum through its inner carry pin, or from the
+  # input), the paths still pass the same cells in the same order.
+  set again_points [get_property [lindex $again 0] points]
+  set count [llength $again_points]
   if {$count != [llength $points] / 2} {
-    error "path $rank to $endpoint: $count points on the estimate instead of [expr {[llength $points] / 2}]"
+    set cells_again {}
+    foreach point $again_points {
+      set cell [cell_of [get_full_name [get_property $point pin]]]
+      if {$cell ne [lindex $cells_again end]} { lappend cells_again $cell }
+    }
+    set cells {}
+    foreach {name edge} $points {
+      set cell [cell_of $name]
+      if {$cell ne [lindex $cells end]} { lappend cells $cell }
+    }
+    if {$cells_again ne $cells} {
+      error "path $rank to $endpoint: $count points on the estimate instead of [expr {[llength $points] / 2}]"
+    }
   }
   set estimated [get_property [lindex $again 0] slack]
   puts $out [format "%d\t%s\t%s\t%.1f\t%s" $rank $endpoint $extracted $estimated [lindex $points 0]]
