@@ -455,30 +455,31 @@ loads are scan inputs, which ``scan_en`` at 0 masks.
 9 Power
 =======
 
-
 The power of the block over the sign-off workload of 13.24 us was
-measured at TT by the sign-off command in run 024 on the release 1.3
+measured at TT by the sign-off command in run 027 on the release 2.0
 layout, as given in the following table.
 
 =================  ===============
 Part               Power (mW)
 =================  ===============
-memories           108.8
-sequential         13.0
-combinational      7.5
-clock tree         5.4
-total              134.8
+memories           108.9
+sequential         13.4
+combinational      7.3
+clock tree         6.3
+total              135.9
 =================  ===============
 
-The block draws this from its one supply. The following table gives each
-rail's mean current (the power over the supply voltage) and its static
-drop in the same run, with the M9 straps as the sources.
+The clock tree draws 0.9 mW more than in release 1.3 (run 024), since it
+also clocks the 210 spare flops. The block draws its power from its one
+supply. The following table gives each rail's mean current (the power
+over the supply voltage) and its static drop in the same run, with the M9
+straps as the sources.
 
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
-VDD     0.70         193            11.7, 1.67%           1.2
-VSS     0            193            12.2, 1.74%           1.2
+VDD     0.70         194            11.7, 1.67%           1.3
+VSS     0            194            11.0, 1.57%           1.1
 ======  ===========  =============  ====================  ==================
 
 10 Test

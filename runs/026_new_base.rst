@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 026_new_base.rst : SRAM clock taps, spares and correlation trials
+.. 026_new_base.rst : SRAM clock taps, spares, correlation trials, 1.3 findings
 .. ============================================================================
 
 =====================================================================
@@ -98,6 +98,17 @@ sign-off command's power check (run only with ``--only``).
 The check ``make check-sram-clocks`` holds both reports to the window, and
 fails with bank 0's flushed SRAM hung on the clock port's net
 (``check-sram-clocks-bad``: lead 330.9 ps).
+
+At density 0.68 with the spares, the rule of commit ``e680f5b`` stopped
+the tree stage: bank 4's flushed SRAM kept a lead of 148 ps, since no tree
+net within reach brought its BUFx12 within 38 ps of the plan, and the
+corrective passes kept the tap that cost least. The rule now avoids taps
+more than 30 ps off the plan while others are left, may take a BUFx4
+(35 ps slower) where the BUFx12 cannot reach the window, and makes up to
+six passes. At 0.68 five SRAMs then took a BUFx4 and every lead lay
+between 82.6 and 125.7 ps. At 0.70 the tree stage's database is
+byte-identical to that of the earlier rule, so the release 2.0 layout is
+unchanged.
 
 3 Spare cells
 =============
@@ -244,3 +255,50 @@ its estimate from one layout to the next, and its whole group crosses
 25 ps together. There was one run per trial and density, and the spread
 between runs is about the size of the effects; no estimate of that noise
 was made. The trials ran on the layout without spares.
+
+5 Two findings on release 1.3
+=============================
+
+5.1 Cell counts
+---------------
+
+The picture of release 1.3 gave 84,677 cells in its header, and the README
+gave the 84,572 placed cells of the sign-off command. Sign-off counts every
+placed standard cell but fill, taps and end caps, known by their cell
+type. The picture left them out by instance name (``FILLER_``, ``TAP_``,
+``PHY_``), and the change stage had put back 105 fill cells that no new
+cell covered under names of its own (``CHANGE_FILL_*``), which it counted.
+In the run 024 change DEF there are 84,145 logic cells, 322 TIEHI and 105
+TIELO cells and those 105 fill cells. The picture now leaves out fill,
+taps and end caps by cell type and counts 84,572 on that DEF, as sign-off
+does.
+
+5.2 Clock load that a change adds to a leaf
+-------------------------------------------
+
+The change stage now bounds the clock load that a change adds to one
+leaf (flow document, section 2.4): a new register counts its 0.46 fF clock
+pin and 0.1 fF for each um to the nearest register of the leaf, a leaf may
+take 3.0 fF, and a register goes to the nearest leaf with room within
+20 um. The stage stops with an error that names the register when no leaf
+has room. The bound aims at 5 ps of shift at the leaf's registers: a BUFx4
+leaf slows by 1.32 ps per fF at SS, and the shift after routing came out
+about 1.3 times the estimate. On release 1.3's inputs, in a copy of the run
+024 build, the results are given in the following table.
+
+============================  ===========  ==============
+Figure                        release 1.3  with the bound
+============================  ===========  ==============
+leaves that took registers    16           24
+most registers on a leaf      25           5
+worst shift of a leaf's base  22.4 ps      6.9 ps
+registers at SS
+setup at SS                   +33.1 ps     +32.6 ps
+hold at SS                    +27.5 ps     +30.5 ps
+============================  ===========  ==============
+
+The worst shift still exceeds the 5 ps aim, leaves left alone move by
+0.9 ps (median) since the router lays each touched leaf again, and the
+bound was fitted on this one change. ``make FLOW=change change-leaf-bad``
+runs the stage with a bound of 0.4 fF, below one clock pin, and the stage
+stops on the first register. Release 1.3's database was not rebuilt.

@@ -72,3 +72,6 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 026,eco,5,46.3,0.0,13.0,0,0,,,e680f5b+,trial B: nets over the SRAMs priced at 0.955; 39/57/22 paths over at 0.68/0.70/0.72; not adopted
 026,eco,5,46.3,0.0,13.0,0,0,,,e680f5b+,trial C: shared trunks split or sized; 84/88/101 paths over; not adopted
 026,eco,5,50.3,0.0,12.9,0,0,,,e680f5b+,trial G: via resistance times 1.531; 21/44/177 paths over; not adopted
+027,eco,5,54.4,0.0,13.2,0,0,,,521243f+,release 2.0 flow at density 0.68 (five SRAMs on a BUFx4); 142 of 1000 paths over 25 ps
+027,eco,5,49.6,0.0,8.9,0,0,,,521243f+,release 2.0 flow at density 0.72; 257 of 1000 paths over 25 ps
+027,signoff,5,58.8,0.0,12.5,0,0,,84950,8df32da,release 2.0 whole run from a fresh clone: SIGNOFF PASS 30 checks (lock among them); own slack correlation fails (63 of 1000 paths over 25 ps); every other own check passes; make exit 2 after 8054 s

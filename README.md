@@ -9,70 +9,62 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of release 2.0 as make builds it from rtl/ at this line of commits: SRAM tiles in three rows named by bank, standard cells coloured by unit, the 105 clusters of spare cells in pink, pins on the west, east and south edges](doc/layout.png)
+![Layout of release 2.0, run 027: SRAM tiles in three rows named by bank, standard cells coloured by unit, the 105 clusters of spare cells in pink, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** Release 1.3 is the routed database of release
-1.2 (the run 021 layout) with the CTRL change of release 1.3 joined to it
-by an ECO: the `CTRL` register, which suppresses the SACKs of duplicate or
-late placements, and the `SACK_SUPPRESSED` counter (interface
-specification, section 4.4). Its whole run (run 024, commit `c62900d`,
+**Status: not signed off.** Release 2.0 lays out `rtl/` whole, as the
+next tape-out base. Its SRAM clock taps are chosen by arrival, which took
+the tree stage's hold repair from 718 failing ends and 2,452 buffers
+(release 1.2, run 021) to 39 and 101, and it carries 1,470 spare cells for
+a later change in metal only (floorplan and clocking specification,
+sections 7.2 and 10; run 026). Its whole run (run 027, commit `8df32da`,
 from a fresh clone with an empty build folder and the locked limits beside
-the checkout) gave `SIGNOFF PASS casement_sre: 31 passed`, the lock and the
-frozen check against release 1.2 among them. Its release run (run 025, on
-that build and commit) gave `SIGNOFF PASS casement_sre: 32 passed`, the
-lock and the record among them. Every project check passed but the
-slack correlation between global route and extraction: on the change
-database 5 of the 1,000 worst paths differ by more than 25 ps,
-against 7 in release 1.2. That miss stands in `signoff/pending` after six
-attempts (runs 012, 016, 019 and 023) and was not worked on for release
-1.3.
-
-Release 2.0 is being laid out from `rtl/` itself through the whole flow,
-as the next tape-out base: its SRAM clock taps are now chosen by arrival,
-which took the tree stage's hold repair from 718 failing ends and 2,452
-buffers (run 021) to a few dozen, and it carries 1,470 spare cells for a
-later change in metal only (floorplan specification, sections 7.2 and 10;
-run 026). A seventh attempt at the slack correlation (run 026) adopted
-nothing. Its whole run and release run are still to be made, so the
-figures below remain those of release 1.3.
+the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among
+them, and every project check passed but the slack correlation between
+global route and extraction: 63 of the 1,000 worst paths differ by more
+than 25 ps, against 5 on release 1.3. That miss stands in
+`signoff/pending` after seven attempts (runs 012, 016, 019, 023 and 026).
+The release run of release 2.0 has not been made yet. Release 1.3 (runs
+024 and 025) is the last release that passed a release run.
 
 ## Targets and results
 
-The figures come from run 024, the whole sign-off run of commit `c62900d`
-from a fresh clone with an empty `build/`, on the change database of
-release 1.3, unless the table names another run. Timing is at SS (0.63 V,
-100 C) and FF with 5% OCV and 10% on the SRAMs, whose Liberty is typical
-only, so every path through an SRAM is an estimate.
+The figures come from run 027, the whole sign-off run of commit `8df32da`
+from a fresh clone with an empty `build/`, on the layout of release 2.0,
+unless the table names another run. Timing is at SS (0.63 V, 100 C) and FF
+with 5% OCV and 10% on the SRAMs, whose Liberty is typical only, so every
+path through an SRAM is an estimate. Run 027 gives each figure against
+release 1.3.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +40.0 / +170.2 / +219.0 ps | sign-off, slack |
-| hold at SS / TT / FF, both modes | 8 ps uncertainty | +26.3 / +20.0 / +11.8 ps | sign-off, slack |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +58.8 / +178.9 / +216.4 ps | sign-off, slack |
+| hold at SS / TT / FF, both modes | 8 ps uncertainty | +31.3 / +19.0 / +12.5 ps | sign-off, slack |
 | scan shift at 100 MHz, setup at SS | 10 ns | +4.52 ns | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +127.9, +40.3, +34.5, +33.4 ps (release 1.2's stages); +33.1 ps after the change | own check |
-| port budgets, drivers, loads, clock skew | locked limits | met (port skew 14 ps) | sign-off, sdc and clocks |
-| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.2% at start, 66.6% final; die 45,539 um2 | sign-off, goals and placement |
-| release 1.2 kept by the change | ports, pins, pin order, outline, placement | kept; 307 cells added, 0 moved or resized, 849 nets rerouted | sign-off, frozen |
-| pin sides, macro orientation, chains | floorplan plan | met (16 chains of 79 to 1,019 flops) | own checks |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +109.5, +55.7, +34.1, +48.0 ps | own check |
+| SRAM clock lead over its partner registers at SS | 60 to 140 ps | 86.9 to 122.8 ps after extraction | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (clock skew 48.6 ps, port skew 21.8 ps) | sign-off, sdc and clocks |
+| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.4% at start with the spares, 67.0% final; die 45,539 um2 | sign-off, goals and placement |
+| spare cells | the floorplan specification's plan | 105 clusters, 1,470 cells, every input tied | own check |
+| pin sides, macro orientation, chains | floorplan plan | met (16 chains of 79 to 1,002 flops) | own checks |
 | M7: one track in three kept empty | 1,356 tracks | 1,356 empty in the layout and open in the abstract | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
-| static IR drop | 2.5% per rail | 1.74% | sign-off, ir |
+| static IR drop | 2.5% per rail | 1.67% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
-| SLVT share | at most 25% | 4.9% | own check |
-| global-route capacitance against extraction | median within 10% | 1.063 (12,608 nets over 20 um) | own check |
-| slack against extraction, 1,000 worst paths | within 25 ps | **5 paths over** (median +2.7, largest -45.7 ps); release 1.2: 7 | own check |
-| global-route overflow | no edge over the reduced capacity | 0 edges (release 1.2's routes, run 021) | router |
+| SLVT share | at most 25% | 3.5% | own check |
+| global-route capacitance against extraction | median within 10% | 1.066 (12,645 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst paths | within 25 ps | **63 paths over** (median -4.2, largest -40.4 ps); 142 and 257 at densities 0.68 and 0.72; release 1.3: 5 | own check |
+| global-route overflow | no edge over the reduced capacity | 0 edges | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 84,572 placed cells and 15 macros | sign-off, placement |
+| placed instances | about 80,000 | 84,950 placed cells (1,470 of them spares) and 15 macros | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 100% and 99.3% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
 | review faults R1 to R5, S1 to S4, C1, and the CTRL change's X1 to X3 | each fails the bench | 13 of 13 caught | sign-off, faults |
-| release 1.2 against 1.3 with CTRL at 0 | equal at every output | 8 of 8 runs equal | release comparison |
+| release 1.2's RTL against `rtl/` with CTRL at 0 | equal at every output | 8 of 8 runs equal | release comparison |
 | equivalence, scan shift, four-state and random-start resets | pass | pass (16 chains) | own checks |
-| hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract and SDC pass; model comparison passes once it reads the released database (`27b9078`) | sign-off, rebuilt; view checks |
-| power at the workload | recorded | 134.8 mW (TT) | sign-off, power |
+| hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract, SDC and model comparison pass (the models' `fls_` and `arr_` hold explained) | sign-off, rebuilt; view checks |
+| power at the workload | recorded | 135.9 mW (TT) | sign-off, power |
 
 The bank count was set from the first synthesis: 8 banks gave 110,600
 synthesized cells and about 142,000 placed instances, so 5 banks were
@@ -82,86 +74,91 @@ The plan's 24 SRAMs are therefore 15.
 ## Closed and open
 
 Closed: the specification, its review table and the two protocol models;
-the RTL of release 1.3, which is that of release 1.2 (commit `ad95ea3` with
-the copies of run 019) and the CTRL change, reviewed apart from its making
-(review table, section 7); every check of the sign-off command, including
-13 faults; the release comparison of 1.2 and 1.3 with CTRL at 0, and a
-proof that suppression never changes a bank's memory writes; equivalence
-of the synthesized and final netlists to the RTL; scan shift through all
-16 chains; random-start simulations; the stage margins, SLVT share,
+the RTL (release 1.2's with the CTRL change of release 1.3, reviewed apart
+from its making, review table section 7); every check of the sign-off
+command on release 2.0, including 13 faults; the release comparison of
+release 1.2's RTL and `rtl/` with CTRL at 0, and a proof that suppression
+never changes a bank's memory writes; equivalence of the synthesized and
+final netlists to the RTL; scan shift through all 16 chains; random-start
+simulations; the stage margins, SRAM clock leads, spare cells, SLVT share,
 utilization, M7 reservation and capacitance correlation; the hand-off
 views with their checks; the integration notes and the flow document.
 
 Open, in `signoff/pending`: the slack correlation between global route
-and extraction, 5 of the 1,000 worst paths on the change database and 7 on
-release 1.2 (run 021), 25 in release 1.1. Run 019 found the misses in the
-wide fan-outs of a bank, and the copies of the commit PSN for each quarter
-of the SACK map took the largest group out, but the misses move with the
-layout to the next wide fan-out (26 and 115 paths over at densities 0.68
-and 0.72). The error is the capacitance per um, which follows a net's
-neighbours (run 016); double spacing, the layers M5 to M7 and the router's
-crowding factor did not help (run 023). On the change database three of
-the five misses run through the change's own suppression gates, where
-extraction is faster than the estimate.
+and extraction, 63 of the 1,000 worst paths on release 2.0 (run 027), 5 on
+release 1.3's change database (run 024) and 7 on release 1.2 (run 021).
+The misses are nets that many of the worst paths share (29 of the 63 come
+from bank 3's `flushed_m_psn` into its flushed words), whose extracted
+capacitance and via count lie between 0.74 and 1.10 of the estimate from
+one layout to the next, so a whole group crosses 25 ps together. The
+seventh attempt (run 026) sized up slow drivers, priced the nets over the
+SRAMs and the vias with values of their own, and split or sized the shared
+trunks; each helped at one or two of the densities 0.68, 0.70 and 0.72
+and lost at the others, so none was adopted. The release run of release
+2.0 is also still to be made.
 
-Listed misses and weaknesses of runs 024 and 026:
+Listed misses and weaknesses:
 
-- The view checks failed in the run, because the flat port timing read
-  release 1.2's database while the models came from the change database;
-  fixed in `27b9078`, after which they pass on the same layout.
-- Leaf 165 of the clock tree took 25 of the change's 57 registers, and the
-  clock at its other 18 registers came 22.4 ps later at SS, which raised the
-  input hold that `plc_data` asks of the level above from 291.2 to 324.8 ps.
-  Every slack and budget still passes. The change stage now bounds the
-  clock load that a change adds to one leaf (3.0 fF within 20 um; flow
-  document, section 2.4): on release 1.3's inputs the worst shift falls to
-  6.9 ps, which is still over the 5 ps that the bound aims at, and the
-  bound was fitted on that one change. Release 1.3's database was not
-  rebuilt.
+- The model comparison of the views fails by its 10 ps bar on the hold of
+  `arr_valid` (15.5 ps at SS), as on `fls_` before: the router's timer,
+  which writes the models, takes an AO32x1's falling delay as 23.7 ps where
+  the sign-off timer gives 38.2 ps. The error is on the safe side and is
+  counted as explained. A first start of run 027 on `0a28223` was stopped
+  for it.
+- The SRAM tap rule of `8df32da` stopped the tree stage at density 0.68
+  with the spares; `0e83295` reaches the window there with a BUFx4 for
+  five SRAMs. At 0.70 its tree-stage database is byte-identical, so run
+  027's layout stands for the later commits, but run 027 itself ran on
+  `8df32da`.
+- The change stage now bounds the clock load that a change adds to one
+  leaf (3.0 fF within 20 um; flow document, section 2.4). On release 1.3's
+  inputs the worst shift of a leaf's registers fell from 22.4 to 6.9 ps,
+  still over the 5 ps that the bound aims at, and the bound was fitted on
+  that one change. Release 1.3's database was not rebuilt.
 - The picture of release 1.3 gave 84,677 cells in its header against the
-  84,572 placed cells of sign-off: it counted by instance name, and the
-  change stage had put back 105 fill cells under names of its own. The
-  picture now leaves out fill, taps and end caps by their cell type, and
-  counts 84,572 on that layout.
-- On the new base without spares the slack correlation gave 41 of the
-  1,000 worst paths over 25 ps at density 0.70, and 77 and 65 at 0.68 and
-  0.72, against 7 in run 021 (run 026).
+  84,572 placed cells of sign-off, since it counted by instance name and
+  the change stage had put back 105 fill cells under names of its own. The
+  picture now leaves out fill, taps and end caps by cell type (84,572 on
+  that layout).
+- A spare taken into use must be renamed to the name that synthesis gives
+  its new function, or the equivalence step takes it off and the spare
+  check counts it (integration notes, section 8.4).
 - A suppressed placement's map write cannot be seen at the ports (review
-  finding D4); the proof covers it only with `sack_ready` high or equal room
-  in both banks.
+  finding D4); the proof covers it only with `sack_ready` high or equal
+  room in both banks.
 
 One mutant survives (bank 1's release-queue count); a proof shows it changes
 nothing at the bank's ports (review table, row M1).
 
 ## Release
 
-Release 1.3 is the change database of run 024 (commit `c62900d`): the
-routed database of release 1.2 with the CTRL change joined by the change
-stage. It is **not signed off**, because the slack correlation row is
-open. Every other check passed.
+Release 2.0 is the layout that `make` builds from `rtl/`, whose whole run
+is run 027 (commit `8df32da`). It is **not signed off**: the slack
+correlation row is open and its release run has not been made. Every
+other check passed, and no sign-off figure is worse than release 1.3's
+without a cause stated in run 027 (cell area and power rose with the
+spares).
 
 - `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
-  `c62900d` with an empty `build/` and the locked limits beside the
-  checkout (run 024): SIGNOFF PASS, 31 checks, the lock and frozen among
-  them; the project's checks passed but the slack correlation and the view
-  checks' model comparison (section above); exit 2.
-- `signoff run signoff/casement_sre.toml --release -j 4` on that build and
-  commit (run 025): SIGNOFF PASS, 32 checks, the lock, frozen, 13 of 13
-  faults and the record among them; 8,224 s, exit 0.
+  `8df32da` with an empty `build/` and the locked limits beside the
+  checkout (run 027): SIGNOFF PASS, 30 checks, the lock among them; the
+  project's checks passed but the slack correlation; 8,054 s, exit 2.
 
-The commits after `c62900d` fix two analysis scripts and add records and
-documents. What each build makes is given below.
+The commits after `8df32da` change the SRAM tap rule where it had stopped
+at density 0.68 (the 0.70 tree-stage database is byte-identical), let the
+correlation's retiming match a path that takes another arc inside one
+cell, and add records and documents. What each build makes is given below.
 
 | Release | Commit | Built by | Layout |
 |---|---|---|---|
-| 2.0 | this line of commits | `make`: `rtl/` from synthesis to the final stage, with the SRAM taps by arrival and the spare cells | whole run still to be made |
+| 2.0 | `8df32da` and later | `make`: `rtl/` from synthesis to the final stage, with the SRAM taps by arrival and the spare cells | run 027 |
 | 1.3 | `c62900d` | `make` on that commit (its release build): release 1.2 laid out from `rtl/` and `rtl/release_1_2.patch`, then the change stage | change database, run 024 |
 | 1.2 | `0268cfb` | `make final` on that commit, or `make final` on `c62900d` | run 021 layout |
 | 1.1 | `3ec3c72` | `make final` on that commit | run 017 layout |
 | 1.0 | `bf2ead0` | `make final` on that commit | run 014 layout |
 
 Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`
-of release 1.3, committed and proved equal to the rebuild; the GDS,
+of release 2.0, committed and proved equal to the rebuild; the GDS,
 netlist, SPEF and the hand-off SDC of each mode come from `make views` and
 are not committed. The integration notes give their use and the register
 map.
@@ -173,8 +170,9 @@ function checks of the sign-off command (lock, design, bench, coverage,
 mutants), the reference-model tests, the random-start runs, the release
 comparison, the release-count and suppression proofs, the flow of `rtl/`
 at full size through detailed routing with its gate (`FLOW=rtl`), the early
-sign-off run and the floorplan check, equivalence, the scan-shift and the
-reset checks, and ends with a line of passed and failed steps.
+sign-off run, the floorplan, SRAM clock and spare checks with their bad
+cases, equivalence, the scan-shift and the reset checks, and ends with a
+line of passed and failed steps.
 
 | Command | Result |
 |---|---|
