@@ -34,7 +34,7 @@ view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 2 Views
 =======
 
-The views are made from the signed-off database by ``make views``: the
+The views are made from the final database by ``make views``: the
 abstract and the timing models in one router session for each corner,
 and the constraints in a timing session at SS. The abstract and the
 timing models are committed under ``views/``, each headed by a line that

@@ -109,8 +109,9 @@ margin, extracted final             +33.4 ps (1.2),       +48.0 ps
                                     +33.1 after change
 hold buffers of the tree stage      2,452 (1.2, run 021)  101
 failing hold ends, tree stage       718 (1.2, run 021)    39
-placed cells                        84,572                84,950, of which
-                                                          1,470 spares
+placed cells                        84,572                84,950; 83,480
+                                                          without the 1,470
+                                                          spares
 cell area                           12,164 um2            12,327 um2
 SLVT share                          4.9%                  3.5%
 static drop                         1.74%                 1.67%
@@ -163,4 +164,4 @@ layout by more than any of the seven attempts has moved it, and release
 1.3's 5 remains the best. It stays in ``signoff/pending``.
 
 The release run (``signoff run --release -j 4`` on this build and commit)
-has not been made yet.
+is run 028.

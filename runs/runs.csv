@@ -75,3 +75,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 027,eco,5,54.4,0.0,13.2,0,0,,,521243f+,release 2.0 flow at density 0.68 (five SRAMs on a BUFx4); 142 of 1000 paths over 25 ps
 027,eco,5,49.6,0.0,8.9,0,0,,,521243f+,release 2.0 flow at density 0.72; 257 of 1000 paths over 25 ps
 027,signoff,5,58.8,0.0,12.5,0,0,,84950,8df32da,release 2.0 whole run from a fresh clone: SIGNOFF PASS 30 checks (lock among them); own slack correlation fails (63 of 1000 paths over 25 ps); every other own check passes; make exit 2 after 8054 s
+028,release,5,58.8,0.0,12.5,0,0,,84950,8df32da,signoff run --release on the run 027 build: SIGNOFF PASS 31 checks (lock and record 19 of 19 among them); release 2.0 becomes the base; not signed off (slack correlation pending)

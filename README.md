@@ -23,8 +23,10 @@ them, and every project check passed but the slack correlation between
 global route and extraction: 63 of the 1,000 worst paths differ by more
 than 25 ps, against 5 on release 1.3. That miss stands in
 `signoff/pending` after seven attempts (runs 012, 016, 019, 023 and 026).
-The release run of release 2.0 has not been made yet. Release 1.3 (runs
-024 and 025) is the last release that passed a release run.
+Its release run (run 028, `signoff run --release -j 4` on run 027's build
+and commit) gave `SIGNOFF PASS casement_sre: 31 passed`, so release 2.0
+replaces release 1.3 (runs 024 and 025) as the base and best database; it
+is not signed off while the correlation row stays open.
 
 ## Targets and results
 
@@ -94,8 +96,7 @@ one layout to the next, so a whole group crosses 25 ps together. The
 seventh attempt (run 026) sized up slow drivers, priced the nets over the
 SRAMs and the vias with values of their own, and split or sized the shared
 trunks; each helped at one or two of the densities 0.68, 0.70 and 0.72
-and lost at the others, so none was adopted. The release run of release
-2.0 is also still to be made.
+and lost at the others, so none was adopted.
 
 Listed misses and weaknesses:
 
@@ -133,16 +134,19 @@ nothing at the bank's ports (review table, row M1).
 ## Release
 
 Release 2.0 is the layout that `make` builds from `rtl/`, whose whole run
-is run 027 (commit `8df32da`). It is **not signed off**: the slack
-correlation row is open and its release run has not been made. Every
-other check passed, and no sign-off figure is worse than release 1.3's
+is run 027 (commit `8df32da`) and whose release run is run 028. It is
+the new base and the best database: every check passed but the slack
+correlation row, and no sign-off figure is worse than release 1.3's
 without a cause stated in run 027 (cell area and power rose with the
-spares).
+spares). It is **not signed off**, since that row is open.
 
 - `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
   `8df32da` with an empty `build/` and the locked limits beside the
   checkout (run 027): SIGNOFF PASS, 30 checks, the lock among them; the
   project's checks passed but the slack correlation; 8,054 s, exit 2.
+- `signoff run signoff/casement_sre.toml --release -j 4` on run 027's
+  build and commit, with the lock compared (run 028): SIGNOFF PASS, 31
+  checks, the record check's 17 figures among them; 5,507 s, exit 0.
 
 The commits after `8df32da` change the SRAM tap rule where it had stopped
 at density 0.68 (the 0.70 tree-stage database is byte-identical), let the
