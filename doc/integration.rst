@@ -134,16 +134,17 @@ specification, section 7.
 -------------
 
 Software reaches the registers through the ``cfg_`` port at the byte
-addresses in the following table, which holds from release 1.3 on.
-Release 1.2 lacks ``CTRL`` and ``SACK_SUPPRESSED``, and reads 0 at both
-addresses.
+addresses in the following table, which holds for release 2.1. Release
+2.0 reads ``ID`` as 32'h5352_4501 and lacks ``CTRL`` bit 2. Release 1.2
+lacks ``CTRL`` and ``SACK_SUPPRESSED``, and reads 0 at both addresses.
 
 ==========  ===============  =====  ===========================================
 Address     Name             Type   Content
 ==========  ===============  =====  ===========================================
-16'h0000    ID               RO     32'h5352_4501
+16'h0000    ID               RO     32'h5352_4502
 16'h0004    PARAMS           RO     [3:0] NUM_BANKS, [15:8] messages per bank
-16'h0008    CTRL             RW     [0] SUPPRESS_DUP, [1] SUPPRESS_LATE
+16'h0008    CTRL             RW     [0] SUPPRESS_DUP, [1] SUPPRESS_LATE,
+                                    [2] SATURATE
 16'h0010    CMD_PSN          RW     [23:0] opening PSN for the next open
 16'h0014    CMD              RW     message open and close commands
 16'h0020    ARR_FORWARDED    RC     FLUSH and ATOMIC_WRITE arrivals accepted
@@ -164,6 +165,16 @@ that is not dropped, as release 1.2 does. A write of ``CTRL`` applies to
 every placement accepted after its ``cfg_ack``, and a placement accepted
 before it may be handled with either value (interface specification,
 section 4.4).
+
+``SATURATE`` (``CTRL`` bit 2) stops each counter once its bit 31 is set,
+so that a counter read seldom never shows a wrapped count. A stopped
+counter reads at most 2^31 - 1 + N, where N is the most events that it
+takes in one cycle (32'h8000_0009 for ``DROP_WINDOW``, ``DROP_CLOSED``
+and ``LATE`` with 5 banks). A clearing write restarts it from 0
+(interface specification, section 4.5). Up to release 2.0 bit 2 was
+ignored, so software that writes ``CTRL`` whole now also sets or clears
+``SATURATE``. Software must read ``CTRL``, change the bits that it means
+to change, and write the result back.
 
 5 Timing budgets
 ================

@@ -196,10 +196,10 @@ a write to one is ignored. Every access is acknowledged.
 ==========  ===============  =====  ===========================================
 Address     Name             Type   Content
 ==========  ===============  =====  ===========================================
-16'h0000    ID               RO     32'h5352_4501
+16'h0000    ID               RO     32'h5352_4502
 16'h0004    PARAMS           RO     [3:0] NUM_BANKS, [15:8] messages per bank (64)
 16'h0008    CTRL             RW     [0] SUPPRESS_DUP, [1] SUPPRESS_LATE
-                                    (section 4.4)
+                                    (section 4.4), [2] SATURATE (section 4.5)
 16'h0010    CMD_PSN          RW     [23:0] opening PSN for the next open
 16'h0014    CMD              RW     write: [9:0] msg, [16] 1 open, 0 close;
                                     read: [9:0] msg and [16] of the last
@@ -217,8 +217,9 @@ Address     Name             Type   Content
 16'h0048    SACK_SUPPRESSED  RC     placements whose SACK was suppressed
 ==========  ===============  =====  ===========================================
 
-RC counters count up by one for each event, wrap at 2^32, read their
-value, and are cleared by any write. An event in the cycle of the clearing
+RC counters count up by one for each event, wrap at 2^32 unless
+``SATURATE`` stops them (section 4.5), read their value, and are cleared
+by any write. An event in the cycle of the clearing
 write is lost. Each counter is cleared by a core reset. ``CTRL``,
 ``CMD_PSN`` and the last-command fields of ``CMD`` reset to 0 with a core
 reset.
@@ -289,7 +290,8 @@ Bit    Name           Effect when 1
                       (duplicate = 1)
 1      SUPPRESS_LATE  no SACK for a placement behind the commit PSN
                       (late = 1)
-31:2                  read as 0, ignored on write
+2      SATURATE       counters stop once their bit 31 is set (section 4.5)
+31:3                  read as 0, ignored on write
 =====  =============  ========================================================
 
 Both bits reset to 0, so the block behaves as release 1.2 until software
@@ -335,6 +337,85 @@ placement of the bank has used the new value
 Placements of one bank are judged in their acceptance order. The
 acknowledge of a ``CTRL`` write is not delayed by traffic, and the write
 completes as any access that is not a message command.
+
+4.5 Counters that stop at the top
+---------------------------------
+
+Host software reads the counters seldom, and a counter that has wrapped
+reads as a small count. Bit 2 of ``CTRL``, ``SATURATE``, therefore stops
+every RC counter once its bit 31 is set. ``SATURATE`` resets to 0, and
+while it is 0 the counters wrap at 2^32 as in release 2.0.
+
+While ``SATURATE`` and bit 31 of a counter are both 1, the counter's value
+changes only by a clearing write or a core reset, and events that reach
+the counter are not counted. The stop acts on events already on their way
+to the counter as well. A counter takes at most N events in one cycle, so
+one whose bit 31 sets while ``SATURATE`` is 1 stops at no more than
+2^31 - 1 + N. The following table gives N and that bound.
+
+=====================  ===================  =====================
+Counter                N                    Largest stopped value
+=====================  ===================  =====================
+``ARR_FORWARDED``      1                    32'h8000_0000
+``ARR_IGNORED``        1                    32'h8000_0000
+``BAD_ID``             4                    32'h8000_0003
+``PLC_ACCEPTED``       1                    32'h8000_0000
+``FLS_ACCEPTED``       1                    32'h8000_0000
+``DROP_WINDOW``        2 x ``NUM_BANKS``    32'h8000_0009
+``DROP_CLOSED``        2 x ``NUM_BANKS``    32'h8000_0009
+``LATE``               2 x ``NUM_BANKS``    32'h8000_0009
+``SACK_SENT``          1                    32'h8000_0000
+``RSP_SENT``           1                    32'h8000_0000
+``SACK_SUPPRESSED``    ``NUM_BANKS``        32'h8000_0004
+=====================  ===================  =====================
+
+The bounds are those of the delivered build with 5 banks. A counter that
+is already past 2^31 when ``SATURATE`` is set keeps the value that it has
+when the write takes effect, and while ``SATURATE`` stays 1 it never wraps
+to a small count.
+
+A write of ``SATURATE`` acts in every counter from the first core cycle
+after the register block performs it, which is before ``cfg_ack`` rises.
+Because counters lag their events (section 4.1), the value that an event
+is judged with when ``SATURATE`` is written under traffic is given below.
+
+==============================================  ===========================
+Event                                           SATURATE value used
+==============================================  ===========================
+seen at the ports after ``cfg_ack`` of the      new value
+write rose
+seen before that acknowledge, including         old or new value
+events still in the counter's pipeline
+==============================================  ===========================
+
+The cases below follow from these rules.
+
+=============================================  ==============================
+Case                                           Outcome
+=============================================  ==============================
+clearing write in the cycle in which bit 31    the counter reads 0 and counts
+rises                                          on; the events of the write's
+                                               cycle are lost, as for any
+                                               clearing write
+clearing write to a stopped counter            the counter reads 0 and counts
+                                               on
+``SATURATE`` cleared while a counter is        the counter counts on from its
+stopped                                        value and wraps at 2^32
+``SATURATE`` set while bit 31 is already set   the counter keeps the value
+                                               that it has when the write
+                                               takes effect
+``SATURATE`` set just below 2^32 with events   events counted before the
+in flight                                      write takes effect may still
+                                               wrap the counter, which then
+                                               counts on from its small value
+core reset                                     ``SATURATE`` and every counter
+                                               read 0
+=============================================  ==============================
+
+``SATURATE`` changes no other behaviour. Up to release 2.0, bit 2 of
+``CTRL`` read as 0 and was ignored on write. Software that wrote it set, or
+that writes ``CTRL`` whole to change bits 0 and 1, now also changes
+``SATURATE``, so software must read, modify and write ``CTRL``.
 
 5 Message behaviour
 ===================
@@ -470,6 +551,7 @@ command against events of its message                   section 4.3
 register access against traffic                         counters may miss an event in the cycle
                                                         of a clearing write
 CTRL write against placements                           section 4.4
+SATURATE write against counted events                   section 4.5
 ======================================================  =========================================
 
 The SACK collector takes the two banks of a tile row in turn when both

@@ -283,6 +283,25 @@ pulses in the event counter of ``SACK_SUPPRESSED``, which registers its
 inputs and their sum before the count, so the count lags stage H by up to
 four cycles.
 
+4.9 Statistics counters
+-----------------------
+
+Each counter of the register block registers its event pulses, adds them
+in a balanced tree into an increment register, and adds the increment to
+its 32-bit value. The carry into each upper byte is looked ahead from
+byte compares, so the add is one 8-bit add and one 8-bit increment deep.
+A clearing write or a core reset loads 0 and wins over the add.
+
+``SATURATE`` (``CTRL`` bit 2) is held in the register block and goes to
+every counter directly. A counter stops when ``SATURATE`` and its bit 31
+are both 1. The stop forces the increment to 0 between the increment
+register and the adder, so an event already registered when bit 31 rises
+is dropped as well, and the value holds. The increment is at most N, so a
+counter below 2^31 can pass the top by at most N - 1 before it stops
+(CASEMENT-SRE interface specification, section 4.5). The stop was sized to
+be made in metal on a routed database: it is one gate on each increment
+bit and one for each counter, and the new ``CTRL`` bit is one register.
+
 5 Clocks and resets
 ===================
 
