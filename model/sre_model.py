@@ -37,13 +37,35 @@ COUNTERS = (
 # CTRL bits
 SUPPRESS_DUP    = 0x1
 SUPPRESS_LATE   = 0x2
-CTRL_MASK       = SUPPRESS_DUP | SUPPRESS_LATE
+SATURATE        = 0x4
+CTRL_MASK       = SUPPRESS_DUP | SUPPRESS_LATE | SATURATE
+
+# Counter range
+COUNTER_MOD     = 1 << 32
+COUNTER_TOP     = 1 << 31
 
 # Window classes
 CLOSED  = "closed"
 BEYOND  = "beyond"
 BEHIND  = "behind"
 IN_WIN  = "window"
+
+
+def events_per_cycle(num_banks):
+    """Return the most events that each counter takes in one core cycle."""
+    return {
+        "ARR_FORWARDED":   1,
+        "ARR_IGNORED":     1,
+        "BAD_ID":          4,
+        "PLC_ACCEPTED":    1,
+        "FLS_ACCEPTED":    1,
+        "DROP_WINDOW":     2 * num_banks,
+        "DROP_CLOSED":     2 * num_banks,
+        "LATE":            2 * num_banks,
+        "SACK_SENT":       1,
+        "RSP_SENT":        1,
+        "SACK_SUPPRESSED": num_banks,
+    }
 
 
 def psn_add(psn, delta):
@@ -163,16 +185,45 @@ class Engine:
 
     def __init__(self, num_banks=NUM_BANKS):
         self.num_banks = num_banks
+        self.events_per_cycle = events_per_cycle(num_banks)
         self.messages = {}
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.cmd_psn = 0
         self.last_command = (0, False, False)
         self.ctrl = 0
 
-    # Helpers
+    # Counters
     def _count(self, name):
-        self.counters[name] = (self.counters[name] + 1) % (1 << 32)
+        self.count_cycle({name: 1})
 
+    def read_counter(self, name):
+        return self.counters[name]
+
+    def clear_counter(self, name):
+        self.counters[name] = 0
+
+    def stopped(self, name):
+        return self.ctrl & SATURATE != 0 and self.counters[name] & COUNTER_TOP != 0
+
+    def largest_stopped(self, name):
+        return COUNTER_TOP - 1 + self.events_per_cycle[name]
+
+    def count_cycle(self, events, clear=()):
+        """Count the events of one core cycle. A counter cleared in the cycle loses them."""
+        for name, number in events.items():
+            if not 0 <= number <= self.events_per_cycle[name]:
+                raise ValueError(f"{name} takes at most {self.events_per_cycle[name]} "
+                                 f"events in a cycle, not {number}")
+
+        # The stop is judged on the value before the cycle, so a counter still
+        # takes the events of the cycle in which its bit 31 sets.
+        for name in self.counters:
+            if name in clear:
+                self.counters[name] = 0
+            elif not self.stopped(name):
+                self.counters[name] = (self.counters[name] + events.get(name, 0)) % COUNTER_MOD
+
+    # Helpers
     def _bad(self, msg):
         return (msg >> 6) & 0xF >= self.num_banks
 
@@ -180,12 +231,6 @@ class Engine:
         if msg not in self.messages:
             self.messages[msg] = Message()
         return self.messages[msg]
-
-    def read_counter(self, name):
-        return self.counters[name]
-
-    def clear_counter(self, name):
-        self.counters[name] = 0
 
     def reset(self):
         for state in self.messages.values():

@@ -7,12 +7,14 @@ import random
 import pytest
 
 from sre_model import (
+    COUNTERS,
     Engine,
     KIND_ATOMIC,
     KIND_FLUSH,
     OP_ATOMIC_WRITE,
     OP_FLUSH,
     PSN_MOD,
+    SATURATE,
     SUPPRESS_DUP,
     SUPPRESS_LATE,
     WINDOW,
@@ -433,20 +435,24 @@ def test_covered_request_is_answered_with_its_own_psn():
 # SACK suppression
 # ----------------------------------------------------------------------------
 
-def test_ctrl_resets_to_zero_and_keeps_two_bits():
+def test_ctrl_resets_to_zero_and_keeps_three_bits():
     engine = Engine()
     assert engine.read_ctrl() == 0
     assert engine.read_counter("SACK_SUPPRESSED") == 0
     engine.write_ctrl(0xFFFF_FFFF)
-    assert engine.read_ctrl() == SUPPRESS_DUP | SUPPRESS_LATE
+    assert engine.read_ctrl() == SUPPRESS_DUP | SUPPRESS_LATE | SATURATE
+    engine.write_ctrl(0xFFFF_FFFE)
+    assert engine.read_ctrl() == SUPPRESS_LATE | SATURATE
     engine.write_ctrl(0xFFFF_FFFC)
-    assert engine.read_ctrl() == 0
+    assert engine.read_ctrl() == SATURATE
+    engine.write_ctrl(0xFFFF_FFFB)
+    assert engine.read_ctrl() == SUPPRESS_DUP | SUPPRESS_LATE
     engine.write_ctrl(SUPPRESS_LATE)
     engine.reset()
     assert engine.read_ctrl() == 0
 
 
-@pytest.mark.parametrize("ctrl", [0, 1, 2, 3])
+@pytest.mark.parametrize("ctrl", range(8))
 def test_duplicate_and_late_suppression(ctrl):
     engine = opened(100)
     engine.write_ctrl(ctrl)
@@ -545,3 +551,173 @@ def test_ctrl_change_applies_to_later_placements():
     assert engine.placement(MSG, 2).duplicate
     assert engine.read_counter("SACK_SENT") == 3
     assert engine.read_counter("SACK_SUPPRESSED") == 1
+
+
+# ----------------------------------------------------------------------------
+# Counters that stop at the top
+# ----------------------------------------------------------------------------
+
+TOP = 1 << 31
+
+LARGEST_STOPPED_5_BANKS = {
+    "ARR_FORWARDED":   0x8000_0000,
+    "ARR_IGNORED":     0x8000_0000,
+    "BAD_ID":          0x8000_0003,
+    "PLC_ACCEPTED":    0x8000_0000,
+    "FLS_ACCEPTED":    0x8000_0000,
+    "DROP_WINDOW":     0x8000_0009,
+    "DROP_CLOSED":     0x8000_0009,
+    "LATE":            0x8000_0009,
+    "SACK_SENT":       0x8000_0000,
+    "RSP_SENT":        0x8000_0000,
+    "SACK_SUPPRESSED": 0x8000_0004,
+}
+
+
+def at(value, name, ctrl=SATURATE, num_banks=5):
+    engine = Engine(num_banks=num_banks)
+    engine.write_ctrl(ctrl)
+    engine.counters[name] = value
+    return engine
+
+
+def test_stop_bounds_of_five_banks():
+    engine = Engine(num_banks=5)
+    assert set(LARGEST_STOPPED_5_BANKS) == set(COUNTERS)
+    for name, largest in LARGEST_STOPPED_5_BANKS.items():
+        assert engine.largest_stopped(name) == largest
+
+
+@pytest.mark.parametrize("name", COUNTERS)
+def test_counter_below_top_takes_n_events_then_stops(name):
+    engine = at(TOP - 1, name)
+    most = engine.events_per_cycle[name]
+    engine.count_cycle({name: most})
+    assert engine.read_counter(name) == TOP - 1 + most == LARGEST_STOPPED_5_BANKS[name]
+    assert engine.stopped(name)
+    for _ in range(3):
+        engine.count_cycle({name: most})
+    assert engine.read_counter(name) == LARGEST_STOPPED_5_BANKS[name]
+
+
+@pytest.mark.parametrize("name", COUNTERS)
+def test_counter_below_top_stops_at_top_one_event_at_a_time(name):
+    engine = at(TOP - 3, name)
+    for _ in range(10):
+        engine.count_cycle({name: 1})
+    assert engine.read_counter(name) == TOP
+
+
+@pytest.mark.parametrize("name", ["BAD_ID", "LATE", "SACK_SUPPRESSED"])
+def test_more_than_n_events_in_a_cycle_is_refused(name):
+    engine = at(TOP - 1, name)
+    with pytest.raises(ValueError):
+        engine.count_cycle({name: engine.events_per_cycle[name] + 1})
+
+
+def test_n_follows_the_banks():
+    engine = Engine(num_banks=8)
+    assert engine.largest_stopped("DROP_WINDOW") == TOP - 1 + 16
+    assert engine.largest_stopped("SACK_SUPPRESSED") == TOP - 1 + 8
+    assert engine.largest_stopped("BAD_ID") == TOP + 3
+
+
+def test_saturate_clear_wraps_at_2_32():
+    engine = at(0xFFFF_FFFF, "LATE", ctrl=0)
+    engine.count_cycle({"LATE": 3})
+    assert engine.read_counter("LATE") == 2
+    engine = at(TOP - 1, "LATE", ctrl=SUPPRESS_DUP | SUPPRESS_LATE)
+    engine.count_cycle({"LATE": 1})
+    engine.count_cycle({"LATE": 1})
+    assert engine.read_counter("LATE") == TOP + 1
+
+
+def test_stop_is_per_counter():
+    engine = at(TOP - 1, "PLC_ACCEPTED")
+    engine.open(MSG, 0)
+    for psn in range(3):
+        assert engine.placement(MSG, psn) is not None
+    assert engine.read_counter("PLC_ACCEPTED") == TOP
+    assert engine.read_counter("SACK_SENT") == 3
+
+
+def test_saturate_below_top_changes_no_count():
+    counts = []
+    for ctrl in (0, SATURATE):
+        engine = opened(0x100)
+        engine.write_ctrl(ctrl)
+        place_and_flush(engine, 0x100, 40)
+        engine.placement(MSG, 0x90)
+        engine.placement(MSG, 0x100 + 4 * WINDOW)
+        engine.arrival(MSG, 0x100 + 50, OP_ATOMIC_WRITE)
+        engine.arrival(MSG, 0x100, 0x3)
+        engine.placement(8 << 6, 0)
+        counts.append(dict(engine.counters))
+    assert counts[0] == counts[1]
+    assert all(value < TOP for value in counts[0].values())
+
+
+# The cases listed for the stop in the interface specification
+
+def test_clear_in_the_cycle_in_which_bit_31_rises():
+    engine = at(TOP - 1, "DROP_WINDOW")
+    engine.count_cycle({"DROP_WINDOW": 4}, clear=("DROP_WINDOW",))
+    assert engine.read_counter("DROP_WINDOW") == 0
+    engine.count_cycle({"DROP_WINDOW": 2})
+    assert engine.read_counter("DROP_WINDOW") == 2
+
+
+def test_clear_of_a_stopped_counter():
+    engine = at(TOP - 1, "BAD_ID")
+    engine.count_cycle({"BAD_ID": 4})
+    engine.count_cycle({"BAD_ID": 4})
+    assert engine.read_counter("BAD_ID") == 0x8000_0003
+    engine.clear_counter("BAD_ID")
+    assert engine.read_counter("BAD_ID") == 0
+    engine.count_cycle({"BAD_ID": 1})
+    assert engine.read_counter("BAD_ID") == 1
+
+
+def test_saturate_cleared_while_stopped():
+    engine = at(TOP, "RSP_SENT")
+    engine.count_cycle({"RSP_SENT": 1})
+    assert engine.read_counter("RSP_SENT") == TOP
+    engine.write_ctrl(0)
+    engine.count_cycle({"RSP_SENT": 1})
+    assert engine.read_counter("RSP_SENT") == TOP + 1
+    engine.counters["RSP_SENT"] = 0xFFFF_FFFF
+    engine.count_cycle({"RSP_SENT": 1})
+    engine.count_cycle({"RSP_SENT": 1})
+    assert engine.read_counter("RSP_SENT") == 1
+
+
+def test_saturate_set_while_bit_31_set():
+    engine = at(0x9234_5678, "SACK_SENT", ctrl=0)
+    engine.count_cycle({"SACK_SENT": 1})
+    engine.write_ctrl(SATURATE)
+    for _ in range(5):
+        engine.count_cycle({"SACK_SENT": 1})
+    assert engine.read_counter("SACK_SENT") == 0x9234_5679
+
+
+def test_saturate_set_just_below_2_32_with_events_in_flight():
+    engine = at(0xFFFF_FFFE, "LATE", ctrl=0)
+    engine.count_cycle({"LATE": 5})
+    engine.write_ctrl(SATURATE)
+    assert engine.read_counter("LATE") == 3
+    engine.count_cycle({"LATE": 4})
+    assert engine.read_counter("LATE") == 7
+    assert not engine.stopped("LATE")
+
+
+def test_core_reset_clears_saturate_and_counters():
+    engine = Engine(num_banks=5)
+    engine.write_ctrl(SATURATE)
+    for name in COUNTERS:
+        engine.counters[name] = TOP + 5
+    engine.reset()
+    assert engine.read_ctrl() == 0
+    assert all(engine.read_counter(name) == 0 for name in COUNTERS)
+    engine.counters["ARR_IGNORED"] = 0xFFFF_FFFF
+    engine.arrival(MSG, 0, 0x3)
+    assert engine.read_counter("ARR_IGNORED") == 0
