@@ -9,6 +9,7 @@ module sre_event_counter #(
   input  logic         rst,
   input  logic [N-1:0] event_pulse,
   input  logic         clear,
+  input  logic         saturate,
   output logic [31:0]  value
 );
 
@@ -18,6 +19,8 @@ module sre_event_counter #(
   logic [N-1:0]     event_q;
   logic [SUM_W-1:0] node [2*LEAVES-1];
   logic [SUM_W-1:0] increment;
+  logic             stop;
+  logic [SUM_W-1:0] increment_used;
   logic [8:0]       low_sum;
   logic [3:1]       carry;
   logic [31:0]      value_next;
@@ -52,10 +55,16 @@ module sre_event_counter #(
     end
   end
 
+  // Stop at the top
+  // The increment is dropped at the adder, after its register, so that events
+  // already in the pipeline when bit 31 rises are not counted either.
+  assign stop           = saturate & value[31];
+  assign increment_used = stop ? '0 : increment;
+
   // Counter
   // The carry into each upper byte is looked ahead from byte compares, so
   // the sum is one 8-bit add and one 8-bit increment deep.
-  assign low_sum  = {1'b0, value[7:0]} + 9'(increment);
+  assign low_sum  = {1'b0, value[7:0]} + 9'(increment_used);
   assign carry[1] = low_sum[8];
   assign carry[2] = carry[1] & (value[15:8] == 8'hFF);
   assign carry[3] = carry[2] & (value[23:16] == 8'hFF);

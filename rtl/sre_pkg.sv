@@ -71,7 +71,7 @@ package sre_pkg;
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  localparam logic [31:0] ID_VALUE = 32'h5352_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4502;
 
   localparam logic [13:0] REG_ID              = 14'h0000;
   localparam logic [13:0] REG_PARAMS          = 14'h0001;

@@ -77,7 +77,8 @@ module sre_regs
   logic [31:0]          sack_sent_count;
   logic [31:0]          rsp_sent_count;
   logic [31:0]          sack_suppressed_count;
-  logic [1:0]           ctrl_value;
+  logic [2:0]           ctrl_value;
+  logic                 saturate;
 
   assign write = access_valid & access_write;
   assign read  = access_valid & ~access_write;
@@ -94,17 +95,19 @@ module sre_regs
   end
 
   // CTRL: [0] suppresses the SACK of a duplicate placement, [1] that of a
-  // late one. Each bank takes the bits through a register of its own.
+  // late one, and [2] stops each counter once its bit 31 is set. Each bank
+  // takes bits 0 and 1 through a register of its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       ctrl_value <= '0;
     end else if (write & (access_addr == REG_CTRL)) begin
-      ctrl_value <= access_wdata[1:0];
+      ctrl_value <= access_wdata[2:0];
     end
   end
 
   assign suppress_dup  = ctrl_value[0];
   assign suppress_late = ctrl_value[1];
+  assign saturate      = ctrl_value[2];
 
   // ---------------------------------------------------------------------------
   // Message commands
@@ -168,6 +171,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (arr_forwarded_pulse),
     .clear       (write & (access_addr == REG_ARR_FORWARDED)),
+    .saturate    (saturate),
     .value       (arr_forwarded_count)
   );
 
@@ -176,6 +180,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (arr_ignored_pulse),
     .clear       (write & (access_addr == REG_ARR_IGNORED)),
+    .saturate    (saturate),
     .value       (arr_ignored_count)
   );
 
@@ -184,6 +189,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse ({command_pulse_bad, bad_id_pulse}),
     .clear       (write & (access_addr == REG_BAD_ID)),
+    .saturate    (saturate),
     .value       (bad_id_count)
   );
 
@@ -192,6 +198,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (plc_accepted_pulse),
     .clear       (write & (access_addr == REG_PLC_ACCEPTED)),
+    .saturate    (saturate),
     .value       (plc_accepted_count)
   );
 
@@ -200,6 +207,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (fls_accepted_pulse),
     .clear       (write & (access_addr == REG_FLS_ACCEPTED)),
+    .saturate    (saturate),
     .value       (fls_accepted_count)
   );
 
@@ -208,6 +216,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse ({fl_drop_window, plc_drop_window}),
     .clear       (write & (access_addr == REG_DROP_WINDOW)),
+    .saturate    (saturate),
     .value       (drop_window_count)
   );
 
@@ -216,6 +225,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse ({fl_drop_closed, plc_drop_closed}),
     .clear       (write & (access_addr == REG_DROP_CLOSED)),
+    .saturate    (saturate),
     .value       (drop_closed_count)
   );
 
@@ -224,6 +234,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse ({fl_late, plc_late}),
     .clear       (write & (access_addr == REG_LATE)),
+    .saturate    (saturate),
     .value       (late_count)
   );
 
@@ -232,6 +243,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (sack_sent_pulse),
     .clear       (write & (access_addr == REG_SACK_SENT)),
+    .saturate    (saturate),
     .value       (sack_sent_count)
   );
 
@@ -240,6 +252,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (rsp_sent_pulse),
     .clear       (write & (access_addr == REG_RSP_SENT)),
+    .saturate    (saturate),
     .value       (rsp_sent_count)
   );
 
@@ -248,6 +261,7 @@ module sre_regs
     .rst         (rst),
     .event_pulse (sack_suppressed),
     .clear       (write & (access_addr == REG_SACK_SUPPRESSED)),
+    .saturate    (saturate),
     .value       (sack_suppressed_count)
   );
 
