@@ -167,11 +167,15 @@ before it may be handled with either value (interface specification,
 section 4.4).
 
 ``SATURATE`` (``CTRL`` bit 2) stops each counter once its bit 31 is set,
-so that a counter read seldom never shows a wrapped count. A stopped
-counter reads at most 2^31 - 1 + N, where N is the most events that it
-takes in one cycle (32'h8000_0009 for ``DROP_WINDOW``, ``DROP_CLOSED``
-and ``LATE`` with 5 banks). A clearing write restarts it from 0
-(interface specification, section 4.5). Up to release 2.0 bit 2 was
+so that a counter read seldom does not show a wrapped count. A counter
+that stops as its bit 31 rises reads at most 2^31 - 1 + N, where N is the
+most events that it takes in one cycle (32'h8000_0009 for
+``DROP_WINDOW``, ``DROP_CLOSED`` and ``LATE`` with 5 banks), and one that
+is past 2^31 when ``SATURATE`` is set keeps its value. A counter near 2^32
+can still wrap in the cycles before the write takes effect, so software
+sets ``SATURATE`` after a core reset or together with clearing the
+counters. A clearing write restarts a counter from 0 (interface
+specification, section 4.5). Up to release 2.0 bit 2 was
 ignored, so software that writes ``CTRL`` whole now also sets or clears
 ``SATURATE``. Software must read ``CTRL``, change the bits that it means
 to change, and write the result back.

@@ -294,7 +294,7 @@ Bit    Name           Effect when 1
 31:3                  read as 0, ignored on write
 =====  =============  ========================================================
 
-Both bits reset to 0, so the block behaves as release 1.2 until software
+Bits 0 and 1 reset to 0, so the block behaves as release 1.2 until software
 sets them. A duplicate lies in the window and a late placement behind it,
 so the two flags are never both 1. A placement is suppressed when one of
 its flags is 1 and the matching bit is set. Placements that are dropped
@@ -409,8 +409,15 @@ in flight                                      write takes effect may still
                                                wrap the counter, which then
                                                counts on from its small value
 core reset                                     ``SATURATE`` and every counter
-                                               read 0
+                                               read 0; a ``CTRL`` write in
+                                               flight is handled as section
+                                               7.1 gives
 =============================================  ==============================
+
+A counter can therefore wrap in the few cycles before a write of
+``SATURATE`` takes effect. Software that must never read a wrapped count
+sets ``SATURATE`` after a core reset or together with clearing the
+counters.
 
 ``SATURATE`` changes no other behaviour. Up to release 2.0, bit 2 of
 ``CTRL`` read as 0 and was ignored on write. Software that wrote it set, or

@@ -298,9 +298,13 @@ are both 1. The stop forces the increment to 0 between the increment
 register and the adder, so an event already registered when bit 31 rises
 is dropped as well, and the value holds. The increment is at most N, so a
 counter below 2^31 can pass the top by at most N - 1 before it stops
-(CASEMENT-SRE interface specification, section 4.5). The stop was sized to
-be made in metal on a routed database: it is one gate on each increment
-bit and one for each counter, and the new ``CTRL`` bit is one register.
+(CASEMENT-SRE interface specification, section 4.5).
+
+The stop was chosen so that it can be made in metal on release 2.0's
+routed database with its spare cells. It needs one or two gates on each
+increment bit, the register of the new ``CTRL`` bit with its load and
+reset gates, and a gate on each of the three read data bits that change.
+The CASEMENT-SRE implementation flow, section 2.4, gives the patch.
 
 5 Clocks and resets
 ===================
