@@ -2,7 +2,7 @@
 # verify.mk : equivalence, scan shift and reset checks, and CI targets
 # ==============================================================================
 
-VERIFY := $(if $(filter change,$(FLOW)),build/verify_change,build/verify)
+VERIFY := $(if $(filter rtl,$(FLOW)),build/verify_rtl,build/verify)
 
 VERIFY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -47,7 +47,7 @@ $(CELL_LIST): $(KIT_MODEL_FILES)
 # The last stage whose database is not older than that of the stage before
 # it, so that a database left from an earlier run is never taken. A stage
 # without a netlist of its own gets one written from its database.
-LAYOUT_STAGES  := place cts route eco final change
+LAYOUT_STAGES  := place cts route eco final metal
 LAYOUT_NETLIST := $(VERIFY)/layout/$(BLOCK).v
 
 layout-netlist:
@@ -302,15 +302,18 @@ ci-xprop: ci-flow
 
 COMPARE       := $(VERIFY)/compare
 COMPARE_PATCH := rtl/release_1_2.patch
+RELEASE_2_0_PATCH := rtl/release_2_0.patch
 COMPARE_PAIR  := tests/compare/casement_sre_pair.sv
 COMPARE_CTRL  := tests/compare/ctrl_write_tb.sv
 COMPARE_BREAK := tests/cases/release_1_2_drop_duplicate_sack.sed
 COMPARE_RUNS  := +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3 +test=random,+seed=4 \
                  +test=resets,+seed=5 +test=resets,+seed=6 +test=workload +test=stress
 
-# $(call release_1_2,DIR): release 1.2 with renamed modules in DIR. The patch
-# must apply exactly.
+# $(call release_1_2,DIR): release 1.2 with renamed modules in DIR, taken from
+# rtl/ back to release 2.0 and then to release 1.2. Both patches must apply
+# exactly.
 release_1_2 = rm -rf $(1) && mkdir -p $(1) && cp rtl/*.sv $(1) && \
+  patch -s --fuzz=0 --no-backup-if-mismatch -d $(1) -p2 < $(RELEASE_2_0_PATCH) && \
   patch -s --fuzz=0 --no-backup-if-mismatch -d $(1) -p2 < $(COMPARE_PATCH) && \
   names=$$(sed -n 's/^\(module\|package\) \+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' $(1)/*.sv | paste -sd'|') && \
   sed -E -i "s/\b($$names)\b/r12_&/g" $(1)/*.sv
@@ -330,7 +333,7 @@ $(COMPARE)/next/$(BLOCK).sv: rtl/$(BLOCK).sv
 	@sed 's/^module $(BLOCK)$$/module $(BLOCK)_next/' $< > $@
 	@grep -q '^module $(BLOCK)_next$$' $@ || { echo "no module $(BLOCK) line in $<"; rm $@; exit 1; }
 
-release-compare: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE)/next/$(BLOCK).sv
+release-compare: $(VERIFY_RTL) $(BENCH_FILES) $(RELEASE_2_0_PATCH) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE)/next/$(BLOCK).sv
 	@$(call release_1_2,$(COMPARE)/r12)
 	@$(call compare_files,$(COMPARE)/r12,$(BENCH_FILES)) > $(COMPARE)/files.f
 	@status=0; \
@@ -355,7 +358,7 @@ release-compare: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAIR) $
 # Two runs that must fail: release 1.2 without the SACKs of duplicate
 # placements, which the comparison must report, and a write of CTRL, after
 # which a run must not pass as compared.
-release-compare-bad: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE_CTRL) \
+release-compare-bad: $(VERIFY_RTL) $(BENCH_FILES) $(RELEASE_2_0_PATCH) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE_CTRL) \
                      $(COMPARE_BREAK) $(COMPARE)/next/$(BLOCK).sv
 	@$(call release_1_2,$(COMPARE)/bad/r12)
 	@sed -f $(COMPARE_BREAK) $(COMPARE)/bad/r12/sre_bank.sv > $(COMPARE)/bad/sre_bank.sv
@@ -386,3 +389,63 @@ release-compare-bad: $(VERIFY_RTL) $(BENCH_FILES) $(COMPARE_PATCH) $(COMPARE_PAI
 	else \
 	  grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; echo "the CTRL run did not end in COMPARE STOPPED"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Counters at the top
+# ------------------------------------------------------------------------------
+# Two benches bring counters near 2^31 and 2^32 by a deposit from the bench,
+# since no run reaches them by events. One runs the register block alone,
+# cycle by cycle with every counter, and the other the top level, through
+# the ports and the register crossing. Each run must exit 0 with BENCH PASS.
+.PHONY: saturate-top saturate-top-bad
+
+SATURATE       := $(VERIFY)/saturate
+SATURATE_BENCH := tests/saturate/saturate_regs_tb.sv tests/saturate/saturate_top_tb.sv
+SATURATE_TOPS  := saturate_regs_tb saturate_top_tb
+SATURATE_BREAK := tests/cases/saturate_no_stop.sed
+
+# $(call saturate_files,RTL_DIR): the file list with the RTL taken from RTL_DIR
+saturate_files = printf '%s\n' $(VERIFY_RTL) tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(SATURATE_BENCH) \
+  | sed 's|^rtl/\([^/]*\.sv\)$$|$(1)/\1|'
+
+saturate-top: $(VERIFY_RTL) $(SATURATE_BENCH)
+	@mkdir -p $(SATURATE)
+	@$(call saturate_files,rtl) > $(SATURATE)/files.f
+	@status=0; \
+	for top in $(SATURATE_TOPS); do \
+	  log=$(SATURATE)/$$top.log; \
+	  start=$$(date +%s%N); \
+	  $(call simulate_plusargs,$(SATURATE)/files.f,$$top,,$$log); \
+	  exit_code=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  grep -E "^(crossing|ports) .* from 7fffffff " $$log; \
+	  if [ $$exit_code -eq 0 ] && grep -qx "BENCH PASS" $$log; then \
+	    echo "$$top: BENCH PASS, $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
+	  else \
+	    echo "$$top: not passed (exit $$exit_code), see $$log"; \
+	    grep -m 5 "FAIL" $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A copy of the RTL whose counters never stop must fail both benches on the
+# crossing check.
+saturate-top-bad: $(VERIFY_RTL) $(SATURATE_BENCH) $(SATURATE_BREAK)
+	@rm -rf $(SATURATE)/bad && mkdir -p $(SATURATE)/bad/rtl
+	@cp rtl/*.sv $(SATURATE)/bad/rtl
+	@sed -i -f $(SATURATE_BREAK) $(SATURATE)/bad/rtl/sre_event_counter.sv
+	@if cmp -s rtl/sre_event_counter.sv $(SATURATE)/bad/rtl/sre_event_counter.sv; then \
+	  echo "$(SATURATE_BREAK) no longer changes the RTL"; exit 1; fi
+	@$(call saturate_files,$(SATURATE)/bad/rtl) > $(SATURATE)/bad/files.f
+	@status=0; \
+	for top in $(SATURATE_TOPS); do \
+	  log=$(SATURATE)/bad/$$top.log; \
+	  if $(call simulate_plusargs,$(SATURATE)/bad/files.f,$$top,,$$log); then \
+	    echo "$$top passed counters without the stop"; status=1; \
+	  elif grep -m 1 "FAIL crossing" $$log; then \
+	    echo "$$top failed counters without the stop on the crossing check, as it must"; \
+	  else \
+	    grep -m 5 "FAIL" $$log; echo "$$top failed, but not on the crossing check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
