@@ -9,29 +9,31 @@ CONFIG  := signoff/$(BLOCK).toml
 # Banks of the delivered build, as the RTL's default.
 NUM_BANKS ?= 5
 
-# Release 2.0 lays out rtl/ from synthesis on. FLOW=change lays out the RTL
-# of release 1.2 and joins the CTRL change to its routed database by the
-# change stage, as release 1.3 was made, in a folder of its own. CHECK_SYNTH
-# is the synthesis of rtl/ that the checks prove the layout against.
-FLOW ?= rtl
-ifeq ($(FLOW),rtl)
+# Release 2.1 is release 2.0's routed database with the SATURATE change
+# made in metal by the metal stage, and release 2.0 is laid out from rtl/
+# taken back by a committed patch. FLOW=rtl lays out rtl/ itself from
+# synthesis on, as the next full build will, in a folder of its own.
+# CHECK_SYNTH is the synthesis of rtl/ that the checks prove the layout
+# against.
+FLOW ?= metal
+ifeq ($(FLOW),metal)
 BUILD       := build/flow/$(BLOCK)
+RELEASED    := $(BUILD)/metal
+CHECK_SYNTH := $(BUILD)/resynth/$(BLOCK).v
+else ifeq ($(FLOW),rtl)
+BUILD       := build/flow/$(BLOCK)_rtl
 RELEASED    := $(BUILD)/final
 CHECK_SYNTH := $(BUILD)/synth/$(BLOCK).v
-else ifeq ($(FLOW),change)
-BUILD       := build/flow/$(BLOCK)_change
-RELEASED    := $(BUILD)/change
-CHECK_SYNTH := $(BUILD)/resynth/$(BLOCK).v
 else
-$(error FLOW is rtl or change, not $(FLOW))
+$(error FLOW is metal or rtl, not $(FLOW))
 endif
 STAMPS := $(BUILD)/stamps
 
 export BLOCK NUM_BANKS BUILD RELEASED
 
-.PHONY: all synth floorplan place cts route eco final change gds views early check-floorplan \
+.PHONY: all synth floorplan place cts route eco final metal gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
-        change-registers change-leaf-bad check-sram-clocks check-sram-clocks-bad check-spares check-spares-bad \
+        check-sram-clocks check-sram-clocks-bad check-spares check-spares-bad metal-compare metal-compare-bad \
         clean-flow FORCE
 
 all: $(RELEASED)/$(BLOCK).def
@@ -46,9 +48,10 @@ include views.mk
 # ------------------------------------------------------------------------------
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.2 is rtl/ with the CTRL change taken back by a committed patch.
-BASE_RTL_DIR := build/rtl_1_2
-BASE_PATCH   := rtl/release_1_2.patch
+# Release 2.0 is rtl/ with the SATURATE change taken back by a committed
+# patch.
+BASE_RTL_DIR := build/rtl_2_0
+BASE_PATCH   := rtl/release_2_0.patch
 BASE_RTL     := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL))
 
 $(BASE_RTL) &: $(RTL) $(BASE_PATCH)
@@ -82,14 +85,14 @@ ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stage
                     constraints/shift.sdc $(HOOKS)
 FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl flow/$(BLOCK)/sram_clocks.tcl $(HOOKS)
 
-# The CTRL change: its logic is synthesized on its own, and the whole RTL
-# once more for the names of its registers and the equivalence checks.
-CHANGE_SOURCES   := rtl/sre_pkg.sv rtl/sre_event_counter.sv flow/$(BLOCK)/change_bank.sv \
-                    flow/$(BLOCK)/change_regs.sv flow/$(BLOCK)/change_logic.sv
-RESYNTH_INPUTS   := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
-CHANGE_LOGIC_INPUTS := $(CHANGE_SOURCES) flow/$(BLOCK)/change_logic.sdc $(TECH) $(SYNTH_SCRIPT)
-CHANGE_INPUTS    := $(BUILD)/final/$(BLOCK).def $(BUILD)/change/change_cells.tcl flow/$(BLOCK)/change.tcl \
-                    flow/stages/change.tcl $(HOOKS)
+# The SATURATE change in metal: the patch is mapped onto the spares of the
+# final database, and the whole RTL is synthesized once more for the
+# equivalence checks.
+RESYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
+METAL_EDITS_INPUTS := $(BUILD)/final/$(BLOCK).def $(BUILD)/final/$(BLOCK).v $(BUILD)/eco/extracted_setup_slack.tsv \
+                      flow/$(BLOCK)/metal.tcl scripts/metal_patch.py
+METAL_INPUTS       := $(BUILD)/final/$(BLOCK).def $(BUILD)/metal/edits.tcl flow/$(BLOCK)/metal.tcl \
+                      flow/stages/metal.tcl scripts/metal_splice.py scripts/compare_metal.py $(HOOKS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -111,8 +114,8 @@ $(STAMPS)/route.sha:     $(ROUTE_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/eco.sha:       $(ECO_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/final.sha:     $(FINAL_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/resynth.sha:   $(RESYNTH_INPUTS) FORCE ; $(call stamp,NUM_BANKS=$(NUM_BANKS))
-$(STAMPS)/change_logic.sha: $(CHANGE_LOGIC_INPUTS) FORCE ; $(call stamp,NUM_BANKS=$(NUM_BANKS))
-$(STAMPS)/change.sha:    $(CHANGE_INPUTS) FORCE ; $(stamp)
+$(STAMPS)/metal_edits.sha: $(METAL_EDITS_INPUTS) FORCE ; $(stamp)
+$(STAMPS)/metal.sha:     $(METAL_INPUTS) FORCE ; $(stamp)
 
 FORCE:
 
@@ -126,15 +129,16 @@ cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
 eco:       $(BUILD)/eco/$(BLOCK).odb
 final:     $(BUILD)/final/$(BLOCK).def
-change:    $(BUILD)/change/$(BLOCK).def
+metal:     $(BUILD)/metal/$(BLOCK).def
 gds:       $(RELEASED)/$(BLOCK).gds
 views:     $(RELEASED)/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
 
-# The change's cells as Tcl lists, registers named as synthesis of the
-# whole RTL names them.
-$(BUILD)/change/change_cells.tcl: $(BUILD)/change_logic/change_logic.v $(BUILD)/resynth/$(BLOCK).v scripts/change_netlist.py
+# The patch's edit list, with its budget and the spares that it takes
+$(BUILD)/metal/edits.tcl: $(STAMPS)/metal_edits.sha
 	@mkdir -p $(dir $@)
-	python3 scripts/change_netlist.py --netlist $< --registers $(BUILD)/resynth/registers.tsv --out $@
+	python3 scripts/metal_patch.py --netlist $(BUILD)/final/$(BLOCK).v --def $(BUILD)/final/$(BLOCK).def \
+	  --block flow/$(BLOCK)/metal.tcl --slack $(BUILD)/eco/extracted_setup_slack.tsv \
+	  --edits $@ --report $(BUILD)/metal/patch.txt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -274,47 +278,54 @@ $(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_pat
 $(PATH_SLACK): $(STAMPS)/retime.sha
 	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)
 
-# The change's routed database is measured the same way. Every net keeps
-# the route stage's estimate but those that the change routed again, which
-# take the change stage's.
-CHANGE_PATH_SLACK := $(BUILD)/change/path_slack.tsv
-CHANGE_ESTIMATE   := $(BUILD)/change/estimate
+# The metal stage's database is measured the same way. Every net keeps the
+# route stage's estimate but those that the metal stage routed again, which
+# take that stage's global routes.
+METAL_PATH_SLACK := $(BUILD)/metal/path_slack.tsv
+METAL_ESTIMATE   := $(BUILD)/metal/estimate
 
-$(CHANGE_ESTIMATE)/touched_clock.spef: $(BUILD)/change/$(BLOCK).def scripts/spef_subset.py
+$(METAL_ESTIMATE)/touched_clock.spef: $(BUILD)/metal/$(BLOCK).def scripts/spef_subset.py
 	@mkdir -p $(dir $@)
 	@for corner in ss ff; do \
-	  python3 scripts/spef_subset.py --spef $(BUILD)/change/grt_$$corner.spef --nets $(BUILD)/change/routed_nets.txt \
-	    --out $(CHANGE_ESTIMATE)/touched_grt_$$corner.spef || exit 1; \
+	  python3 scripts/spef_subset.py --spef $(BUILD)/metal/grt_$$corner.spef --nets $(BUILD)/metal/routed_nets.txt \
+	    --out $(METAL_ESTIMATE)/touched_grt_$$corner.spef || exit 1; \
 	done
-	python3 scripts/spef_subset.py --spef $(BUILD)/change/clock.spef --nets $(BUILD)/change/routed_clock_nets.txt --out $@
+	python3 scripts/spef_subset.py --spef $(BUILD)/metal/clock.spef --nets $(BUILD)/metal/routed_clock_nets.txt --out $@
 
-$(STAMPS)/retime_change.sha: $(BUILD)/change/$(BLOCK).def $(CHANGE_ESTIMATE)/touched_clock.spef $(BUILD)/route/grt_ss.spef \
+$(STAMPS)/retime_metal.sha: $(BUILD)/metal/$(BLOCK).def $(METAL_ESTIMATE)/touched_clock.spef $(BUILD)/route/grt_ss.spef \
                       $(BUILD)/route/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
 
-$(CHANGE_PATH_SLACK): $(STAMPS)/retime_change.sha
-	$(call run_logged,retime,RETIME_STAGE=change RETIME_CHANGE=$(CHANGE_ESTIMATE) RETIME_TABLES=$(CHANGE_ESTIMATE) \
-	  RETIME_IN=$(BUILD)/change/extracted_setup_paths.tsv RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
+$(METAL_PATH_SLACK): $(STAMPS)/retime_metal.sha
+	$(call run_logged,retime,RETIME_STAGE=metal RETIME_CHANGE=$(METAL_ESTIMATE) RETIME_TABLES=$(METAL_ESTIMATE) \
+	  RETIME_IN=$(BUILD)/metal/extracted_setup_paths.tsv RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
 
-ifeq ($(FLOW),change)
-OWN_CORRELATIONS := $(CHANGE_PATH_SLACK)
+ifeq ($(FLOW),metal)
+OWN_CORRELATIONS := $(METAL_PATH_SLACK)
 endif
 
-# Clock leaf, clock arrival and slack of each register of the change, and
-# the clock arrival at the other registers of those leaves before and after
-change-registers: $(BUILD)/change/$(BLOCK).def flow/analysis/change_registers.tcl
-	$(PNR) flow/analysis/change_registers.tcl > $(BUILD)/change/registers.log 2>&1 || { tail -20 $(BUILD)/change/registers.log; exit 1; }
-	LEAVES_STAGE=final $(PNR) flow/analysis/change_registers.tcl >> $(BUILD)/change/registers.log 2>&1 || { tail -20 $(BUILD)/change/registers.log; exit 1; }
-	@grep "^Change registers" $(BUILD)/change/registers.log
-	@paste $(BUILD)/change/leaves_final.tsv $(BUILD)/change/leaves_change.tsv | cut -f1,3,5,8,11 | column -t
+# The metal stage's layout against the base: no cell added, moved or
+# resized but the renamed spares, fill unchanged, and only the touched nets
+# routed again. The comparison must fail on copies of the changed layout
+# with one wire of an untouched net moved by a track, and with one fill cell
+# moved by a site.
+COMPARE_METAL = python3 scripts/compare_metal.py --base $(BUILD)/final/$(BLOCK).def \
+  --touched $(BUILD)/metal/touched_nets.txt --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --changed
 
-# The change stage must stop when no clock leaf has room for a register.
-change-leaf-bad: $(BUILD)/change/$(BLOCK).def
-	@mkdir -p $(BUILD)/change_bad
-	@if CHANGE_LEAF_LOAD=0.4 $(PNR) flow/stages/change.tcl > $(BUILD)/change_bad/change.log 2>&1; then \
-	  echo "the change stage passed a clock load bound that no leaf meets"; exit 1; \
-	elif grep -q "no clock leaf within .* has room" $(BUILD)/change_bad/change.log; then \
-	  echo "the change stage stopped on the clock load bound, as it must"; \
-	else tail -20 $(BUILD)/change_bad/change.log; exit 1; fi
+metal-compare: $(BUILD)/metal/$(BLOCK).def
+	$(COMPARE_METAL) $<
+
+metal-compare-bad: $(BUILD)/metal/$(BLOCK).def
+	@mkdir -p $(BUILD)/metal_bad
+	@awk 'NR == FNR { touched[$$1]; next } /^NETS / { nets = 1 } nets && /^    - / { held = !($$2 in touched) } \
+	  held && !moved && /^      NEW M3 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { sub(/\( [0-9]+ /, "( " ($$4 + 36) " "); moved = 1 } \
+	  { print }' $(BUILD)/metal/touched_nets.txt $< > $(BUILD)/metal_bad/wire.def
+	@awk '!moved && /^    - FILLER/ { sub(/PLACED \( [0-9]+/, "PLACED ( " ($$10 + 54)); moved = 1 } { print }' \
+	  $< > $(BUILD)/metal_bad/fill.def
+	@for break in wire fill; do \
+	  if $(COMPARE_METAL) $(BUILD)/metal_bad/$$break.def > $(BUILD)/metal_bad/$$break.log; then \
+	    echo "compare_metal passed the $$break break"; exit 1; \
+	  else grep FAIL $(BUILD)/metal_bad/$$break.log | head -3; echo "compare_metal failed the $$break break, as it must"; fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # SRAM clock lead
@@ -340,36 +351,45 @@ check-sram-clocks-bad: $(BUILD)/cts/$(BLOCK).odb
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
-# The spares of the final layout against the floorplan's plan. The check
-# must fail on a layout with one spare removed, one spare input left
-# floating and one spare output joined to a functional net.
+# The spares of the final layout against the floorplan's plan, those that
+# the metal stage took into use counted apart. The check must fail on a
+# layout with one spare removed, one spare input left floating and one
+# spare output joined to a functional net, and on the metal stage's layout
+# read without its edit list, where the spares in use are missing.
 CHECK_SPARES = python3 scripts/check_spares.py $(addprefix --lef ,$(PICTURE_LEFS))
 SPARE_BREAKS := missing floating loaded
 SPARES_DEF   ?= $(RELEASED)/$(BLOCK).def
+SPARES_TAKEN := $(if $(filter $(BUILD)/metal/%,$(SPARES_DEF)),--taken $(BUILD)/metal/edits.tcl)
 
 check-spares: $(SPARES_DEF)
-	$(CHECK_SPARES) --def $<
+	$(CHECK_SPARES) --def $< $(SPARES_TAKEN)
 
 check-spares-bad: $(SPARES_DEF)
 	@mkdir -p $(OWN)/spares-bad
 	@for kind in $(SPARE_BREAKS); do \
 	  python3 tests/cases/break_spares.py $< $(OWN)/spares-bad/$$kind.def --break $$kind || exit 1; \
-	  if $(CHECK_SPARES) --def $(OWN)/spares-bad/$$kind.def > $(OWN)/spares-bad/$$kind.log; then \
+	  if $(CHECK_SPARES) --def $(OWN)/spares-bad/$$kind.def $(SPARES_TAKEN) > $(OWN)/spares-bad/$$kind.log; then \
 	    echo "check_spares passed the $$kind break"; exit 1; \
 	  else grep FAIL $(OWN)/spares-bad/$$kind.log | head -3; echo "check_spares failed the $$kind break, as it must"; fi; \
 	done
+	@if [ -n "$(SPARES_TAKEN)" ]; then \
+	  if $(CHECK_SPARES) --def $< > $(OWN)/spares-bad/undeclared.log; then \
+	    echo "check_spares passed spares in use without the edit list"; exit 1; \
+	  else grep FAIL $(OWN)/spares-bad/undeclared.log | head -3; \
+	    echo "check_spares failed spares in use without the edit list, as it must"; fi; \
+	fi
 
 own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
 	echo "=== correlation, $(BUILD)/eco"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
 	if [ -n "$(OWN_CORRELATIONS)" ]; then \
-	  echo "=== correlation, $(BUILD)/change"; $(call CORRELATE,$(CHANGE_ESTIMATE),$(BUILD)/change,$(CHANGE_PATH_SLACK)) || status=1; \
+	  echo "=== correlation, $(BUILD)/metal"; $(call CORRELATE,$(METAL_ESTIMATE),$(BUILD)/metal,$(METAL_PATH_SLACK)) || status=1; \
 	fi; \
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
 	echo "=== SRAM clocks"; $(CHECK_SRAM_CLOCKS) $(BUILD)/cts/sram_clocks.tsv $(BUILD)/final/sram_clocks.tsv || status=1; \
-	if [ "$(FLOW)" = rtl ]; then echo "=== spare cells"; $(CHECK_SPARES) --def $(RELEASED)/$(BLOCK).def || status=1; fi; \
+	echo "=== spare cells"; $(MAKE) --no-print-directory check-spares || status=1; \
 	exit $$status
 
 # Each own check must fail once on a broken copy of its input: a stage

@@ -3,10 +3,12 @@
 # check_spares.py : spare cells of a layout against the plan
 # ==============================================================================
 """Counts the spare clusters of a DEF by cell type and floorplan area, holds
-them to the plan and checks that every spare input is tied and no spare
-output drives a functional load.
+them to the plan and checks that every free spare input is tied and no free
+spare output drives a functional load. Spares taken into use by a metal
+change are renamed; the change's edit list names them, and they are counted
+apart from the free ones.
 
-    check_spares.py --def LAYOUT.def --lef CELLS.lef [--lef ...] [--rst TABLE.rst]
+    check_spares.py --def LAYOUT.def --lef CELLS.lef [--lef ...] [--taken EDITS.tcl] [--rst TABLE.rst]
 """
 
 import argparse
@@ -162,12 +164,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
+    parser.add_argument("--taken", help="edit list of a metal change, whose renames name the spares taken")
     parser.add_argument("--rst", help="writes the table of spares by area as reStructuredText")
     args = parser.parse_args()
 
     sizes, pins = read_lef(args.lef)
     dbu, cells, nets = read_def(args.def_file)
     failures = []
+    taken = {}
+    if args.taken:
+        with open(args.taken) as text:
+            taken = {new: old for old, new in re.findall(r"^\s*\{\{(spare_\S+)\}\s+\{(\S+)\}\}\s*$", text.read(), re.M)}
+        if not taken:
+            print(f"FAIL {args.taken}: no spare renamed")
+            return 1
 
     def fail(message):
         failures.append(message)
@@ -186,10 +196,18 @@ def main():
     def drivers(net):
         return [(i, p) for i, p in nets.get(net, []) if i != "PIN" and direction(i, p) == "OUTPUT"]
 
-    # Clusters
+    # Clusters, each spare under its name in the plan
     spares = {name: cell for name, cell in cells.items() if name.startswith(PREFIX)}
     if not spares:
         fail("no spare cells in the DEF")
+    for new, old in taken.items():
+        if new not in cells:
+            fail(f"{new}: taken spare {old} is not in the DEF")
+        elif old in cells:
+            fail(f"{old}: taken as {new}, but its old name is still in the DEF")
+        else:
+            spares[old] = cells[new]
+    in_use = {old: new for new, old in taken.items()}
     clusters = defaultdict(dict)
     for name, (master, at) in spares.items():
         match = NAME.match(name)
@@ -237,11 +255,26 @@ def main():
         for instance, pin in nets[tie_net]:
             if instance == tie:
                 continue
-            if instance not in members:
-                fail(f"{tie_net}: tie net reaches {instance}/{pin}, outside the cluster")
+            if instance not in members or instance in in_use:
+                fail(f"{tie_net}: tie net reaches {instance}/{pin}, outside the cluster's free spares")
 
         for name, (master, _) in members.items():
             if master == TIE:
+                continue
+            if name in in_use:
+                # A spare in use keeps its clock and scan pins, and its other
+                # inputs are driven
+                user = in_use[name]
+                by_area[area]["taken"] += 1
+                for pin, way in pins[master].items():
+                    net = net_of.get((user, pin))
+                    if way == "INPUT" and (net is None or not (drivers(net) or
+                                                               any(i == "PIN" for i, _ in nets.get(net, [])))):
+                        fail(f"{user}/{pin}: input of a spare in use is not driven")
+                    if master == FLOP and pin == "CLK" and not on_clock_tree(net, nets, cells, net_of, drivers):
+                        fail(f"{user}/CLK: net {net} is not a leaf of the clk_core tree")
+                    if master == FLOP and pin == "SE" and upstream(net, nets, cells, net_of, drivers) != "scan_en":
+                        fail(f"{user}/SE: net {net} does not come from scan_en")
                 continue
             for pin, way in pins[master].items():
                 net = net_of.get((name, pin))
@@ -296,10 +329,12 @@ def main():
     masters = list(MIX)
     short = [re.sub(r"_ASAP7_75t_(\w+)$", r"", master) for master in masters]
     areas = [area for area in area_order if by_area[area]["clusters"]]
-    header = ["Area", "Clusters"] + short
-    rows = [[area, str(by_area[area]["clusters"])] + [str(by_area[area][master]) for master in masters] for area in areas]
+    header = ["Area", "Clusters"] + short + ["Taken"]
+    rows = [[area, str(by_area[area]["clusters"])] + [str(by_area[area][master]) for master in masters] +
+            [str(by_area[area]["taken"])] for area in areas]
     rows.append(["total", str(sum(by_area[a]["clusters"] for a in areas))] +
-                [str(sum(by_area[a][master] for a in areas)) for master in masters])
+                [str(sum(by_area[a][master] for a in areas)) for master in masters] +
+                [str(sum(by_area[a]["taken"] for a in areas))])
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     for row in [header] + rows:
         print("  ".join(cell.rjust(width) if i else cell.ljust(width) for i, (cell, width) in enumerate(zip(row, widths))))
@@ -315,10 +350,14 @@ def main():
 
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in spares.values() if master in sizes)
     print(f"{len(clusters)} clusters, {len(spares)} spare cells, {area:.1f} um2")
+    if taken:
+        kinds = Counter(re.sub(r"_ASAP7_75t_\w+$", "", spares[old][0]) for old in in_use)
+        print(f"{len(in_use)} in use ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
+              f"{len(spares) - len(in_use) - len(clusters)} free gates and flops")
     if failures:
         print(f"{len(failures)} spare checks failed")
         return 1
-    print("spare cells match the plan, every input tied")
+    print("spare cells match the plan, every free input tied" if taken else "spare cells match the plan, every input tied")
     return 0
 
 
