@@ -1,11 +1,12 @@
 // ============================================================================
-// casement_sre_pair.sv : releases 1.3 and 1.2 compared at their ports
+// casement_sre_pair.sv : releases 2.1 and 1.2 compared at their ports
 // ============================================================================
 
-// This module takes the place of the top level in the testbench. Release 1.3
+// This module takes the place of the top level in the testbench. Release 2.1
 // (casement_sre_next) drives the testbench, and release 1.2
 // (r12_casement_sre) sees the same inputs. Every output must match until
-// CTRL is written with bit 0 or 1 set.
+// CTRL is written with any of bits 2:0 set. Reads of ID are the exception,
+// since each release returns its own value.
 module casement_sre #(
   parameter int NUM_BANKS = 5
 ) (
@@ -41,7 +42,7 @@ module casement_sre #(
 );
 
   // ---------------------------------------------------------------------------
-  // Release 1.3
+  // Release 2.1
   // ---------------------------------------------------------------------------
   casement_sre_next #(
     .NUM_BANKS (NUM_BANKS)
@@ -98,10 +99,14 @@ module casement_sre #(
   // ---------------------------------------------------------------------------
   // Comparison window
   // ---------------------------------------------------------------------------
-  // A request to write CTRL with bit 0 or 1 set (or unknown) ends the
-  // comparison for the rest of the run, whether or not the write completes,
-  // because release 1.3 may then suppress SACKs that release 1.2 sends.
+  // A request to write CTRL with any of bits 2:0 set (or unknown) ends the
+  // comparison for the rest of the run, whether or not the write completes.
+  // Release 2.1 then reads CTRL back as written, and it may suppress SACKs
+  // that release 1.2 sends or stop counters that release 1.2 lets wrap.
+  localparam logic [13:0] ID_INDEX   = 14'h0000;
   localparam logic [13:0] CTRL_INDEX = 14'h0002;
+  localparam logic [31:0] NEXT_ID    = 32'h5352_4502;
+  localparam logic [31:0] OLD_ID     = 32'h5352_4501;
 
   bit     comparing = 1'b1;
   bit     differed  = 1'b0;
@@ -113,7 +118,7 @@ module casement_sre #(
 
   always @(cfg_cb) begin
     if (comparing && cfg_cb.cfg_req !== 1'b0 && cfg_cb.cfg_we !== 1'b0 &&
-        cfg_cb.cfg_addr[15:2] === CTRL_INDEX && cfg_cb.cfg_wdata[1:0] !== 2'b00) begin
+        cfg_cb.cfg_addr[15:2] === CTRL_INDEX && cfg_cb.cfg_wdata[2:0] !== 3'b000) begin
       comparing = 1'b0;
       $display("COMPARE STOPPED at register port cycle %0d (%0.3f ns): CTRL written with %h",
                cfg_cycles, $realtime, cfg_cb.cfg_wdata);
@@ -127,9 +132,19 @@ module casement_sre #(
                        input logic [319:0] next_value, input logic [319:0] old_value);
     if (next_value !== old_value) begin
       differed = 1'b1;
-      $display("COMPARE FAIL %s differs at %s cycle %0d (%0.3f ns): release 1.3 %0h, release 1.2 %0h",
+      $display("COMPARE FAIL %s differs at %s cycle %0d (%0.3f ns): release 2.1 %0h, release 1.2 %0h",
                port, clock, cycle, $realtime, next_value, old_value);
-      $fatal(1, "releases 1.3 and 1.2 differ at their ports");
+      $fatal(1, "releases 2.1 and 1.2 differ at their ports");
+    end
+  endtask
+
+  task automatic check_id(input longint cycle, input logic [31:0] next_value,
+                          input logic [31:0] old_value);
+    if (next_value !== NEXT_ID || old_value !== OLD_ID) begin
+      differed = 1'b1;
+      $display("COMPARE FAIL ID read at register port cycle %0d (%0.3f ns): release 2.1 %0h, release 1.2 %0h, expected %0h and %0h",
+               cycle, $realtime, next_value, old_value, NEXT_ID, OLD_ID);
+      $fatal(1, "an ID read differs from the releases' own values");
     end
   endtask
 
@@ -162,7 +177,10 @@ module casement_sre #(
     if (comparing) begin
       check("cfg_ack", "register port", cfg_cycles, cfg_cb.cfg_ack, cfg_cb.old_cfg_ack);
       if (cfg_cb.cfg_ack === 1'b1) begin
-        check("cfg_rdata", "register port", cfg_cycles, cfg_cb.cfg_rdata, cfg_cb.old_cfg_rdata);
+        if (cfg_cb.cfg_we === 1'b0 && cfg_cb.cfg_addr[15:2] === ID_INDEX)
+          check_id(cfg_cycles, cfg_cb.cfg_rdata, cfg_cb.old_cfg_rdata);
+        else
+          check("cfg_rdata", "register port", cfg_cycles, cfg_cb.cfg_rdata, cfg_cb.old_cfg_rdata);
         if (prev_cfg_ack !== 1'b1)
           reads++;
       end

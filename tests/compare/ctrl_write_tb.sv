@@ -104,7 +104,7 @@ module ctrl_write_tb;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-  // The last read returns CTRL as set in release 1.3 and 0 in release 1.2,
+  // The last read returns CTRL as set in release 2.1 and 0 in release 1.2,
   // which the comparison reports unless the write before it has ended it.
   initial begin
     logic [31:0] ignored;
@@ -116,7 +116,7 @@ module ctrl_write_tb;
 
     expect_read(16'h0008, 32'd0);
     expect_read(16'h0048, 32'd0);
-    access(1'b1, 16'h0008, 32'hFFFF_FFFC, ignored);
+    access(1'b1, 16'h0008, 32'hFFFF_FFF8, ignored);
     expect_read(16'h0008, 32'd0);
     access(1'b1, 16'h0008, 32'h0000_0001, ignored);
     expect_read(16'h0008, 32'd1);

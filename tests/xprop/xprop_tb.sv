@@ -12,7 +12,7 @@ module xprop_tb;
   localparam int  SWEEP_CYCLES = 72;
   localparam int  RUN_CYCLES   = 200;
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4502;
 
   // --------------------------------------------------------------------------
   // Clocks and ports
