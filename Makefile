@@ -435,7 +435,7 @@ own-checks-bad: $(PATH_SLACK)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
-VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks release-compare
+VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks release-compare saturate-top metal-compare
 
 # The own checks only read the built layout, so they run beside the sign-off
 # command, each into its log under $(OWN).

@@ -291,10 +291,10 @@ ci-xprop: ci-flow
 # ------------------------------------------------------------------------------
 # Release comparison
 # ------------------------------------------------------------------------------
-# Release 1.2 is rebuilt from a copy of the RTL and its reverse patch, with
-# every module and the package renamed r12_NAME. The bench runs on the pair
-# module, which takes the place of the top level and holds release 1.3
-# (renamed casement_sre_next) beside release 1.2. The comparison covers the
+# Release 1.2 is rebuilt from a copy of the RTL and the reverse patches of
+# releases 2.0 and 1.2, with every module and the package renamed
+# r12_NAME. The bench runs on the pair module, which takes the place of the
+# top level and holds rtl/ (renamed casement_sre_next) beside release 1.2. The comparison covers the
 # bench's runs with random traffic and the workload and stress runs, with
 # CTRL at its reset value. Every run must exit 0 with BENCH PASS and end in
 # COMPARE PASS.
@@ -318,7 +318,7 @@ release_1_2 = rm -rf $(1) && mkdir -p $(1) && cp rtl/*.sv $(1) && \
   names=$$(sed -n 's/^\(module\|package\) \+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' $(1)/*.sv | paste -sd'|') && \
   sed -E -i "s/\b($$names)\b/r12_&/g" $(1)/*.sv
 
-# $(call compare_files,DIR,BENCH): the file list of release 1.3, release 1.2
+# $(call compare_files,DIR,BENCH): the file list of rtl/, release 1.2
 # from DIR, the pair and the bench. A file that the patch removes is left out.
 compare_files = { printf '%s\n' $(VERIFY_RTL) | sed 's|^rtl/$(BLOCK).sv$$|$(COMPARE)/next/$(BLOCK).sv|'; \
   for file in $(notdir $(VERIFY_RTL)); do if [ -f $(1)/$$file ]; then echo $(1)/$$file; fi; done; \

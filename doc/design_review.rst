@@ -217,3 +217,80 @@ three likeliest wrong versions of the change instead, and the bench fails
 on each: ``x1_count_sent_sacks`` (the count takes every SACK),
 ``x2_stale_ctrl_copy`` (a bank's copy of ``CTRL`` loads only with traffic)
 and ``x3_swapped_ctrl_bits``.
+
+8 Review of the SATURATE change
+===============================
+
+Bit 2 of ``CTRL``, the stop of each counter and the new ``ID`` (interface
+specification, section 4.5, and design specification, section 4.9) were
+reviewed apart from their making, with the requirements, the
+specifications and the change. The review began with the counters at the
+top. Each counter of the register block was loaded near 2^31 and 2^32 from
+a unit bench and given the most events that it takes in one cycle, with
+clearing writes and ``SATURATE`` writes stepped through the crossing
+cycle. The crossing of the ``CTRL`` write was run at five ratios and phases
+of the two clocks, 819 acknowledges in all, and a core reset was swept
+over 24 cycles of a ``CTRL`` write. Small induction proofs of the counter
+at N = 1, 4, 5 and 10 held the bound, the hold at the top and the equality
+with release 2.0's counter while no stop occurs, and failed on a counter
+without the stop and on one stopped before its increment register. The
+scan chains of release 2.0 were traced, and the fan-out of each increment
+register was read from its netlist. Nothing broke in the RTL. The findings
+are listed below, each with what covers it.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+V1    high      The bench still expected release 2.0: its      The bench reads ``CTRL`` back as 7, 6 and 4,   bench, ``+test=basic`` and ``+test=suppress``;
+                basic run read ``CTRL`` back as 7, 6 and 4     reads ``ID`` as 32'h5352_4502, and writes      faults ``x4_saturate_not_stored``,
+                where it expected 3, 2 and 0, and no run       ``SATURATE`` both ways under traffic in the    ``x5_stop_without_top`` and
+                wrote ``SATURATE``.                            random ``CTRL`` writes.                        ``x6_release_2_0_id``
+V2    medium    ``rtl/`` holds release 2.1, and nothing        ``make`` lays out release 2.0 from ``rtl/``    ``[frozen]`` of the sign-off configuration;
+                rebuilt release 2.0's database or made the     and ``rtl/release_2_0.patch``, and the metal   ``make metal-compare`` and
+                change on it.                                  stage makes the change on its final database.  ``metal-compare-bad``
+V3    medium    Every increment gains one or two small spare   Measured on the layout: the stop of each       extracted setup at SS of the metal layout,
+                gates on paths with 59 to 84 ps to spare, and  slow counter takes bit 31 and ``SATURATE``     ``metal/patch_setup_paths.rpt``
+                ``SATURATE`` reaches every counter.            in one gate, and ``SATURATE`` is held in its
+                                                               register and eight copies beside its loads.
+V4    low       Three increments share a buffer between the    Only the adder's gates move to the stopped     ``make scan-flush`` and ``scan-flush-bad`` on
+                adder and the next flop's scan input. A gate   increment; the buffer keeps its scan link.     the metal layout
+                at the buffer would put the stop into the
+                chain.
+V5    low       ``DROP_WINDOW`` at 32'hFFFF_FFFB taking 10     The interface specification, section 4.5, and  ``make saturate-top``, case of ``SATURATE``
+                events a cycle wraps to 5 on the edge that     the integration notes say that software sets   set near 2^32 with events in flight
+                sets ``SATURATE``, and then counts on.         ``SATURATE`` after a core reset or with the
+                                                               clearing of the counters.
+V6    low       The integration notes gave 2^31 - 1 + N as     Sentences corrected in the integration notes,  none
+                the largest value of a stopped counter, and    the interface specification, section 4.4, and
+                the design specification counted too few       the design specification, section 4.9.
+                gates for the metal patch.
+V7    low       A core reset two cycles after the request of   The interface specification, section 4.5,      bench, ``+test=suppress`` (``CTRL`` at 7 and a
+                a ``CTRL`` write reaches the core              refers a write in flight at a core reset to    core reset, then ``CTRL`` and every counter
+                acknowledges the write but leaves ``CTRL`` at  section 7.1, which holds for every register.   read 0)
+                0; earlier it is carried out after the sweep.
+V8    none      A counter at 2^31 - 1 taking N events in one   none                                           ``make counter-stop-proof``;
+                cycle stops at 2^31 - 1 + N and holds.                                                        ``make saturate-top``
+V9    none      Events in flight when bit 31 rises, and a      none                                           ``make counter-stop-proof``;
+                clearing write against a stopping counter.                                                    ``make saturate-top``
+V10   none      ``SATURATE`` toggled while a counter is        none                                           ``make saturate-top``
+                stopped, and set above 2^31.
+V11   none      The ``CTRL`` write through the crossing: in    none                                           bench, ``+test=suppress``; ``make
+                every acknowledge ``SATURATE`` already held                                                   saturate-top``, top-level bench
+                the new value.
+V12   none      With ``SATURATE`` at 0 the counter is          none                                           ``make release-2-0-proof``; release
+                release 2.0's; ``ID``, ``PARAMS`` and                                                         comparison
+                ``CTRL`` read back as specified.
+V13   none      The patch's size: about 40 to 65 gates, 64     none                                           the metal stage's budget in
+                spare gates that serve as a NOR2 within 12 um                                                 ``metal/patch.txt``; the equivalence checks
+                of the top bits.                                                                              of the metal layout
+====  ========  =============================================  =============================================  ==============================================
+
+As no finding lies in the RTL, the sign-off's fault check plants the
+likeliest wrong versions of the change, and the bench fails on each:
+``x4_saturate_not_stored`` (a ``CTRL`` write keeps bits 1 and 0 only),
+``x5_stop_without_top`` (a counter stops as soon as ``SATURATE`` is set)
+and ``x6_release_2_0_id``. A counter whose stop is wrong only at the top,
+such as one that stops at 2^31 - 1 or one whose clear loses to the stop,
+passes the sign-off bench, which never reaches 2^31. The near-the-top
+bench failed on both in trial runs, and ``make saturate-top-bad`` shows it
+failing on a counter without the stop.

@@ -30,16 +30,15 @@ a stage fails.
 2.1 Layout stages
 -----------------
 
-``make`` runs the stages below in order, from synthesis to the final
-stage, and ``make STAGE`` stops after the stage named. It lays out
-``rtl/`` itself (``FLOW=rtl``, the default), as release 2.0 and CI do.
-``make FLOW=change`` keeps the recipe of release 1.3 in
-``build/flow/casement_sre_change``: it lays out the RTL of release 1.2,
-which is ``rtl/`` with the CTRL change taken back by
-``rtl/release_1_2.patch``, and the change stage then joins the change to
-that final database. Built by the current flow, it is not release 1.3
-itself, whose commit the README names. The work of each stage is given in
-the following table.
+``make`` runs the stages below in order, from synthesis to the metal
+stage, and ``make STAGE`` stops after the stage named. By default
+(``FLOW=metal``) it lays out release 2.0, which is ``rtl/`` with the
+SATURATE change taken back by ``rtl/release_2_0.patch``, from synthesis to
+the final stage, and the metal stage then makes the change on that final
+database in metal only (section 2.4). This is release 2.1. ``make
+FLOW=rtl`` lays out ``rtl/`` itself from synthesis on, in
+``build/flow/casement_sre_rtl``, as the next full build and CI do. The work
+of each stage is given in the following table.
 
 ==========  ==========================================================================================
 Target      Work
@@ -59,9 +58,10 @@ route       clock extraction on a trial detailed route that is taken back, globa
 eco         for the functional mode and then the shift mode, extraction and timing at SS and FF, and
             where a check misses, repair with no margin and the touched nets routed again
 final       fill, final database and netlist, extraction and timing
-resynth     synthesis of ``rtl/`` as the synth stage does it, for the register names of the change and
-            for the checks against the RTL (``FLOW=change`` only)
-change      the CTRL change's logic, synthesized alone, joined to the final database (section 2.4)
+resynth     synthesis of ``rtl/`` as the synth stage does it, for the checks against the RTL
+            (``FLOW=metal`` only)
+metal       the SATURATE change mapped onto spare cells of the final database and routed in metal only,
+            then extraction and timing (section 2.4)
 ==========  ==========================================================================================
 
 The nets under case analysis (``scan_en``, ``scan_mode``) are repaired once
@@ -87,10 +87,10 @@ eco                          MODE.spef, MODE_eco.spef, hold_paths_MODE.rpt, extr
                              extracted_setup_slack.tsv, extracted_setup_paths.tsv, path_slack.tsv, drc.rpt
 extract_MODE, eco_MODE       timing.tsv
 final                        casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt, hold_paths.rpt
-change_logic                 change_logic.v, the change's logic synthesized alone
-change                       change_cells.tcl, casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt,
-                             hold_paths.rpt, routed_nets.txt, drc.rpt, the estimate and extraction tables and
-                             SPEF files of the correlation, path_slack.tsv, registers.tsv
+metal                        edits.tcl, patch.txt, touched_nets.txt, metal.rpt, casement_sre.v, casement_sre.spef,
+                             timing.tsv, setup_paths.rpt, hold_paths.rpt, patch_setup_paths.rpt,
+                             patch_hold_paths.rpt, drc.rpt, the estimate and extraction tables and SPEF files of
+                             the correlation, path_slack.tsv
 ===========================  =================================================================================
 
 A ``timing.tsv`` holds the worst setup slack, total negative slack and worst
@@ -110,7 +110,7 @@ table.
 ===============  ===========================================================================================
 Target           Result
 ===============  ===========================================================================================
-gds              ``final/casement_sre.gds`` (``change/`` with ``FLOW=change``), streamed by KLayout from the
+gds              ``metal/casement_sre.gds`` (``final/`` with ``FLOW=rtl``), streamed by KLayout from the
                  released DEF with the kit's cell layouts, in which the two fake memories stay empty cells
 views            the GDS, the LEF abstract, timing models at SS, TT and FF (one session for each corner,
                  from constraints without the driving cell) and the hand-off SDC of each mode, in ``views/``
@@ -128,20 +128,22 @@ pictures         the placed and final layouts and the routed wires, drawn from t
 ci-flow          the flow through detailed routing, the gate of the routed layout against the pending list,
                  the early sign-off run and the floorplan check with its bad case
 early            the sign-off command on the placed DEF, whose best verdict is PARTIAL
-change-          the clock leaf, clock arrival at SS and worst slack into and out of each register of the
-registers        change, in ``change/registers.tsv``, and the arrival at the other registers of those leaves
-                 in both databases, in ``change/leaves_*.tsv``
-release-compare  release 1.2 and release 1.3 side by side in the bench's random, resets, workload and stress
+metal-compare    the metal stage's DEF against the final DEF: no cell added, moved or resized but the
+                 renamed spares, fill unchanged, only the touched nets rerouted, and the shapes that each
+                 layer gained and lost; ``metal-compare-bad`` must fail a moved wire and a moved fill cell
+saturate-top     the two near-the-top benches of the counters that stop, on ``rtl/``;
+                 ``saturate-top-bad`` must fail both on counters without the stop
+release-compare  release 1.2 and ``rtl/`` side by side in the bench's random, resets, workload and stress
                  runs with CTRL at 0, failing at the first output that differs
                  (``release-compare-bad`` must fail a broken release 1.2 and a run that writes CTRL)
 check-floorplan  the floorplan and scan targets on the placed DEF, which ``check-floorplan-bad`` must fail
 check-sram-      each SRAM's clock lead over its partner registers at SS after the tree and on the extracted
 clocks           final layout, against the window of the floorplan and clocking specification, section 7.2;
                  part of own-checks, and ``check-sram-clocks-bad`` must fail it with one SRAM on the root
-change-leaf-bad  the change stage run with a clock load bound that no leaf meets, which must stop it
-check-spares     the spare cells of the final DEF against the plan of the floorplan specification, section
-                 10; ``check-spares-bad`` must fail a layout with a spare removed, an input floating and an
-                 output loaded
+check-spares     the spare cells of the released DEF against the plan of the floorplan specification,
+                 section 10, the spares that the metal stage took counted apart; ``check-spares-bad`` must
+                 fail a layout with a spare removed, an input floating and an output loaded, and the metal
+                 layout read without its edit list
 ===============  ===========================================================================================
 
 2.3 Reruns
@@ -176,74 +178,74 @@ eco         route/casement_sre.odb, the block's eco.tcl, flow/stages/eco.tcl, co
             the common set
 final       eco/casement_sre.odb, flow/stages/final.tcl, the common set
 resynth     the RTL files listed in design.json, as synth hashes them
-change      final/casement_sre.def (the database beside it), change/change_cells.tcl, the block's
-            change.tcl, flow/stages/change.tcl, the common set
+metal       final/casement_sre.def (the database beside it), metal/edits.tcl (from the final DEF and
+            netlist, eco/extracted_setup_slack.tsv, the block's metal.tcl and scripts/metal_patch.py),
+            the block's metal.tcl, flow/stages/metal.tcl, scripts/metal_splice.py,
+            scripts/compare_metal.py, the common set
 ==========  ==========================================================================================
 
 Note that ``constraints/func.sdc`` is hashed by synthesis and the floorplan
 only. The later stages read it too, but see a change to it only through a
 changed database.
 
-2.4 Functional change
+2.4 Metal-only change
 ---------------------
 
-The change stage adds the CTRL change of release 1.3 to the routed
-database of release 1.2 without moving any of its cells. The change's
-logic (``flow/casement_sre/change_logic.sv`` with its bank and register
-parts) holds exactly what the change adds: the bank registers of the
-``CTRL`` bits, the suppressed push and the count pulse of each bank, and
-``CTRL``, the counter and the read data of the register block. It is
-synthesized on its own and joined to existing nets, and its registers take
-the names that synthesis of ``rtl/`` gives them, looked up in that
-synthesis's register record by ``scripts/change_netlist.py``. Its inputs
-are the outputs of release 1.2's registers (the held duplicate, late, valid
-and SACK flags of each bank, and the register access), and its outputs take
-over the SACK builder's reads of each bank's push and the input of the read
-data register. A reader of the push belongs to the builder when every
-register that it reaches lies in ``u_sack_builder``, and the stage stops if
-a reader reaches both.
+The metal stage makes the SATURATE change of release 2.1 on the routed
+database of release 2.0 with the spare cells that it carries (floorplan and
+clocking specification, section 10). No cell is added, moved, resized or
+removed, and fill does not change, so only metal and via layers differ.
 
-Each new cell starts at the mean of the cells that drive its inputs and
-read its outputs, a register only at its readers. The fill around each
-start is lifted in windows that grow in 2 um steps until they hold three
-times the cell's width, the legalizer places the new cells with every
-other cell held, and the lifted fill that no new cell covers is put back
-under its own name and place. New registers are scan flops, take the
-reset from the nearest net of the reset tree with the right polarity, and
-enter the scan chain just ahead of the nearest register. The nets of new
-cells and of rewired pins lose their wires and are routed again, globally
-and then in detail. Where a check then misses, including the slew and
-capacitance limits, a repair runs on which every base cell is marked not
-to be touched, and its new cells are placed and routed the same way. The
-stage stops if any base cell has moved or changed.
+``scripts/metal_patch.py`` builds the patch at named nets of the base
+netlist, which the block's ``metal.tcl`` lists with what each one carries,
+and reuses the base's logic. Each counter's increment is stopped between
+its register and the adder. The increment's loads are followed through
+inverters and buffers to the adder's gates, and only those gates move to
+the stopped increment, so that a buffer or register that also feeds a scan
+input keeps its scan link. An increment bit whose adder gates take its true
+value is stopped by one AOI21 with SATURATE and bit 31. One whose gates take
+its complement is stopped by an OAI21 with the complements, behind an
+inverter that makes the true increment. The new CTRL bit copies the load,
+hold and reset terms of bits 0 and 1. Bit 2 of the read data ORs SATURATE
+into the read multiplexer's term for CTRL, bit 1 adds the ID decode, and
+bit 0 drops that decode from the term that it shares with PARAMS. Each gate
+is mapped onto a spare of the type that it needs, the nearest free one to
+its pins, with the tightest paths first. A gate whose type has no spare
+within reach takes a second form from NAND2 and NOR2 gates.
 
-New registers hang on clock leaves, the nets of the base registers whose
-clock comes from ``clk_core`` through buffers alone. Each new register
-delays the clock at the base registers of its leaf, whose hold and port
-budgets were signed off without it, so the load that the change adds to
-one leaf is bounded. A register counts its clock pin and 0.1 fF for each um
-to the nearest register of the leaf. The pairs of register and leaf are
-taken in order of distance, so a register whose nearest leaf is full goes
-to the next nearest with room, and the stage stops with an error naming
-the register when no leaf within reach has room. The block sets the bounds
-in the following table, and the environment variables of the same names in
-capitals override them.
+The spares are flops of the smallest drive. One of them driving every
+counter's stop made SATURATE 100 ps later than the increments, on paths with
+60 ps to spare, so SATURATE is held in its register and eight copies, each
+beside three of its loads. Every copy loads the same D, so they agree one
+cycle after any write. The register and the copies keep their clock and
+scan links. Base cells whose outputs lose every load stay in place with
+their inputs driven as before, and ``patch.txt`` lists them with the
+patch's budget by cell type, the spares taken and each one's farthest pin.
 
-=====================  =======  =============================================================
-Setting                Value    Reason
-=====================  =======  =============================================================
-change_leaf_load       3.0 fF   5 ps at 1.32 ps per fF of a BUFx4 leaf at SS is 3.8 fF, less the
-                                1.3 times that the routed shift came out over the estimate
-change_leaf_pin        0.46 fF  clock pin of the scan flop
-change_leaf_wire       0.1 fF   per um, rounded up from the 0.07 fF per um of release 1.3's leaves
-change_leaf_reach      20 um    half the tree builder's 40 um cluster diameter
-=====================  =======  =============================================================
+The stage applies the edit list to the final database and routes the nets
+whose pins changed. A router left free moves neighbours and clock trunks,
+so the routing runs in a scratch session read from a DEF in which every
+other net is a special net with its shapes as special wires, and spacing
+blockages stand in for the clock nets' wider rule. The new wiring is then
+spliced into the patched DEF and loaded into the database, which is
+checked for violations, saved as ``metal`` and compared with the base. The
+settings and their reasons are given in the following table.
 
-Note that the bound is an estimate. The router lays each leaf that takes a
-register again, and on release 1.3's inputs the mean arrival at the base
-registers of such a leaf moved by 1.9 to 6.9 ps, against 0.9 ps on the
-leaves left alone. Without the bound one leaf took 25 of the 57 registers
-and its base registers moved by 22.4 ps.
+======================  =======  ==================================================================
+Setting                 Value    Reason
+======================  =======  ==================================================================
+metal_layers            M2-M4    the lowest layers that carry the patch's joins of up to 25 um
+metal_reach             25 um    the register block's 16 clusters and the nearest grid clusters
+metal_saturate_loads    3        loads of each copy of the SATURATE register
+metal_own_top           150 ps   below this slack a counter's stop takes bit 31 through a spare
+                                 inverter of its own rather than the base's small one
+======================  =======  ==================================================================
+
+Note that the router routes a touched net whole. A base net that ran above
+M4 and whose pins changed, such as an increment that crosses the die from
+its event source, loses its upper wires and is routed again on M2 to M4,
+so M5 to M7 lose shapes while no shape is added above M4. ``patch.txt``
+lists those nets.
 
 3 Block files
 =============
@@ -267,12 +269,8 @@ flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers, tapped 
 flow/casement_sre/sram_clocks    the SRAMs' planned clock lead and its window, and the report of each
 .tcl                             SRAM's lead over its partner registers
 flow/casement_sre/eco.tcl        repair on extracted parasitics and the nets to route again
-flow/casement_sre/change.tcl     the nets that the CTRL change's inputs join, the pins that its outputs take
-                                 over, the root of the reset tree, the fill window's step and the bounds of
-                                 the clock load added to a leaf (section 2.4)
-flow/casement_sre/change_*.sv    the CTRL change's logic, in the engine's hierarchy
-flow/casement_sre/change_logic   the change logic's clock for its own synthesis, at 600 ps
-.sdc
+flow/casement_sre/metal.tcl      the nets of the base that the SATURATE patch taps, its layers, the reach
+                                 of a spare and the drive of SATURATE (section 2.4)
 constraints/func.sdc             functional mode, read by every stage
 constraints/shift.sdc            scan-shift mode, read by the ECO
 design.json                      RTL files, clocks, resets, bench, macros

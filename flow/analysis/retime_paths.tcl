@@ -6,11 +6,11 @@
 # through exactly its pins and transitions. Writes eco/path_slack.tsv, or
 # reads RETIME_IN and writes RETIME_OUT where those are given.
 #
-# For the change stage's database, RETIME_STAGE is change and RETIME_CHANGE
-# names the folder of the nets that the change routed again. Every other
-# net keeps the route stage's estimate, and those nets take the change
-# stage's, read over it, with the clock nets among them on the change's
-# extraction. RETIME_TABLES names a folder for the estimate's net
+# For the metal stage's database, RETIME_STAGE is metal and RETIME_CHANGE
+# names the folder of the nets that the stage routed again. Every other net
+# keeps the route stage's estimate, and those nets take the metal stage's,
+# read over it, with the clock nets among them (none so far) on the
+# stage's extraction. RETIME_TABLES names a folder for the estimate's net
 # capacitance and end slack tables.
 
 source flow/$::env(BLOCK)/setup.tcl
@@ -27,7 +27,12 @@ read_spef $::block(build)/route/clock.spef
 if {[info exists ::env(RETIME_CHANGE)]} {
   read_spef -corner ss $::env(RETIME_CHANGE)/touched_grt_ss.spef
   read_spef -corner ff $::env(RETIME_CHANGE)/touched_grt_ff.spef
-  read_spef $::env(RETIME_CHANGE)/touched_clock.spef
+  set clock_file [open $::env(RETIME_CHANGE)/touched_clock.spef]
+  set clock_nets [regexp -all -line {^\*D_NET} [read $clock_file]]
+  close $clock_file
+  if {$clock_nets} {
+    read_spef $::env(RETIME_CHANGE)/touched_clock.spef
+  }
 }
 if {[info exists ::env(RETIME_TABLES)]} {
   file mkdir $::env(RETIME_TABLES)

@@ -404,8 +404,16 @@ report_checks -path_delay min -through $patch_pins -group_path_count 40 -endpoin
 # Global routes give the estimate of the nets routed again, which the slack
 # correlation reads over the route stage's estimate. The database is saved
 # already, so these routes don't reach it.
+# A net left without loads carries no timing and has no estimate.
+set routed {}
+foreach name $touched {
+  set net [$design findNet $name]
+  if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
+    lappend routed $name
+  }
+}
 set routed_file [open $report_dir/routed_nets.txt w]
-puts $routed_file [join $touched "\n"]
+puts $routed_file [join $routed "\n"]
 close $routed_file
 set clock_nets {}
 foreach net [$design getNets] {
