@@ -26,13 +26,9 @@ endef
 $(BUILD)/synth/$(BLOCK).v: $(STAMPS)/synth.sha
 	$(call run_logged,synth,$(SYNTH) $(SYNTH_SCRIPT) $(BLOCK) $@ $(dir $@) $(SYNTH_THREADS) constraints/func.sdc $(SYNTH_RTL))
 
-# The RTL of rtl/ for the release build's checks, and the change logic alone
+# The RTL of rtl/ for the release build's checks
 $(BUILD)/resynth/$(BLOCK).v: $(STAMPS)/resynth.sha
 	$(call run_logged,resynth,$(SYNTH) $(SYNTH_SCRIPT) $(BLOCK) $@ $(dir $@) $(SYNTH_THREADS) constraints/func.sdc $(RTL))
-
-$(BUILD)/change_logic/change_logic.v: $(STAMPS)/change_logic.sha
-	$(call run_logged,change_logic,$(SYNTH) $(SYNTH_SCRIPT) $(BLOCK)_change $@ $(dir $@) $(SYNTH_THREADS) \
-	  flow/$(BLOCK)/change_logic.sdc $(CHANGE_SOURCES))
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -56,8 +52,8 @@ $(BUILD)/eco/$(BLOCK).odb: $(STAMPS)/eco.sha
 $(BUILD)/final/$(BLOCK).def: $(STAMPS)/final.sha
 	$(call run_logged,final,$(PNR) flow/stages/final.tcl)
 
-$(BUILD)/change/$(BLOCK).def: $(STAMPS)/change.sha
-	$(call run_logged,change,$(PNR) flow/stages/change.tcl)
+$(BUILD)/metal/$(BLOCK).def: $(STAMPS)/metal.sha
+	$(call run_logged,metal,$(PNR) flow/stages/metal.tcl)
 
 # One session for each corner, since a timing model written beside another
 # corner takes the slow clock-to-output. laypnr heads each file with its own
