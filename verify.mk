@@ -449,3 +449,26 @@ saturate-top-bad: $(VERIFY_RTL) $(SATURATE_BENCH) $(SATURATE_BREAK)
 	  fi; \
 	done; \
 	exit $$status
+
+# Mutants of the stop that show only near the top, which the sign-off bench
+# never reaches. Each must fail the register block's near-the-top bench.
+.PHONY: saturate-mutants
+
+SATURATE_MUTANTS := $(wildcard tests/cases/saturate_mutants/*.sed)
+
+saturate-mutants: $(VERIFY_RTL) $(SATURATE_BENCH) $(SATURATE_MUTANTS)
+	@status=0; \
+	for mutant in $(SATURATE_MUTANTS); do \
+	  name=$$(basename $$mutant .sed); dir=$(SATURATE)/mutants/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl; \
+	  sed -i -f $$mutant $$dir/rtl/sre_event_counter.sv; \
+	  if cmp -s rtl/sre_event_counter.sv $$dir/rtl/sre_event_counter.sv; then \
+	    echo "$$name no longer changes the RTL"; status=1; continue; fi; \
+	  $(call saturate_files,rtl) | sed "s|^rtl/\([^/]*\.sv\)$$|$$dir/rtl/\1|" > $$dir/files.f; \
+	  if $(call simulate_plusargs,$$dir/files.f,saturate_regs_tb,,$$dir/bench.log); then \
+	    echo "$$name: survived the near-the-top bench"; status=1; \
+	  elif grep -q "BENCH FAIL [0-9]* mismatches" $$dir/bench.log; then \
+	    echo "$$name: killed, $$(grep -m 1 -o 'FAIL [a-z-]* [A-Z_]* [^,]*' $$dir/bench.log)"; \
+	  else echo "$$name: the bench did not run to its verdict, see $$dir/bench.log"; status=1; fi; \
+	done; \
+	exit $$status

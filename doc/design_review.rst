@@ -291,6 +291,10 @@ likeliest wrong versions of the change, and the bench fails on each:
 ``x5_stop_without_top`` (a counter stops as soon as ``SATURATE`` is set)
 and ``x6_release_2_0_id``. A counter whose stop is wrong only at the top,
 such as one that stops at 2^31 - 1 or one whose clear loses to the stop,
-passes the sign-off bench, which never reaches 2^31. The near-the-top
-bench failed on both in trial runs, and ``make saturate-top-bad`` shows it
-failing on a counter without the stop.
+passes the sign-off bench, whose runs count far below 2^30. Five such
+mutants of the stop are killed by the near-the-top bench instead: the
+counter without the stop (``make saturate-top-bad``) and the four of
+``make saturate-mutants``, which stop on bit 30, stop at the top whatever
+``SATURATE`` holds, let a stopped counter ignore a clearing write, and
+stop ahead of the increment register. The sign-off command's own draw of
+mutants took none in the new logic.
