@@ -185,6 +185,9 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(MACRO_LEFS)
 
+# The metal stage's spares in use are drawn apart from the free ones.
+PICTURE_TAKEN := $(if $(filter metal,$(FLOW)),--taken $(BUILD)/metal/edits.tcl)
+
 picture: $(BUILD)/place/$(BLOCK).odb
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/place/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --title placed --out $(BUILD)/place/layout.png > $(BUILD)/place/picture.log
@@ -193,7 +196,7 @@ pictures: picture $(RELEASED)/$(BLOCK).def
 	$(PYTHON_EXE) scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
 	  --def $(BUILD)/grt/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $(BUILD)/grt/congestion.png
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --title final --out $(RELEASED)/layout.png > $(RELEASED)/picture.log
+	  $(PICTURE_TAKEN) --title final --out $(RELEASED)/layout.png > $(RELEASED)/picture.log
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --show wires --width 1600 --title routed --out $(RELEASED)/routed.png >> $(RELEASED)/picture.log
 

@@ -9,6 +9,7 @@ a colour of their own. Supply straps are never drawn.
 
     draw_layout.py --def LAYOUT.def --lef TECH.lef --lef CELLS.lef [--lef ...]
                    --out PICTURE.png [--show units|wires] [--width PX] [--title TEXT]
+                   [--taken EDITS.tcl]
 """
 
 import argparse
@@ -35,6 +36,7 @@ BAND_LABEL  = (200, 202, 214)
 UNASSIGNED  = (112, 112, 120)
 SPARE       = (255, 60, 160)
 SPARE_RING  = (0, 0, 0)
+TAKEN       = (0, 235, 255)
 
 # Cells are matched by the hierarchical prefix that synthesis keeps in the
 # register names. Banks take one colour each, from the cool end.
@@ -442,6 +444,23 @@ def draw_spares(canvas, cells, sizes, dbu):
     return len(clusters)
 
 
+def draw_taken(canvas, cells, sizes, dbu, taken):
+    """Each spare in use as its own box, at least three pixels across, over
+    its cluster."""
+    count = 0
+    for name, master, x, y, orientation in cells:
+        if name not in taken:
+            continue
+        left, top, right, bottom = canvas.box(*footprint(sizes, dbu, x, y, master, orientation))
+        middle_x, middle_y = (left + right) // 2, (top + bottom) // 2
+        left, right = min(left, middle_x - 1), max(right, middle_x + 2)
+        top, bottom = min(top, middle_y - 1), max(bottom, middle_y + 2)
+        canvas.image[top - 1:bottom + 1, left - 1:right + 1] = SPARE_RING
+        canvas.image[top:bottom, left:right] = TAKEN
+        count += 1
+    return count
+
+
 def draw_pins(canvas, layout, colour_of):
     # Each pin is drawn outward from the die edge, since at 84 nm it would
     # not show.
@@ -486,6 +505,7 @@ def main():
     parser.add_argument("--show", choices=("units", "wires"), default="units")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--title", default="")
+    parser.add_argument("--taken", help="edit list of a metal change, whose renames name the spares in use")
     args = parser.parse_args()
 
     sizes, widths = read_lef(args.lef)
@@ -498,6 +518,13 @@ def main():
     layout = read_def(args.def_file, wire_widths)
     cells, macros = split_cells(layout, sizes)
     unit = assign_units(cells, layout["nets"])
+    taken = set()
+    if args.taken:
+        taken = set(re.findall(r"^\s*\{\{spare_\S+\}\s+\{(\S+)\}\}\s*$", open(args.taken).read(), re.M))
+        if not taken:
+            sys.exit(f"{args.taken}: no spare renamed")
+        for name in taken:
+            unit[name] = "taken"
     counts = Counter(unit[name] for name, *_ in cells)
 
     # Legend entries
@@ -509,7 +536,9 @@ def main():
     else:
         legend = [(layer, layer, colour) for layer, colour in LAYERS.items() if layout["wires"][layer]]
     if counts["spare"]:
-        legend.append(("spare", "spare cells", SPARE))
+        legend.append(("spare", "spare cells" if not taken else "free spare cells", SPARE))
+    if counts["taken"]:
+        legend.append(("taken", "spares in use", TAKEN))
     colours = {key: colour for key, _, colour in legend}
     canvas = Canvas(layout, args.width, len(legend) + 1)
     draw_rows(canvas, layout)
@@ -518,7 +547,7 @@ def main():
     if args.show == "units":
         boxes = defaultdict(list)
         for name, master, x, y, orientation in cells:
-            if unit[name] != "spare":
+            if unit[name] not in ("spare", "taken"):
                 boxes[unit[name]].append(db.Box(*footprint(sizes, layout["dbu"], x, y, master, orientation)))
         canvas.paint([(colours[key], smooth(canvas.share(group))) for key, group in boxes.items()], CELL_GAIN)
     else:
@@ -527,6 +556,7 @@ def main():
 
     draw_floorplan(canvas, layout, sizes, macros, filled=args.show == "units")
     spare_clusters = draw_spares(canvas, cells, sizes, layout["dbu"])
+    draw_taken(canvas, cells, sizes, layout["dbu"], taken)
 
     # Pins by the unit or layer of their net
     if args.show == "units":
@@ -545,6 +575,9 @@ def main():
         canvas.legend(index, label, colour)
         if key == "spare":
             print(f"  {label:22s} {counts[key]:9,d} cells in {spare_clusters} clusters")
+            continue
+        if key == "taken":
+            print(f"  {label:22s} {counts[key]:9,d} cells")
             continue
         amount = counts[key] if args.show == "units" else len(layout["wires"][key])
         print(f"  {label:22s} {amount:9,d} {'cells' if args.show == 'units' else 'wire shapes'}")
