@@ -277,7 +277,8 @@ ci-random-start:
 	$(MAKE) --no-print-directory random-start random-start-bad
 
 ci-formal:
-	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad suppress-proof suppress-proof-bad
+	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad suppress-proof suppress-proof-bad \
+	  counter-stop-proof counter-stop-proof-bad release-2-0-proof release-2-0-proof-bad
 
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth equiv
@@ -472,3 +473,106 @@ saturate-mutants: $(VERIFY_RTL) $(SATURATE_BENCH) $(SATURATE_MUTANTS)
 	  else echo "$$name: the bench did not run to its verdict, see $$dir/bench.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Counter stop and release 2.0 proofs
+# ------------------------------------------------------------------------------
+# The counter proofs take one counter of each event width from any state. The
+# block proof pairs every register of release 2.1, with SATURATE cut to 0, with
+# the register of equal name in release 2.0. Both read release 2.0 rebuilt from
+# rtl/ and its patch, with every module and the package renamed r20_NAME.
+.PHONY: counter-stop-proof counter-stop-proof-bad release-2-0-proof release-2-0-proof-bad
+
+RELEASE_2_0_RTL    := $(FORMAL)/release_2_0_rtl
+COUNTER_STOP       := $(FORMAL)/counter_stop
+COUNTER_STOP_BREAK := tests/cases/saturate_no_stop.sed
+COUNTER_WIDTHS     := 1 4 5 10
+COUNTER_PROPERTIES := increment hold clear crossing release
+
+# $(call proof_seconds,LOG): the clock time of an sby run
+proof_seconds = sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(1)
+
+# Each failing task and the check that it must fail on
+COUNTER_STOP_BAD := hold_no_stop:hold_value crossing_no_stop:crossing_bound \
+                    release_saturate_free:release_state
+
+# The package with the ID constant of release 2.1 is release 2.1's package,
+# renamed. It may differ from release 2.0's in ID_VALUE alone.
+$(RELEASE_2_0_RTL)/stamp: $(VERIFY_RTL) $(RELEASE_2_0_PATCH)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@) && cp rtl/*.sv $(dir $@)
+	@patch -s --fuzz=0 --no-backup-if-mismatch -d $(dir $@) -p2 < $(RELEASE_2_0_PATCH)
+	@names=$$(sed -n 's/^\(module\|package\) \+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' $(dir $@)*.sv | paste -sd'|'); \
+	sed -E -i "s/\b($$names)\b/r20_&/g" $(dir $@)*.sv; \
+	sed -E "s/\b($$names)\b/r20_&/g" rtl/sre_pkg.sv > $(dir $@)sre_pkg_same_id.sv
+	@diff $(dir $@)sre_pkg.sv $(dir $@)sre_pkg_same_id.sv | grep '^[<>]' > $(dir $@)id.diff; \
+	if [ $$(wc -l < $(dir $@)id.diff) -ne 2 ] || grep -qv ' ID_VALUE = ' $(dir $@)id.diff; then \
+	  cat $(dir $@)id.diff; echo "the packages of release 2.0 and 2.1 differ in more than ID_VALUE"; exit 1; fi
+	@touch $@
+
+$(COUNTER_STOP)/no_stop/sre_event_counter.sv: rtl/sre_event_counter.sv $(COUNTER_STOP_BREAK)
+	@mkdir -p $(dir $@)
+	@sed -f $(COUNTER_STOP_BREAK) $< > $@
+	@if cmp -s $< $@; then echo "$(COUNTER_STOP_BREAK) no longer changes the counter"; rm $@; exit 1; fi
+
+# $(call counter_stop,TASK): one task of the counter proofs
+counter_stop = (cd tests/formal && RELEASE_2_0=$(abspath $(RELEASE_2_0_RTL)) \
+  COUNTER_NO_STOP=$(abspath $(COUNTER_STOP)/no_stop/sre_event_counter.sv) \
+  sby -f -d $(abspath $(COUNTER_STOP))/$(1) counter_stop.sby $(1)) > $(COUNTER_STOP)/$(1).log 2>&1
+
+counter-stop-proof: tests/formal/counter_stop.sby tests/formal/counter_stop_check.sv $(RELEASE_2_0_RTL)/stamp
+	@mkdir -p $(COUNTER_STOP)
+	@for property in $(COUNTER_PROPERTIES); do \
+	  for width in $(COUNTER_WIDTHS); do \
+	    task=$${property}_$$width; log=$(COUNTER_STOP)/$$task.log; \
+	    if $(call counter_stop,$$task) && grep -q "DONE (PASS" $$log; then \
+	      echo "counter proof $$task: $$(grep -m 1 -o 'successful proof by [a-z-]*' $$log) in $$($(call proof_seconds,$$log)) s"; \
+	    else \
+	      tail -5 $$log; echo "counter proof $$task did not pass"; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+counter-stop-proof-bad: tests/formal/counter_stop.sby tests/formal/counter_stop_check.sv $(RELEASE_2_0_RTL)/stamp \
+                        $(COUNTER_STOP)/no_stop/sre_event_counter.sv
+	@mkdir -p $(COUNTER_STOP)
+	@for pair in $(COUNTER_STOP_BAD); do \
+	  for width in $(COUNTER_WIDTHS); do \
+	    task=$${pair%%:*}_$$width; check=$${pair##*:}; log=$(COUNTER_STOP)/$$task.log; \
+	    $(call counter_stop,$$task); \
+	    if grep -q "DONE (FAIL" $$log && grep -q "Assert failed in counter_stop_check: $$check$$" $$log; then \
+	      echo "counter proof $$task failed on $$check, as it must"; \
+	    else \
+	      tail -3 $$log; echo "counter proof $$task did not fail on $$check"; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# Task cut must pass. Tasks free (SATURATE free) and id (release 2.0 with its
+# own ID) must fail.
+RELEASE_2_0_PROOF := $(FORMAL)/release_2_0
+RELEASE_2_0_BAD   := free id
+
+# $(call release_2_0,TASK): one task of the block proof
+release_2_0 = (cd tests/formal && RELEASE_2_0=$(abspath $(RELEASE_2_0_RTL)) \
+  sby -f -d $(abspath $(RELEASE_2_0_PROOF))/$(1) release_2_0.sby $(1)) > $(RELEASE_2_0_PROOF)/$(1).log 2>&1
+
+release-2-0-proof: tests/formal/release_2_0.sby tests/formal/macro_boxes.sv $(RELEASE_2_0_RTL)/stamp
+	@mkdir -p $(RELEASE_2_0_PROOF)
+	@log=$(RELEASE_2_0_PROOF)/cut.log; \
+	if $(call release_2_0,cut) && grep -q "DONE (PASS" $$log; then \
+	  echo "release 2.0 proof: $$(grep -m 1 -o 'successful proof by [a-z-]*' $$log) in $$($(call proof_seconds,$$log)) s"; \
+	else \
+	  tail -5 $$log; echo "release 2.0 proof did not pass"; exit 1; \
+	fi
+
+release-2-0-proof-bad: tests/formal/release_2_0.sby tests/formal/macro_boxes.sv $(RELEASE_2_0_RTL)/stamp
+	@mkdir -p $(RELEASE_2_0_PROOF)
+	@for task in $(RELEASE_2_0_BAD); do \
+	  log=$(RELEASE_2_0_PROOF)/$$task.log; \
+	  $(call release_2_0,$$task); \
+	  if grep -q "DONE (FAIL" $$log; then \
+	    echo "release 2.0 proof failed its $$task task, as it must"; \
+	  else \
+	    tail -3 $$log; echo "release 2.0 proof did not fail its $$task task"; exit 1; \
+	  fi; \
+	done
