@@ -37,14 +37,18 @@ FLOP = "SDFHx1_ASAP7_75t_R"
 
 # Clusters of each group, and the grid clusters of each floorplan area
 GROUPS = {"grid": 77, "bank0": 2, "bank1": 2, "bank2": 2, "bank3": 2, "bank4": 2, "sack": 2, "regs": 16}
-GRID_AREAS = {"south band": 25, "west band": 7, "east band": 7, "free tile": 18,
-              "tile of bank 0": 4, "tile of bank 1": 4, "tile of bank 2": 4, "tile of bank 3": 4,
+GRID_AREAS = {"south band": 26, "west band": 7, "east band": 7, "free tile": 18,
+              "tile of bank 0": 4, "tile of bank 1": 4, "tile of bank 2": 3, "tile of bank 3": 4,
               "tile of bank 4": 4}
 
 # The cells whose spread the extra clusters follow
 UNITS = {f"bank{k}": f"g_bank[{k}].u_bank.u_sack_builder." for k in range(5)}
 UNITS.update({"sack": "u_sack_collector.", "regs": "u_regs."})
 UNIT_REACH = 10.0
+
+# Grid clusters stand one to each square of this pitch from the core's
+# corner, and count in the area of their square's centre
+GRID_PITCH = 20.0
 
 NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+\d*)$")
 BANK = re.compile(r"^g_bank\[(\d+)\]\.")
@@ -85,10 +89,12 @@ def read_lef(paths):
 
 
 def read_def(path):
-    """Cells with their place, and the pins of each net."""
+    """Cells with their place, the pins of each net and the corner of the
+    rows."""
     dbu = 1000
     cells = {}
     nets = {}
+    corner = None
     section = None
     current = None
     with open(path) as text:
@@ -104,6 +110,9 @@ def read_def(path):
                 section = head
             elif section is None and head == "UNITS":
                 dbu = int(words[3])
+            elif section is None and head == "ROW":
+                at = (int(words[3]), int(words[4]))
+                corner = at if corner is None else (min(corner[0], at[0]), min(corner[1], at[1]))
             elif section == "COMPONENTS" and head == "-":
                 name = words[1].replace("\\", "")
                 place = words.index("(") if "(" in words else None
@@ -120,7 +129,9 @@ def read_def(path):
                         nets[current].append((instance.replace("\\", ""), pin))
                     if cut < len(line):
                         current = None
-    return dbu, cells, nets
+    if corner is None:
+        sys.exit(f"FAIL {path}: no rows")
+    return dbu, cells, nets, corner
 
 
 # ------------------------------------------------------------------------------
@@ -169,12 +180,13 @@ def main():
     args = parser.parse_args()
 
     sizes, pins = read_lef(args.lef)
-    dbu, cells, nets = read_def(args.def_file)
+    dbu, cells, nets, corner = read_def(args.def_file)
     failures = []
     taken = {}
     if args.taken:
         with open(args.taken) as text:
-            taken = {new: old for old, new in re.findall(r"^\s*\{\{(spare_\S+)\}\s+\{(\S+)\}\}\s*$", text.read(), re.M)}
+            taken = {new.replace("\\", ""): old
+                     for old, new in re.findall(r"^\s*\{\{(spare_\S+)\}\s+\{(\S+)\}\}\s*$", text.read(), re.M)}
         if not taken:
             print(f"FAIL {args.taken}: no spare renamed")
             return 1
@@ -239,6 +251,12 @@ def main():
         if tie is None:
             continue
         x, y = members[tie][1]
+        if group == "grid":
+            # The site nearest a square's centre can fall on either side of
+            # an area's edge, so a grid cluster counts where its square lies
+            pitch = GRID_PITCH * dbu
+            x = corner[0] + (x - corner[0]) // pitch * pitch + pitch / 2
+            y = corner[1] + (y - corner[1]) // pitch * pitch + pitch / 2
         area = area_of(x, y)
         by_area[area]["clusters"] += 1
         for master, _ in members.values():

@@ -520,7 +520,9 @@ def write_edits(path, netlist, patch):
         renames.append((gate["spare"], gate["spare"].replace("spare_", "metal_", 1)))
     for flop in patch.flops:
         connects.append((flop["spare"], "D", patch.flop["d"]))
-        new = "u_regs.ctrl_value[2]$_DFFE_PP_" if flop["main"] else flop["spare"].replace("spare_", "metal_", 1)
+        # The database keeps the brackets of a register's name escaped, as
+        # synthesis's other registers have them
+        new = "u_regs.ctrl_value\\[2\\]$_DFFE_PP_" if flop["main"] else flop["spare"].replace("spare_", "metal_", 1)
         renames.append((flop["spare"], new))
     moves = [(name, pin, alias.get(net, net)) for name, pin, net in patch.moves]
     with open(path, "w") as handle:
