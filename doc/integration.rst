@@ -19,11 +19,14 @@ given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
 Every figure below names the layout it was measured on. The delivered
-layout is that of run 027, release 2.0, in which
-``rtl/`` is laid out whole from synthesis on. Its SRAM clock taps are
-chosen by arrival (section 3), and it carries 1,470 spare cells for a
-later change in metal only (section 8.4). Placement, clock trees and routes
-are new, so no figure of an earlier layout carries over. Release 1.3 was
+layout is release 2.1 (run 029), release 2.0's layout with the SATURATE
+change made in metal only: its cells, their places and its fill are those
+of release 2.0, and 141 nets are routed again on M1 to M4. Release 2.0
+(run 027) lays out its RTL whole from synthesis on. Its SRAM clock taps
+are chosen by arrival (section 3), and it carries 1,470 spare cells for a
+change in metal only (section 8.4). Figures of run 027 that the metal
+change does not touch (the pins, SRAM clocks and supply) carry over to
+release 2.1. Release 1.3 was
 the change database of run 024 (commit ``c62900d``), the run 021 layout of
 release 1.2 (commit ``0268cfb``) with the CTRL change joined by an ECO.
 Run 017 (commit ``3ec3c72``) is the layout of release 1.1, and run 010 the
@@ -421,27 +424,30 @@ later change in metal only. Each cluster holds 11 gates, 2 scan flops and
 the tie cell of their inputs, and every instance is named
 ``spare_GROUP_N_KIND``. Their content, count and placement are given in the
 CASEMENT-SRE floorplan and clocking specification, section 10. The spares
-of the delivered layout (run 027) are listed by area in the following
-table, which ``scripts/check_spares.py --rst`` writes from the final DEF.
+of the delivered layout (release 2.1, run 029) are listed by area in the
+following table, which ``scripts/check_spares.py --rst`` writes from the
+metal stage's DEF. The counts by type hold every spare, and the last
+column gives those of each area that release 2.1 took into use.
 
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
-Area            Clusters  INVx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  AOI22x1  XOR2x2  BUFx4  SDFHx1  TIELOx1
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
-south band      45        90     90       90      45       45       45       45      45     90      45
-west band       7         14     14       14      7        7        7        7       7      14      7
-east band       7         14     14       14      7        7        7        7       7      14      7
-free tile       21        42     42       42      21       21       21       21      21     42      21
-tile of bank 0  6         12     12       12      6        6        6        6       6      12      6
-tile of bank 1  4         8      8        8       4        4        4        4       4      8       4
-tile of bank 2  5         10     10       10      5        5        5        5       5      10      5
-tile of bank 3  5         10     10       10      5        5        5        5       5      10      5
-tile of bank 4  5         10     10       10      5        5        5        5       5      10      5
-total           105       210    210      210     105      105      105      105     105    210     105
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
+Area            Clusters  INVx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  AOI22x1  XOR2x2  BUFx4  SDFHx1  TIELOx1  Taken
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
+south band      46        92     92       92      46       46       46       46      46     92      46       65
+west band       7         14     14       14      7        7        7        7       7      14      7        0
+east band       7         14     14       14      7        7        7        7       7      14      7        0
+free tile       21        42     42       42      21       21       21       21      21     42      21       0
+tile of bank 0  6         12     12       12      6        6        6        6       6      12      6        0
+tile of bank 1  4         8      8        8       4        4        4        4       4      8       4        0
+tile of bank 2  4         8      8        8       4        4        4        4       4      8       4        0
+tile of bank 3  5         10     10       10      5        5        5        5       5      10      5        0
+tile of bank 4  5         10     10       10      5        5        5        5       5      10      5        0
+total           105       210    210      210     105      105      105      105     105    210     105      65
+==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
 
-The areas are those of the floorplan. A tile's clusters stand in its logic
-channel, the register block's 16 clusters in the east part of the south
-band.
+The areas are those of the floorplan, and a grid cluster counts in the
+area of its square's centre (floorplan specification, section 10.4). A
+tile's clusters stand in its logic channel, the register block's 16
+clusters in the east part of the south band.
 
 A change that uses the spares keeps every cell in place, with its size and
 threshold. Only the routing layers (M1 to M7) and their vias change. A
@@ -460,12 +466,23 @@ and routes QN, the inverted state, to the new loads. Its chain stays as it
 is, so the new register is covered by the shift test. The flop has no
 reset, so a reset or an enable takes a spare gate on D.
 
-A spare taken into use must be renamed in the database to the name that
-synthesis of the new RTL gives its function, so that the equivalence check
-pairs it and the spare check no longer counts it. The spare check then
-needs the used clusters taken off its plan. The equivalence check takes
-every remaining spare flop off its copy of the netlist, since their only
-loads are scan inputs, which ``scan_en`` at 0 masks.
+A spare taken into use is renamed in place. A flop that holds a register
+of the new RTL takes the name that synthesis gives that register, so that
+the equivalence check pairs it, and every other spare in use takes the
+prefix ``metal_`` in place of ``spare_``. The metal stage's edit list names
+them, and the spare check reads it to count them apart from the free ones.
+The equivalence check takes every free spare flop off its copy of the
+netlist, since their only loads are scan inputs, which ``scan_en`` at 0
+masks, and joins each ``metal_`` copy of a register to that register.
+
+Release 2.1 took 65 spares into use for the SATURATE change: 56 gates
+(28 INVx2, 16 OAI21, 9 AOI21, and one each of NAND2, NOR2 and AOI22) and 9
+flops, all in the register block's clusters and two grid clusters beside
+them. The flops hold ``CTRL`` bit 2 and eight copies of it, each beside
+three of the gates that stop a counter, because one small flop driving
+every counter made ``SATURATE`` too late for the counters' paths. The
+implementation flow, section 2.4, gives the patch, and ``metal/patch.txt``
+of a build lists the spares taken. 1,405 spares stay free.
 
 9 Power
 =======

@@ -172,22 +172,29 @@ map.
 The test command is `bash .ci/run`. It installs what it uses and runs the
 function checks of the sign-off command (lock, design, bench, coverage,
 mutants), the reference-model tests, the random-start runs, the release
-comparison, the release-count and suppression proofs, the flow of `rtl/`
-at full size through detailed routing with its gate (`FLOW=rtl`), the early
+comparison, the near-the-top benches with their mutants, the release-count,
+suppression, counter-stop and release 2.0 proofs, the flow of `rtl/` at
+full size through detailed routing with its gate (`FLOW=rtl`), the early
 sign-off run, the floorplan, SRAM clock and spare checks with their bad
-cases, equivalence, the scan-shift and the reset checks, and ends with a
-line of passed and failed steps.
+cases, equivalence, the scan-shift and the reset checks, then release
+2.0's flow with the metal stage, its comparison with the base, the spare
+check and the equivalence of the metal layout (`FLOW=metal`), and ends
+with a line of passed and failed steps.
 
 | Command | Result |
 |---|---|
-| `make` | `rtl/` laid out from synthesis to the final database under `build/flow/casement_sre/` (`FLOW=rtl`, the default) |
-| `make FLOW=change` | the recipe of release 1.3 under `build/flow/casement_sre_change/`: release 1.2's RTL laid out by the current flow, then the change stage; not release 1.3 itself, which its commit builds |
+| `make` | release 2.1 under `build/flow/casement_sre/` (`FLOW=metal`, the default): release 2.0 laid out from `rtl/` and `rtl/release_2_0.patch` to its final database, then the metal stage |
+| `make final` | release 2.0's final database, byte-identical to run 027's |
+| `make metal` | the SATURATE patch mapped onto the spares and made in metal on that database, with its timing |
+| `make FLOW=rtl` | `rtl/` itself laid out from synthesis to the final database under `build/flow/casement_sre_rtl/`, as the next full build will |
 | `make views` | hand-off views of the released database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode |
 | `make view-checks` | abstract, hand-off SDC, timing-model and clock-insertion checks of the views |
 | `make signoff` | the build, its GDS and views, the sign-off command, then the project's own checks |
 | `make own-checks` | stage margins, correlation of estimates with extraction, floorplan, scan and M7 checks, SRAM clock leads and spare cells |
-| `make check-sram-clocks`, `make check-spares` | each SRAM's clock lead against its window, and the spares against their plan; the `-bad` targets must fail |
-| `make FLOW=change change-registers`, `change-leaf-bad` | clock leaf, arrival and slack of the change's registers; the change stage stopped by a leaf bound that no leaf meets |
+| `make check-sram-clocks`, `make check-spares` | each SRAM's clock lead against its window, and the spares, those in use apart, against their plan; the `-bad` targets must fail |
+| `make metal-compare` | the metal layout against release 2.0's: cells, fill, the nets routed again and the shapes by layer; `metal-compare-bad` must fail |
+| `make saturate-top`, `saturate-mutants` | the near-the-top benches of the counters that stop, and four mutants of the stop that they must kill; `saturate-top-bad` must fail |
+| `make counter-stop-proof`, `release-2-0-proof` | induction proofs of the stop for each event width, and of the block with SATURATE at 0 against release 2.0; the `-bad` targets must fail |
 | `make release-compare` | release 1.2's RTL and `rtl/` side by side in the bench's random runs with CTRL at 0 |
 | `make suppress-proof` | proof that suppression never changes a bank's memory writes |
 | `make layer-rc` | refits the estimates' wire RC to the routed layout (by hand; see the flow document) |
@@ -209,13 +216,13 @@ result and is not committed.
 | Path | Content |
 |---|---|
 | `doc/` | design, interface, floorplan and clocking specifications, implementation flow, protocol models, review table, integration notes |
-| `rtl/` | SystemVerilog RTL and the behavioural models of the two kit macros |
+| `rtl/` | SystemVerilog RTL of release 2.1, the patches back to releases 2.0 and 1.2, and the behavioural models of the two kit macros |
 | `tb/` | self-checking testbench with its reference model |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Tcl flow: technology set-up and its fitted RC table, block set-up, floorplan, supply, clock, stages, scan, analysis sessions |
 | `scripts/` | the flow's own measurements, checks and pictures |
-| `tests/` | scan-shift and reset benches, the release comparison, fault patches, the release-count and suppression proofs and the bad cases of the own checks |
+| `tests/` | scan-shift and reset benches, the release comparison, the near-the-top benches, fault patches, the release-count, suppression, counter-stop and release 2.0 proofs, and the bad cases and mutants of the own checks |
 | `views/` | committed abstract and timing models, generated by `make views` |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
