@@ -441,8 +441,10 @@ SIGNOFF_ARGS  ?=
 VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks release-compare saturate-top metal-compare
 
 # The own checks only read the built layout, so they run beside the sign-off
-# command, each into its log under $(OWN).
-signoff: $(RELEASED)/$(BLOCK).gds views
+# command, each into its log under $(OWN). The synthesis that the command
+# proves the layout against is built first, since the equivalence check
+# beside it would otherwise build it too late.
+signoff: $(RELEASED)/$(BLOCK).gds views $(CHECK_SYNTH)
 	@mkdir -p $(OWN); status=0; \
 	( $(MAKE) --no-print-directory own-checks > $(OWN)/own-checks.log 2>&1; echo $$? > $(OWN)/own-checks.status; \
 	  for check in $(VERIFY_CHECKS); do \
