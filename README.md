@@ -9,33 +9,39 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of release 2.0, run 027: SRAM tiles in three rows named by bank, standard cells coloured by unit, the 105 clusters of spare cells in pink, pins on the west, east and south edges](doc/layout.png)
+![Layout of release 2.1, run 030: SRAM tiles in three rows named by bank, standard cells coloured by unit, the free spare clusters in pink and the 65 spares in use in cyan at the register block, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** Release 2.0 lays out `rtl/` whole, as the
-next tape-out base. Its SRAM clock taps are chosen by arrival, which took
-the tree stage's hold repair from 718 failing ends and 2,452 buffers
-(release 1.2, run 021) to 39 and 101, and it carries 1,470 spare cells for
-a later change in metal only (floorplan and clocking specification,
-sections 7.2 and 10; run 026). Its whole run (run 027, commit `8df32da`,
-from a fresh clone with an empty build folder and the locked limits beside
-the checkout) gave `SIGNOFF PASS casement_sre: 30 passed`, the lock among
-them, and every project check passed but the slack correlation between
-global route and extraction: 63 of the 1,000 worst paths differ by more
-than 25 ps, against 5 on release 1.3. That miss stands in
-`signoff/pending` after seven attempts (runs 012, 016, 019, 023 and 026).
-Its release run (run 028, `signoff run --release -j 4` on run 027's build
-and commit) gave `SIGNOFF PASS casement_sre: 31 passed`, so release 2.0
-replaces release 1.3 (runs 024 and 025) as the base and best database; it
-is not signed off while the correlation row stays open.
+**Status: not signed off.** Release 2.1 is release 2.0's routed database
+with the SATURATE change (``CTRL`` bit 2 stops each counter once its bit
+31 is set; ``ID`` reads 32'h5352_4502) made in metal only with 65 of its
+spare cells: no cell added, moved, resized or removed, fill unchanged, and
+141 nets routed again on M1 to M4 (runs 029 and 030). Its whole run (run
+030, commit `d9fd73b`, from a fresh clone with an empty build folder and
+the locked limits beside the checkout) passed 28 checks of the sign-off
+command, `frozen` among them, and failed `size`, `equiv` and `gatesim`
+because `make signoff` had not yet built the resynthesized netlist that
+they read; on the same build with that file they passed. `6590429` fixes
+the recipe. Every project check passed but the slack correlation, 61 of
+the 1,000 worst paths on the metal layout and 63 on release 2.0, which
+stays in `signoff/pending` after seven attempts. A whole run of `6590429`
+or later and the release run on its build are still to come, so release
+2.0 (runs 027 and 028, `SIGNOFF PASS`) stays the best database until they
+pass. Setup at SS fell from +58.8 to +11.1 ps, on the counters' paths that
+the stop lengthens; M5 to M7 lose the wires of seven base nets that the
+patch routes again whole.
 
 ## Targets and results
 
 The figures come from run 027, the whole sign-off run of commit `8df32da`
 from a fresh clone with an empty `build/`, on the layout of release 2.0,
-unless the table names another run. Timing is at SS (0.63 V, 100 C) and FF
-with 5% OCV and 10% on the SRAMs, whose Liberty is typical only, so every
-path through an SRAM is an estimate. Run 027 gives each figure against
-release 1.3.
+unless the table names another run. Release 2.1's figures (run 030) are in
+`runs/030_whole_signoff.rst`: setup +11.1 / +178.4 / +216.4 ps at SS, TT
+and FF, every other figure of this table unchanged or within 0.1 ps, 16 of
+16 faults, branch coverage 99.0%, and the frozen figures (65 spares renamed
+in place, 0 cells moved or resized, 141 nets rerouted). Timing is at SS
+(0.63 V, 100 C) and FF with 5% OCV and 10% on the SRAMs, whose Liberty is
+typical only, so every path through an SRAM is an estimate. Run 027 gives
+each figure against release 1.3.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -76,9 +82,14 @@ The plan's 24 SRAMs are therefore 15.
 ## Closed and open
 
 Closed: the specification, its review table and the two protocol models;
-the RTL (release 1.2's with the CTRL change of release 1.3, reviewed apart
-from its making, review table section 7); every check of the sign-off
-command on release 2.0, including 13 faults; the release comparison of
+the RTL (release 2.1's: the SATURATE change reviewed apart from its
+making, review table section 8, with the near-the-top benches, four
+mutants of the stop killed near the top, induction proofs of the stop for
+each event width and a proof of the block with SATURATE at 0 against
+release 2.0); every check of the sign-off command on release 2.0,
+including 13 faults, and on release 2.1 every check but the three that
+run 030 ran before their netlist existed (they passed on its build),
+including 16 faults and the frozen check; the release comparison of
 release 1.2's RTL and `rtl/` with CTRL at 0, and a proof that suppression
 never changes a bank's memory writes; equivalence of the synthesized and
 final netlists to the RTL; scan shift through all 16 chains; random-start
@@ -86,8 +97,15 @@ simulations; the stage margins, SRAM clock leads, spare cells, SLVT share,
 utilization, M7 reservation and capacitance correlation; the hand-off
 views with their checks; the integration notes and the flow document.
 
+Open: the whole run of `6590429` or later and the release run of
+release 2.1; M5 to M7 of release 2.1 lose the wires
+of seven base nets that the metal stage routes again whole, since the
+router cannot join a new pin to a net's remaining wires in this flow (run
+029, section 4).
+
 Open, in `signoff/pending`: the slack correlation between global route
-and extraction, 63 of the 1,000 worst paths on release 2.0 (run 027), 5 on
+and extraction, 61 of the 1,000 worst paths on release 2.1's metal layout
+(run 030), 63 on release 2.0 (run 027), 5 on
 release 1.3's change database (run 024) and 7 on release 1.2 (run 021).
 The misses are nets that many of the worst paths share (29 of the 63 come
 from bank 3's `flushed_m_psn` into its flushed words), whose extracted
@@ -133,36 +151,32 @@ nothing at the bank's ports (review table, row M1).
 
 ## Release
 
-Release 2.0 is the layout that `make` builds from `rtl/`, whose whole run
-is run 027 (commit `8df32da`) and whose release run is run 028. It is
-the new base and the best database: every check passed but the slack
-correlation row, and no sign-off figure is worse than release 1.3's
-without a cause stated in run 027 (cell area and power rose with the
-spares). It is **not signed off**, since that row is open.
+Release 2.0 is the best database: the layout that `make final` builds,
+byte-identical to run 027's, whose whole run is run 027 (commit `8df32da`)
+and whose release run is run 028, both `SIGNOFF PASS`. It is **not signed
+off**, since the slack correlation row is open. Release 2.1 is the metal
+layout that `make` builds on it; its whole run, run 030, failed three
+checks of the sign-off command on a recipe fault that `6590429` fixes, so
+it is not yet a release.
 
 - `make signoff SIGNOFF_ARGS="--record -j 4"` from a fresh clone of
-  `8df32da` with an empty `build/` and the locked limits beside the
-  checkout (run 027): SIGNOFF PASS, 30 checks, the lock among them; the
-  project's checks passed but the slack correlation; 8,054 s, exit 2.
-- `signoff run signoff/casement_sre.toml --release -j 4` on run 027's
-  build and commit, with the lock compared (run 028): SIGNOFF PASS, 31
-  checks, the record check's 17 figures among them; 5,507 s, exit 0.
-
-The commits after `8df32da` change the SRAM tap rule where it had stopped
-at density 0.68 (the 0.70 tree-stage database is byte-identical), let the
-correlation's retiming match a path that takes another arc inside one
-cell, and add records and documents. What each build makes is given below.
+  `8df32da` (run 027): SIGNOFF PASS, 30 checks; run 028, `--release` on
+  that build: SIGNOFF PASS, 31 checks.
+- The same from a fresh clone of `d9fd73b` (run 030, release 2.1): SIGNOFF
+  FAIL, 28 passed, size, equiv and gatesim failed for want of the
+  resynthesized netlist, and passed with `--only` once it was built.
 
 | Release | Commit | Built by | Layout |
 |---|---|---|---|
-| 2.0 | `8df32da` and later | `make`: `rtl/` from synthesis to the final stage, with the SRAM taps by arrival and the spare cells | run 027 |
+| 2.1 | `6590429` and later | `make`: release 2.0's final database, then the metal stage | runs 029 and 030 |
+| 2.0 | `8df32da` to `b2fafdb` (`make`), and later commits (`make final`) | `rtl/` of release 2.0 from synthesis to the final stage, with the SRAM taps by arrival and the spare cells | run 027 |
 | 1.3 | `c62900d` | `make` on that commit (its release build): release 1.2 laid out from `rtl/` and `rtl/release_1_2.patch`, then the change stage | change database, run 024 |
 | 1.2 | `0268cfb` | `make final` on that commit, or `make final` on `c62900d` | run 021 layout |
 | 1.1 | `3ec3c72` | `make final` on that commit | run 017 layout |
 | 1.0 | `bf2ead0` | `make final` on that commit | run 014 layout |
 
 Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`
-of release 2.0, committed and proved equal to the rebuild; the GDS,
+of release 2.1, committed and proved equal to the rebuild (run 030); the GDS,
 netlist, SPEF and the hand-off SDC of each mode come from `make views` and
 are not committed. The integration notes give their use and the register
 map.
