@@ -114,9 +114,10 @@ gds              ``metal/casement_sre.gds`` (``final/`` with ``FLOW=rtl``), stre
                  released DEF with the kit's cell layouts, in which the two fake memories stay empty cells
 views            the GDS, the LEF abstract, timing models at SS, TT and FF (one session for each corner,
                  from constraints without the driving cell) and the hand-off SDC of each mode, in ``views/``
-signoff          the GDS and views, the sign-off command on ``signoff/casement_sre.toml``, then own-checks,
-                 scan-flush, xprop, equiv, random-start, view-checks and release-compare, failing if any
-                 part fails (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``)
+signoff          the GDS, the views and the synthesis of ``rtl/``, the sign-off command on
+                 ``signoff/casement_sre.toml``, then own-checks, scan-flush, xprop, equiv, random-start,
+                 view-checks, release-compare, saturate-top and metal-compare, failing if any part fails
+                 (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``)
 own-checks       the stage margins, the global-route estimate against extraction, the floorplan,
                  threshold, utilization and M7 targets on the routed DEF, the SRAM clock leads and the
                  spare cells, each of which must fail once on a broken copy (``own-checks-bad``,
