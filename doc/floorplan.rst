@@ -257,8 +257,10 @@ SRAM's to about 17 ohm over its two crossings, some 12 mV and 10 mV.
 tree of LVT buffers (BUFx4, BUFx8 and BUFx12, BUFx12 at the root), with
 sink clusters of up to 24 registers within 40 um and a skew bound of 30 ps.
 The tree reaches the three rows of tiles from the south through the gap
-between the two columns. The clock wires are estimated with M5's
-resistance and capacitance, since the tree routes on M4 to M7.
+between the two columns. Placement prices the clock wires with the clock
+value of the fitted wire table, weighted over M2 to M7, and global route
+times the clock nets on their extraction from a trial route
+(implementation flow, sections 6 and 7).
 
 The RTL holds 23 clock gates: one for each bank's placed and flushed
 pipelines, two for each bank's SACK queue, and one for each row register

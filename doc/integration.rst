@@ -205,8 +205,10 @@ Ports                               Budget      Meaning for the level above
 ``scan_*`` (shift mode)             5 ns        half of the 10 ns shift period
 ==================================  ==========  ===========================================
 
-Every input is captured by a register near its pin and every output is
-driven from a register, with a ``BUFx2_ASAP7_75t_R`` drive and 3 fF load
+Every input is captured by a register near its pin, except ``sack_ready``
+and ``rsp_ready``, which drive the load enables of the SACK and response
+output registers (their setup at the pin is in section 7.2). Every output
+is driven from a register. A ``BUFx2_ASAP7_75t_R`` drive and 3 fF load are
 assumed at each port. The wire from each reset pin to its first
 synchronizer stage is bounded to one period of its clock, with no hold
 check. Every path between the two clocks is bounded to one ``clk_core``

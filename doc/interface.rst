@@ -29,7 +29,8 @@ A PSN is a 24-bit packet sequence number. Arithmetic on PSNs is modulo
 =======
 
 The ports are listed in the table below. Every input is captured by a
-register and every output is driven from a register. All data ports are
+register, except ``sack_ready`` and ``rsp_ready``, which drive the load
+enables of their output registers. Every output is driven from a register. All data ports are
 timed on ``clk_core`` except the register port, which is on ``clk_cfg``.
 
 ==================  =====  =====  =========  =====================================
@@ -84,14 +85,17 @@ The register port uses a four-phase handshake on ``clk_cfg``.
 
 1. The master drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
    ``cfg_req``. They stay stable while ``cfg_req`` is 1.
-2. The block raises ``cfg_ack`` once the access is done. For a read,
-   ``cfg_rdata`` is valid while ``cfg_ack`` is 1, and is 0 otherwise.
+2. The block raises ``cfg_ack`` once the access is done. ``cfg_rdata``
+   holds the read data while ``cfg_ack`` is 1 for a read, and is 0 at
+   every other time, writes included.
 3. The master lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The master raises no new request until it
    has seen ``cfg_ack`` low.
 
-An access takes about 8 ``clk_cfg`` cycles, and longer when a message
-command waits for a bank (section 4.3).
+An access that is not a message command is acknowledged within 8
+``clk_cfg`` cycles of the first ``clk_cfg`` edge that sees ``cfg_req`` at
+1, outside a core reset and its sweep. A message command takes longer when
+it waits for a bank (section 4.3).
 
 3 Words
 =======
@@ -166,9 +170,9 @@ that PSN has been placed (by a placement, a flush completion or a FLUSH
 request). The map reflects every update of the message that passed the
 placed pipeline before this placement, and this placement itself. The
 commit PSN reflects the flush completions that the scanner had committed
-when the placement read the message context. It may therefore lag the
-flushes already accepted at ``fls_data`` by a few cycles, and it never
-runs ahead of them.
+when the placement read the message context. It never runs ahead of the
+flushes accepted at ``fls_data``, and with every queue empty it includes
+every flush completion accepted 6 or more cycles before the placement.
 
 3.4 Response word
 -----------------
@@ -191,7 +195,8 @@ at or before ``p`` that has not been answered yet (section 5.4).
 
 Registers are 32 bits wide at byte addresses that are multiples of 4;
 ``cfg_addr[1:0]`` are ignored. A read of an unmapped address returns 0 and
-a write to one is ignored. Every access is acknowledged.
+a write to one is ignored. Every access is acknowledged. Bits that the
+table does not list read as 0 and are ignored on write.
 
 ==========  ===============  =====  ===========================================
 Address     Name             Type   Content
@@ -232,7 +237,8 @@ rejected command. ``DROP_WINDOW``, ``DROP_CLOSED`` and ``LATE`` count
 placements, flush completions and FLUSH or ATOMIC_WRITE requests in their
 bank. A request behind the commit PSN is answered at once and is not
 counted in ``LATE``. An event for a closed message counts in
-``DROP_CLOSED`` only. A repeated flush completion that reaches its bank
+``DROP_CLOSED`` only. Each event counts once; the mark of a FLUSH request
+is not counted apart. A repeated flush completion that reaches its bank
 within two cycles of the advance that passed its PSN may be classed in
 the window (section 5.1) and then changes nothing and is not counted in
 ``LATE``.
@@ -269,8 +275,8 @@ The write to ``CMD`` is acknowledged when the command has taken effect in
 its bank. From the command's arrival until its context write, the bank
 issues no event from its queues. Updates already in the pipelines finish
 first, and flush marks keep running. An open passes the placed pipeline
-and then the flushed pipeline, and needs no SACK space, so ``sack_ready``
-held low does not delay the acknowledge.
+and then the flushed pipeline, and needs no SACK or response space, so
+neither ``sack_ready`` nor ``rsp_ready`` held low delays the acknowledge.
 
 Events of the message accepted before the acknowledge may be treated as
 for the message before or after the command. Events accepted after the
@@ -540,26 +546,45 @@ acceptance of the flush completion that covers it (section 6).
 The table below states the outcome where requests can meet on one message
 or resource.
 
-======================================================  =========================================
-Case                                                    Outcome
-======================================================  =========================================
-placement and flush of one message in the same cycle    both take effect; order between them is free
-flush completion and FLUSH request of one message       both take effect; order between them is free
-two flushes of one message one or two cycles apart      the second sees the first's commit and
-                                                        pending state (no double response)
-FLUSH request while a gap-closing flush is in flight    the request sees the new commit PSN
-events to different banks                               independent; no order between banks
-SACKs of one message                                    leave in placement acceptance order
-SACKs of different banks                                order is free, but fair (below)
-responses of one message                                increasing PSN, but for covered requests
-                                                        (section 5.4)
-responses of different banks                            order is free
-command against events of its message                   section 4.3
-register access against traffic                         counters may miss an event in the cycle
-                                                        of a clearing write
-CTRL write against placements                           section 4.4
-SATURATE write against counted events                   section 4.5
-======================================================  =========================================
++------------------------------------------+--------------------------------------------------+
+| Case                                     | Outcome                                          |
++==========================================+==================================================+
+| placement and flush of one message in    | both take effect; order between them is free     |
+| the same cycle                           |                                                  |
++------------------------------------------+--------------------------------------------------+
+| flush completion and FLUSH request of    | both take effect; order between them is free     |
+| one message                              |                                                  |
++------------------------------------------+--------------------------------------------------+
+| two flushes of one message one or two    | the second sees the first's commit and pending   |
+| cycles apart                             | state (no double response)                       |
++------------------------------------------+--------------------------------------------------+
+| FLUSH request while a gap-closing flush  | the request sees the new commit PSN              |
+| is in flight                             |                                                  |
++------------------------------------------+--------------------------------------------------+
+| placement against flush completions and  | their marks go first, so the placement waits     |
+| FLUSH requests of its bank               | while they take every turn; no bound             |
++------------------------------------------+--------------------------------------------------+
+| events to different banks                | independent; no order between banks              |
++------------------------------------------+--------------------------------------------------+
+| SACKs of one message                     | leave in placement acceptance order              |
++------------------------------------------+--------------------------------------------------+
+| SACKs of different banks                 | order is free, but fair (below)                  |
++------------------------------------------+--------------------------------------------------+
+| responses of one message                 | in the order that the bank releases them:        |
+|                                          | increasing PSN, but for covered requests         |
+|                                          | (section 5.4)                                    |
++------------------------------------------+--------------------------------------------------+
+| responses of different banks             | order is free                                    |
++------------------------------------------+--------------------------------------------------+
+| command against events of its message    | section 4.3                                      |
++------------------------------------------+--------------------------------------------------+
+| register access against traffic          | counters may miss an event in the cycle of a     |
+|                                          | clearing write                                   |
++------------------------------------------+--------------------------------------------------+
+| CTRL write against placements            | section 4.4                                      |
++------------------------------------------+--------------------------------------------------+
+| SATURATE write against counted events    | section 4.5                                      |
++------------------------------------------+--------------------------------------------------+
 
 The SACK collector takes the two banks of a tile row in turn when both
 have a SACK waiting, and takes the rows in turn at the east merge. The
@@ -621,7 +646,8 @@ A register port reset clears the ``clk_cfg`` side of the crossing:
 in that time. No message state, counter or register changes. An access
 that the core side is carrying out is finished there but not
 acknowledged, and the first request after the reset is carried out on its
-own, never answered with the old access's result.
+own, never answered with the old access's result. A request that is high
+when the reset ends is carried out as a new access.
 
 7.3 Minimum lengths
 -------------------
