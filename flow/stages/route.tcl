@@ -45,15 +45,17 @@ file delete {*}$congestion_reports
 global_route -congestion_iterations 200 -congestion_report_file $report_dir/congestion.rpt
 
 # A full estimate overwrites the clock nets, and repair updates only the nets
-# that it changes.
+# that it changes. The incremental route is open while the repairs and the
+# legalization run, so that the nets of every cell that they add or move are
+# routed again to its new pins before the stage is timed.
 estimate_parasitics -global_routing
 read_spef $clock_spef
 report_worst_slack -max -digits 1
+global_route -start_incremental
 repair_timing -setup -setup_margin $::tech(setup_margin,grt)
 repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,grt)
 repair_held_nets
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 foreach report $congestion_reports {
   if {![file exists $report]} { close [open $report w] }
