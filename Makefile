@@ -9,31 +9,18 @@ CONFIG  := signoff/$(BLOCK).toml
 # Banks of the delivered build, as the RTL's default.
 NUM_BANKS ?= 5
 
-# Release 2.1 is release 2.0's routed database with the SATURATE change
-# made in metal by the metal stage, and release 2.0 is laid out from rtl/
-# taken back by a committed patch. FLOW=rtl lays out rtl/ itself from
-# synthesis on, as the next full build will, in a folder of its own.
-# CHECK_SYNTH is the synthesis of rtl/ that the checks prove the layout
+# CHECK_SYNTH is the synthesized netlist that the checks prove the layout
 # against.
-FLOW ?= metal
-ifeq ($(FLOW),metal)
 BUILD       := build/flow/$(BLOCK)
-RELEASED    := $(BUILD)/metal
-CHECK_SYNTH := $(BUILD)/resynth/$(BLOCK).v
-else ifeq ($(FLOW),rtl)
-BUILD       := build/flow/$(BLOCK)_rtl
 RELEASED    := $(BUILD)/final
 CHECK_SYNTH := $(BUILD)/synth/$(BLOCK).v
-else
-$(error FLOW is metal or rtl, not $(FLOW))
-endif
-STAMPS := $(BUILD)/stamps
+STAMPS      := $(BUILD)/stamps
 
 export BLOCK NUM_BANKS BUILD RELEASED
 
-.PHONY: all synth floorplan place cts route eco final metal gds views early check-floorplan \
+.PHONY: all synth floorplan place cts route eco final gds views early check-floorplan \
         check-floorplan-bad layer-rc route-compare path-groups picture pictures signoff own-checks own-checks-bad ci-flow route-gate \
-        check-sram-clocks check-sram-clocks-bad check-spares check-spares-bad metal-compare metal-compare-bad \
+        check-sram-clocks check-sram-clocks-bad check-spares check-spares-bad \
         clean-flow FORCE
 
 all: $(RELEASED)/$(BLOCK).def
@@ -48,22 +35,7 @@ include views.mk
 # ------------------------------------------------------------------------------
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 2.0 is rtl/ with the SATURATE change taken back by a committed
-# patch.
-BASE_RTL_DIR := build/rtl_2_0
-BASE_PATCH   := rtl/release_2_0.patch
-BASE_RTL     := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL))
-
-$(BASE_RTL) &: $(RTL) $(BASE_PATCH)
-	@rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
-	@cp $(RTL) $(BASE_RTL_DIR)/
-	patch -s -p2 --fuzz=0 -d $(BASE_RTL_DIR) < $(BASE_PATCH)
-
-ifeq ($(FLOW),rtl)
 SYNTH_RTL := $(RTL)
-else
-SYNTH_RTL := $(BASE_RTL)
-endif
 
 TECH        := flow/tech/asap7.tcl
 TECH_RC     := flow/tech/asap7_rc.tcl
@@ -85,15 +57,6 @@ ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stage
                     constraints/shift.sdc $(HOOKS)
 FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl flow/$(BLOCK)/sram_clocks.tcl $(HOOKS)
 
-# The SATURATE change in metal: the patch is mapped onto the spares of the
-# final database, and the whole RTL is synthesized once more for the
-# equivalence checks.
-RESYNTH_INPUTS     := $(RTL) constraints/func.sdc $(TECH) $(SYNTH_SCRIPT)
-METAL_EDITS_INPUTS := $(BUILD)/final/$(BLOCK).def $(BUILD)/final/$(BLOCK).v $(BUILD)/eco/extracted_setup_slack.tsv \
-                      flow/$(BLOCK)/metal.tcl scripts/metal_patch.py
-METAL_INPUTS       := $(BUILD)/final/$(BLOCK).def $(BUILD)/metal/edits.tcl flow/$(BLOCK)/metal.tcl \
-                      flow/stages/metal.tcl scripts/metal_splice.py scripts/compare_metal.py $(HOOKS)
-
 # ------------------------------------------------------------------------------
 # Content stamps
 # ------------------------------------------------------------------------------
@@ -113,9 +76,6 @@ $(STAMPS)/cts.sha:       $(CTS_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/route.sha:     $(ROUTE_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/eco.sha:       $(ECO_INPUTS) FORCE ; $(stamp)
 $(STAMPS)/final.sha:     $(FINAL_INPUTS) FORCE ; $(stamp)
-$(STAMPS)/resynth.sha:   $(RESYNTH_INPUTS) FORCE ; $(call stamp,NUM_BANKS=$(NUM_BANKS))
-$(STAMPS)/metal_edits.sha: $(METAL_EDITS_INPUTS) FORCE ; $(stamp)
-$(STAMPS)/metal.sha:     $(METAL_INPUTS) FORCE ; $(stamp)
 
 FORCE:
 
@@ -129,16 +89,8 @@ cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
 eco:       $(BUILD)/eco/$(BLOCK).odb
 final:     $(BUILD)/final/$(BLOCK).def
-metal:     $(BUILD)/metal/$(BLOCK).def
 gds:       $(RELEASED)/$(BLOCK).gds
 views:     $(RELEASED)/$(BLOCK).gds $(BUILD)/views/$(BLOCK).lef
-
-# The patch's edit list, with its budget and the spares that it takes
-$(BUILD)/metal/edits.tcl: $(STAMPS)/metal_edits.sha
-	@mkdir -p $(dir $@)
-	python3 scripts/metal_patch.py --netlist $(BUILD)/final/$(BLOCK).v --def $(BUILD)/final/$(BLOCK).def \
-	  --block flow/$(BLOCK)/metal.tcl --slack $(BUILD)/eco/extracted_setup_slack.tsv \
-	  --edits $@ --report $(BUILD)/metal/patch.txt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -185,9 +137,6 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(MACRO_LEFS)
 
-# The metal stage's spares in use are drawn apart from the free ones.
-PICTURE_TAKEN := $(if $(filter metal,$(FLOW)),--taken $(BUILD)/metal/edits.tcl)
-
 picture: $(BUILD)/place/$(BLOCK).odb
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(BUILD)/place/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --title placed --out $(BUILD)/place/layout.png > $(BUILD)/place/picture.log
@@ -196,7 +145,7 @@ pictures: picture $(RELEASED)/$(BLOCK).def
 	$(PYTHON_EXE) scripts/congestion_map.py --report $(BUILD)/route/congestion_repaired.rpt \
 	  --def $(BUILD)/grt/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $(BUILD)/grt/congestion.png
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  $(PICTURE_TAKEN) --title final --out $(RELEASED)/layout.png > $(RELEASED)/picture.log
+	  --title final --out $(RELEASED)/layout.png > $(RELEASED)/picture.log
 	$(PYTHON_EXE) scripts/draw_layout.py --def $(RELEASED)/$(BLOCK).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --show wires --width 1600 --title routed --out $(RELEASED)/routed.png >> $(RELEASED)/picture.log
 
@@ -281,55 +230,6 @@ $(STAMPS)/retime.sha: $(BUILD)/eco/$(BLOCK).odb $(BUILD)/eco/extracted_setup_pat
 $(PATH_SLACK): $(STAMPS)/retime.sha
 	$(call run_logged,retime,$(PNR) flow/analysis/retime_paths.tcl)
 
-# The metal stage's database is measured the same way. Every net keeps the
-# route stage's estimate but those that the metal stage routed again, which
-# take that stage's global routes.
-METAL_PATH_SLACK := $(BUILD)/metal/path_slack.tsv
-METAL_ESTIMATE   := $(BUILD)/metal/estimate
-
-$(METAL_ESTIMATE)/touched_clock.spef: $(BUILD)/metal/$(BLOCK).def scripts/spef_subset.py
-	@mkdir -p $(dir $@)
-	@for corner in ss ff; do \
-	  python3 scripts/spef_subset.py --spef $(BUILD)/metal/grt_$$corner.spef --nets $(BUILD)/metal/routed_nets.txt \
-	    --out $(METAL_ESTIMATE)/touched_grt_$$corner.spef || exit 1; \
-	done
-	python3 scripts/spef_subset.py --spef $(BUILD)/metal/clock.spef --nets $(BUILD)/metal/routed_clock_nets.txt --out $@
-
-$(STAMPS)/retime_metal.sha: $(BUILD)/metal/$(BLOCK).def $(METAL_ESTIMATE)/touched_clock.spef $(BUILD)/route/grt_ss.spef \
-                      $(BUILD)/route/clock.spef flow/analysis/retime_paths.tcl $(HOOKS) FORCE ; $(stamp)
-
-$(METAL_PATH_SLACK): $(STAMPS)/retime_metal.sha
-	$(call run_logged,retime,RETIME_STAGE=metal RETIME_CHANGE=$(METAL_ESTIMATE) RETIME_TABLES=$(METAL_ESTIMATE) \
-	  RETIME_IN=$(BUILD)/metal/extracted_setup_paths.tsv RETIME_OUT=$@ $(PNR) flow/analysis/retime_paths.tcl)
-
-ifeq ($(FLOW),metal)
-OWN_CORRELATIONS := $(METAL_PATH_SLACK)
-endif
-
-# The metal stage's layout against the base: no cell added, moved or
-# resized but the renamed spares, fill unchanged, and only the touched nets
-# routed again. The comparison must fail on copies of the changed layout
-# with one wire of an untouched net moved by a track, and with one fill cell
-# moved by a site.
-COMPARE_METAL = python3 scripts/compare_metal.py --base $(BUILD)/final/$(BLOCK).def \
-  --touched $(BUILD)/metal/touched_nets.txt --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --changed
-
-metal-compare: $(BUILD)/metal/$(BLOCK).def
-	$(COMPARE_METAL) $<
-
-metal-compare-bad: $(BUILD)/metal/$(BLOCK).def
-	@mkdir -p $(BUILD)/metal_bad
-	@awk 'NR == FNR { touched[$$1]; next } /^NETS / { nets = 1 } nets && /^    - / { held = !($$2 in touched) } \
-	  held && !moved && /^      NEW M3 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { sub(/\( [0-9]+ /, "( " ($$4 + 36) " "); moved = 1 } \
-	  { print }' $(BUILD)/metal/touched_nets.txt $< > $(BUILD)/metal_bad/wire.def
-	@awk '!moved && /^    - FILLER/ { sub(/PLACED \( [0-9]+/, "PLACED ( " ($$10 + 54)); moved = 1 } { print }' \
-	  $< > $(BUILD)/metal_bad/fill.def
-	@for break in wire fill; do \
-	  if $(COMPARE_METAL) $(BUILD)/metal_bad/$$break.def > $(BUILD)/metal_bad/$$break.log; then \
-	    echo "compare_metal passed the $$break break"; exit 1; \
-	  else grep FAIL $(BUILD)/metal_bad/$$break.log | head -3; echo "compare_metal failed the $$break break, as it must"; fi; \
-	done
-
 # ------------------------------------------------------------------------------
 # SRAM clock lead
 # ------------------------------------------------------------------------------
@@ -354,41 +254,29 @@ check-sram-clocks-bad: $(BUILD)/cts/$(BLOCK).odb
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
-# The spares of the final layout against the floorplan's plan, those that
-# the metal stage took into use counted apart. The check must fail on a
-# layout with one spare removed, one spare input left floating and one
-# spare output joined to a functional net, and on the metal stage's layout
-# read without its edit list, where the spares in use are missing.
+# The spares of the final layout against the floorplan's plan. The check
+# must fail on a layout with one spare removed, one spare input left
+# floating and one spare output joined to a functional net.
 CHECK_SPARES = python3 scripts/check_spares.py $(addprefix --lef ,$(PICTURE_LEFS))
 SPARE_BREAKS := missing floating loaded
 SPARES_DEF   ?= $(RELEASED)/$(BLOCK).def
-SPARES_TAKEN := $(if $(filter $(BUILD)/metal/%,$(SPARES_DEF)),--taken $(BUILD)/metal/edits.tcl)
 
 check-spares: $(SPARES_DEF)
-	$(CHECK_SPARES) --def $< $(SPARES_TAKEN)
+	$(CHECK_SPARES) --def $<
 
 check-spares-bad: $(SPARES_DEF)
 	@mkdir -p $(OWN)/spares-bad
 	@for kind in $(SPARE_BREAKS); do \
 	  python3 tests/cases/break_spares.py $< $(OWN)/spares-bad/$$kind.def --break $$kind || exit 1; \
-	  if $(CHECK_SPARES) --def $(OWN)/spares-bad/$$kind.def $(SPARES_TAKEN) > $(OWN)/spares-bad/$$kind.log; then \
+	  if $(CHECK_SPARES) --def $(OWN)/spares-bad/$$kind.def > $(OWN)/spares-bad/$$kind.log; then \
 	    echo "check_spares passed the $$kind break"; exit 1; \
 	  else grep FAIL $(OWN)/spares-bad/$$kind.log | head -3; echo "check_spares failed the $$kind break, as it must"; fi; \
 	done
-	@if [ -n "$(SPARES_TAKEN)" ]; then \
-	  if $(CHECK_SPARES) --def $< > $(OWN)/spares-bad/undeclared.log; then \
-	    echo "check_spares passed spares in use without the edit list"; exit 1; \
-	  else grep FAIL $(OWN)/spares-bad/undeclared.log | head -3; \
-	    echo "check_spares failed spares in use without the edit list, as it must"; fi; \
-	fi
 
-own-checks: $(PATH_SLACK) $(OWN_CORRELATIONS)
+own-checks: $(PATH_SLACK)
 	@mkdir -p $(OWN); status=0; \
 	echo "=== stage margins"; $(MARGINS) --history $(OWN)/margins.tsv || status=1; \
 	echo "=== correlation, $(BUILD)/eco"; $(call CORRELATE,$(BUILD)/route,$(BUILD)/eco,$(PATH_SLACK)) || status=1; \
-	if [ -n "$(OWN_CORRELATIONS)" ]; then \
-	  echo "=== correlation, $(BUILD)/metal"; $(call CORRELATE,$(METAL_ESTIMATE),$(BUILD)/metal,$(METAL_PATH_SLACK)) || status=1; \
-	fi; \
 	echo "=== routed layout"; python3 scripts/check_floorplan.py --def $(RELEASED)/$(BLOCK).def \
 	  --floorplan $(BUILD)/floorplan/$(BLOCK).def || status=1; \
 	echo "=== SRAM clocks"; $(CHECK_SRAM_CLOCKS) $(BUILD)/cts/sram_clocks.tsv $(BUILD)/final/sram_clocks.tsv || status=1; \
@@ -438,7 +326,7 @@ own-checks-bad: $(PATH_SLACK)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/$(BLOCK)
 SIGNOFF_ARGS  ?=
-VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks release-compare saturate-top metal-compare
+VERIFY_CHECKS := scan-flush xprop equiv random-start view-checks saturate-top
 
 # The own checks only read the built layout, so they run beside the sign-off
 # command, each into its log under $(OWN). The synthesis that the command

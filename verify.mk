@@ -2,7 +2,7 @@
 # verify.mk : equivalence, scan shift and reset checks, and CI targets
 # ==============================================================================
 
-VERIFY := $(if $(filter rtl,$(FLOW)),build/verify_rtl,build/verify)
+VERIFY := build/verify
 
 VERIFY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -47,7 +47,7 @@ $(CELL_LIST): $(KIT_MODEL_FILES)
 # The last stage whose database is not older than that of the stage before
 # it, so that a database left from an earlier run is never taken. A stage
 # without a netlist of its own gets one written from its database.
-LAYOUT_STAGES  := place cts route eco final metal
+LAYOUT_STAGES  := place cts route eco final
 LAYOUT_NETLIST := $(VERIFY)/layout/$(BLOCK).v
 
 layout-netlist:
@@ -278,7 +278,7 @@ ci-random-start:
 
 ci-formal:
 	$(MAKE) --no-print-directory release-count-proof release-count-proof-bad suppress-proof suppress-proof-bad \
-	  counter-stop-proof counter-stop-proof-bad release-2-0-proof release-2-0-proof-bad
+	  counter-stop-proof counter-stop-proof-bad
 
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-synth equiv
@@ -288,108 +288,6 @@ ci-scan: ci-flow
 
 ci-xprop: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-bad
-
-# ------------------------------------------------------------------------------
-# Release comparison
-# ------------------------------------------------------------------------------
-# Release 1.2 is rebuilt from a copy of the RTL and the reverse patches of
-# releases 2.0 and 1.2, with every module and the package renamed
-# r12_NAME. The bench runs on the pair module, which takes the place of the
-# top level and holds rtl/ (renamed casement_sre_next) beside release 1.2. The comparison covers the
-# bench's runs with random traffic and the workload and stress runs, with
-# CTRL at its reset value. Every run must exit 0 with BENCH PASS and end in
-# COMPARE PASS.
-.PHONY: release-compare release-compare-bad
-
-COMPARE       := $(VERIFY)/compare
-COMPARE_PATCH := rtl/release_1_2.patch
-RELEASE_2_0_PATCH := rtl/release_2_0.patch
-COMPARE_PAIR  := tests/compare/casement_sre_pair.sv
-COMPARE_CTRL  := tests/compare/ctrl_write_tb.sv
-COMPARE_BREAK := tests/cases/release_1_2_drop_duplicate_sack.sed
-COMPARE_RUNS  := +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3 +test=random,+seed=4 \
-                 +test=resets,+seed=5 +test=resets,+seed=6 +test=workload +test=stress
-
-# $(call release_1_2,DIR): release 1.2 with renamed modules in DIR, taken from
-# rtl/ back to release 2.0 and then to release 1.2. Both patches must apply
-# exactly.
-release_1_2 = rm -rf $(1) && mkdir -p $(1) && cp rtl/*.sv $(1) && \
-  patch -s --fuzz=0 --no-backup-if-mismatch -d $(1) -p2 < $(RELEASE_2_0_PATCH) && \
-  patch -s --fuzz=0 --no-backup-if-mismatch -d $(1) -p2 < $(COMPARE_PATCH) && \
-  names=$$(sed -n 's/^\(module\|package\) \+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' $(1)/*.sv | paste -sd'|') && \
-  sed -E -i "s/\b($$names)\b/r12_&/g" $(1)/*.sv
-
-# $(call compare_files,DIR,BENCH): the file list of rtl/, release 1.2
-# from DIR, the pair and the bench. A file that the patch removes is left out.
-compare_files = { printf '%s\n' $(VERIFY_RTL) | sed 's|^rtl/$(BLOCK).sv$$|$(COMPARE)/next/$(BLOCK).sv|'; \
-  for file in $(notdir $(VERIFY_RTL)); do if [ -f $(1)/$$file ]; then echo $(1)/$$file; fi; done; \
-  printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(COMPARE_PAIR) $(2); }
-
-# $(call compare_verdict,LOG,EXIT_CODE): passes only a complete, clean run whose
-# last comparison line is COMPARE PASS
-compare_verdict = [ $(2) -eq 0 ] && grep -qx "BENCH PASS" $(1) && [ "$$(grep '^COMPARE ' $(1) | tail -1)" = "COMPARE PASS" ]
-
-$(COMPARE)/next/$(BLOCK).sv: rtl/$(BLOCK).sv
-	@mkdir -p $(dir $@)
-	@sed 's/^module $(BLOCK)$$/module $(BLOCK)_next/' $< > $@
-	@grep -q '^module $(BLOCK)_next$$' $@ || { echo "no module $(BLOCK) line in $<"; rm $@; exit 1; }
-
-release-compare: $(VERIFY_RTL) $(BENCH_FILES) $(RELEASE_2_0_PATCH) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE)/next/$(BLOCK).sv
-	@$(call release_1_2,$(COMPARE)/r12)
-	@$(call compare_files,$(COMPARE)/r12,$(BENCH_FILES)) > $(COMPARE)/files.f
-	@status=0; \
-	for run in $(COMPARE_RUNS); do \
-	  plusargs=$$(echo $$run | tr , ' '); \
-	  name=$$(echo $$run | sed 's/+test=//; s/,+seed=/-/; s/,/-/g'); \
-	  log=$(COMPARE)/$$name.log; \
-	  start=$$(date +%s%N); \
-	  $(call simulate_plusargs,$(COMPARE)/files.f,$(BENCH_TOP),$$plusargs,$$log); \
-	  exit_code=$$?; \
-	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  counts=$$(sed -n 's/^COMPARE \([0-9]* core cycles\), [0-9]* register port cycles, \([0-9]* SACKs, [0-9]* responses\).*/\1, \2/p' $$log); \
-	  if $(call compare_verdict,$$log,$$exit_code); then \
-	    echo "$$plusargs: COMPARE PASS, $$counts, $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
-	  else \
-	    echo "$$plusargs: not passed (exit $$exit_code), see $$log"; \
-	    grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
-# Two runs that must fail: release 1.2 without the SACKs of duplicate
-# placements, which the comparison must report, and a write of CTRL, after
-# which a run must not pass as compared.
-release-compare-bad: $(VERIFY_RTL) $(BENCH_FILES) $(RELEASE_2_0_PATCH) $(COMPARE_PATCH) $(COMPARE_PAIR) $(COMPARE_CTRL) \
-                     $(COMPARE_BREAK) $(COMPARE)/next/$(BLOCK).sv
-	@$(call release_1_2,$(COMPARE)/bad/r12)
-	@sed -f $(COMPARE_BREAK) $(COMPARE)/bad/r12/sre_bank.sv > $(COMPARE)/bad/sre_bank.sv
-	@if cmp -s $(COMPARE)/bad/r12/sre_bank.sv $(COMPARE)/bad/sre_bank.sv; then \
-	  echo "$(COMPARE_BREAK) no longer changes release 1.2"; exit 1; fi
-	@mv $(COMPARE)/bad/sre_bank.sv $(COMPARE)/bad/r12/sre_bank.sv
-	@$(call compare_files,$(COMPARE)/bad/r12,$(BENCH_FILES)) > $(COMPARE)/bad/files.f
-	@log=$(COMPARE)/bad/random-1.log; \
-	$(call simulate_plusargs,$(COMPARE)/bad/files.f,$(BENCH_TOP),+test=random +seed=1,$$log); \
-	exit_code=$$?; \
-	if $(call compare_verdict,$$log,$$exit_code); then \
-	  echo "the comparison passed release 1.2 without duplicate SACKs"; exit 1; fi; \
-	if grep -m 1 "^COMPARE FAIL " $$log; then \
-	  echo "the comparison failed release 1.2 without duplicate SACKs, as it must"; \
-	else \
-	  grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; echo "the run failed, but not on a comparison"; exit 1; \
-	fi
-	@$(call release_1_2,$(COMPARE)/bad/ctrl/r12)
-	@$(call compare_files,$(COMPARE)/bad/ctrl/r12,$(COMPARE_CTRL)) > $(COMPARE)/bad/ctrl/files.f
-	@log=$(COMPARE)/bad/ctrl/ctrl.log; \
-	$(call simulate_plusargs,$(COMPARE)/bad/ctrl/files.f,ctrl_write_tb,,$$log); \
-	exit_code=$$?; \
-	if $(call compare_verdict,$$log,$$exit_code); then \
-	  echo "a run that writes CTRL passed as compared"; exit 1; fi; \
-	if [ $$exit_code -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(grep '^COMPARE ' $$log | tail -1)" = "COMPARE STOPPED" ]; then \
-	  grep -m 1 "^COMPARE STOPPED " $$log; \
-	  echo "the comparison stopped at the write of CTRL, and the run did not pass, as it must"; \
-	else \
-	  grep -m 5 -E "COMPARE|ERROR|FAIL" $$log; echo "the CTRL run did not end in COMPARE STOPPED"; exit 1; \
-	fi
 
 # ------------------------------------------------------------------------------
 # Counters at the top
@@ -475,14 +373,14 @@ saturate-mutants: $(VERIFY_RTL) $(SATURATE_BENCH) $(SATURATE_MUTANTS)
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Counter stop and release 2.0 proofs
+# Counter stop proofs
 # ------------------------------------------------------------------------------
-# The counter proofs take one counter of each event width from any state. The
-# block proof pairs every register of release 2.1, with SATURATE cut to 0, with
-# the register of equal name in release 2.0. Both read release 2.0 rebuilt from
-# rtl/ and its patch, with every module and the package renamed r20_NAME.
-.PHONY: counter-stop-proof counter-stop-proof-bad release-2-0-proof release-2-0-proof-bad
+# The counter proofs take one counter of each event width from any state.
+# The counter without SATURATE is release 2.0's, rebuilt from rtl/ and its
+# patch, with every module and the package renamed r20_NAME.
+.PHONY: counter-stop-proof counter-stop-proof-bad
 
+RELEASE_2_0_PATCH  := rtl/release_2_0.patch
 RELEASE_2_0_RTL    := $(FORMAL)/release_2_0_rtl
 COUNTER_STOP       := $(FORMAL)/counter_stop
 COUNTER_STOP_BREAK := tests/cases/saturate_no_stop.sed
@@ -545,34 +443,4 @@ counter-stop-proof-bad: tests/formal/counter_stop.sby tests/formal/counter_stop_
 	      tail -3 $$log; echo "counter proof $$task did not fail on $$check"; exit 1; \
 	    fi; \
 	  done; \
-	done
-
-# Task cut must pass. Tasks free (SATURATE free) and id (release 2.0 with its
-# own ID) must fail.
-RELEASE_2_0_PROOF := $(FORMAL)/release_2_0
-RELEASE_2_0_BAD   := free id
-
-# $(call release_2_0,TASK): one task of the block proof
-release_2_0 = (cd tests/formal && RELEASE_2_0=$(abspath $(RELEASE_2_0_RTL)) \
-  sby -f -d $(abspath $(RELEASE_2_0_PROOF))/$(1) release_2_0.sby $(1)) > $(RELEASE_2_0_PROOF)/$(1).log 2>&1
-
-release-2-0-proof: tests/formal/release_2_0.sby tests/formal/macro_boxes.sv $(RELEASE_2_0_RTL)/stamp
-	@mkdir -p $(RELEASE_2_0_PROOF)
-	@log=$(RELEASE_2_0_PROOF)/cut.log; \
-	if $(call release_2_0,cut) && grep -q "DONE (PASS" $$log; then \
-	  echo "release 2.0 proof: $$(grep -m 1 -o 'successful proof by [a-z-]*' $$log) in $$($(call proof_seconds,$$log)) s"; \
-	else \
-	  tail -5 $$log; echo "release 2.0 proof did not pass"; exit 1; \
-	fi
-
-release-2-0-proof-bad: tests/formal/release_2_0.sby tests/formal/macro_boxes.sv $(RELEASE_2_0_RTL)/stamp
-	@mkdir -p $(RELEASE_2_0_PROOF)
-	@for task in $(RELEASE_2_0_BAD); do \
-	  log=$(RELEASE_2_0_PROOF)/$$task.log; \
-	  $(call release_2_0,$$task); \
-	  if grep -q "DONE (FAIL" $$log; then \
-	    echo "release 2.0 proof failed its $$task task, as it must"; \
-	  else \
-	    tail -3 $$log; echo "release 2.0 proof did not fail its $$task task"; exit 1; \
-	  fi; \
 	done

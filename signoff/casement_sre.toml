@@ -6,44 +6,9 @@ include = "signoff/casement_sre.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/casement_sre/resynth/casement_sre.v"
-def   = "build/flow/casement_sre/metal/casement_sre.def"
-gds   = "build/flow/casement_sre/metal/casement_sre.gds"
-
-# ------------------------------------------------------------------------------
-# Metal-only change against release 2.0
-# ------------------------------------------------------------------------------
-# Release 2.1 takes spare cells of release 2.0's routed database into use
-# and reroutes only the nets whose pins changed. The spares taken are
-# renamed, so placement reads their old names as removed cells.
-
-[frozen]
-start  = "build/flow/casement_sre/final/casement_sre.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M8", "M9"]
-except = ["spare_grid_12_aoi0", "spare_grid_12_flop0",
-            "spare_grid_12_inv0", "spare_grid_12_inv1", "spare_grid_12_mux0",
-            "spare_grid_12_nor0", "spare_grid_12_oai0", "spare_grid_13_inv0",
-            "spare_grid_13_oai0", "spare_regs_10_aoi0", "spare_regs_10_flop1",
-            "spare_regs_10_inv0", "spare_regs_10_inv1", "spare_regs_10_oai0",
-            "spare_regs_11_aoi0", "spare_regs_11_flop1", "spare_regs_11_inv0",
-            "spare_regs_11_inv1", "spare_regs_11_oai0", "spare_regs_12_aoi0",
-            "spare_regs_12_flop1", "spare_regs_12_inv0", "spare_regs_12_inv1",
-            "spare_regs_12_oai0", "spare_regs_13_aoi0", "spare_regs_13_flop0",
-            "spare_regs_13_inv0", "spare_regs_13_inv1", "spare_regs_13_oai0",
-            "spare_regs_14_aoi0", "spare_regs_15_aoi0", "spare_regs_15_inv0",
-            "spare_regs_15_inv1", "spare_regs_15_oai0", "spare_regs_1_flop1",
-            "spare_regs_1_oai0", "spare_regs_2_aoi0", "spare_regs_2_inv0",
-            "spare_regs_2_inv1", "spare_regs_2_oai0", "spare_regs_3_inv0",
-            "spare_regs_3_inv1", "spare_regs_3_oai0", "spare_regs_4_inv0",
-            "spare_regs_4_inv1", "spare_regs_4_nand0", "spare_regs_4_oai0",
-            "spare_regs_5_inv0", "spare_regs_5_inv1", "spare_regs_5_oai0",
-            "spare_regs_6_flop1", "spare_regs_6_inv0", "spare_regs_6_inv1",
-            "spare_regs_6_oai0", "spare_regs_7_inv0", "spare_regs_7_inv1",
-            "spare_regs_7_oai0", "spare_regs_8_aoi0", "spare_regs_8_flop0",
-            "spare_regs_8_flop1", "spare_regs_8_inv1", "spare_regs_8_oai0",
-            "spare_regs_9_inv0", "spare_regs_9_inv1", "spare_regs_9_oai0"]
-reason = "the SATURATE change of release 2.1 is made in metal on release 2.0's routed database; the spares that it takes are renamed in place"
+synth = "build/flow/casement_sre/synth/casement_sre.v"
+def   = "build/flow/casement_sre/final/casement_sre.def"
+gds   = "build/flow/casement_sre/final/casement_sre.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -74,7 +39,7 @@ sdc  = ["constraints/shift.sdc"]
 # ------------------------------------------------------------------------------
 # The bench list holds twelve runs, and the suppression run took the place
 # of the fourth random run, which still counts for coverage and mutants
-# here. The release comparison repeats it against release 1.2.
+# here.
 
 [[extra_bench]]
 top      = "casement_sre_tb"
