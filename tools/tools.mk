@@ -26,10 +26,6 @@ endef
 $(BUILD)/synth/$(BLOCK).v: $(STAMPS)/synth.sha
 	$(call run_logged,synth,$(SYNTH) $(SYNTH_SCRIPT) $(BLOCK) $@ $(dir $@) $(SYNTH_THREADS) constraints/func.sdc $(SYNTH_RTL))
 
-# The RTL of rtl/ for the release build's checks
-$(BUILD)/resynth/$(BLOCK).v: $(STAMPS)/resynth.sha
-	$(call run_logged,resynth,$(SYNTH) $(SYNTH_SCRIPT) $(BLOCK) $@ $(dir $@) $(SYNTH_THREADS) constraints/func.sdc $(RTL))
-
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
@@ -51,9 +47,6 @@ $(BUILD)/eco/$(BLOCK).odb: $(STAMPS)/eco.sha
 
 $(BUILD)/final/$(BLOCK).def: $(STAMPS)/final.sha
 	$(call run_logged,final,$(PNR) flow/stages/final.tcl)
-
-$(BUILD)/metal/$(BLOCK).def: $(STAMPS)/metal.sha
-	$(call run_logged,metal,$(PNR) flow/stages/metal.tcl)
 
 # One session for each corner, since a timing model written beside another
 # corner takes the slow clock-to-output. laypnr heads each file with its own

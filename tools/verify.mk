@@ -79,8 +79,6 @@ define equivalence
 	@if [ -f $(3).boxes ]; then cp $(3).boxes $(VERIFY)/$(1)/in/golden.v.boxes; fi
 	@$(call drop_scan_out,$(4),$(VERIFY)/$(1)/in/net.v)
 	@$(call drop_spare_flops,$(VERIFY)/$(1)/in/net.v)
-	@if grep -q '^ *SDFH[A-Za-z0-9_]* *\\\?metal_' $(VERIFY)/$(1)/in/net.v; then \
-	  python3 scripts/merge_register_copies.py $(VERIFY)/$(1)/in/net.v --prefix metal_ | tail -1; fi
 	@sed -e "s|@TOP@|$(BLOCK)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	  -e "s|@LIBERTY@|$(subst $(verify_space),$(verify_comma) ,$(foreach lib,$(VERIFY_LIBERTY),'$(lib)'))|" \
 	  tools/eqcheck/$(2).yaml.in > $(VERIFY)/$(1)/job.yaml
