@@ -238,10 +238,7 @@ placements, flush completions and FLUSH or ATOMIC_WRITE requests in their
 bank. A request behind the commit PSN is answered at once and is not
 counted in ``LATE``. An event for a closed message counts in
 ``DROP_CLOSED`` only. Each event counts once; the mark of a FLUSH request
-is not counted apart. A repeated flush completion that reaches its bank
-within two cycles of the advance that passed its PSN may be classed in
-the window (section 5.1) and then changes nothing and is not counted in
-``LATE``.
+is not counted apart.
 
 ``SACK_SUPPRESSED`` counts each placement whose SACK was suppressed
 (section 4.4). A suppressed late placement still counts in ``LATE``, and
@@ -452,17 +449,21 @@ The commit PSN advances to the first PSN of the window whose flush has not
 completed, each time a flush completion or a FLUSH request is merged. It
 never moves back.
 
-The class of an event is decided in its bank against the commit PSN that
-the bank holds for the message when the event is merged. That value can
-lack the advance made by the update of the same message just ahead of it
-(two cycles earlier). At the upper edge of the window this changes no
-outcome for traffic that keeps to section 5.3, because a PSN that such an
-advance brings into the window cannot have been placed yet. At the lower
-edge, an event that the advance has just left behind is handled as in the
-window (a repeated flush then changes nothing and is not counted), and an
-event that it has left more than a window behind is handled as behind (a
-request is then answered at once and counted nowhere, where a sequential
-order would drop it as beyond the window).
+The class of an event is decided in its bank when the bank merges it. A
+flush completion or a request is classed against the commit PSN that
+every earlier update of its message in the bank leaves. A placement is
+classed against the commit PSN that the bank holds when it takes the
+placement, which can lack the advance of the update of its message just
+ahead of it. With every queue empty, that is a placement accepted up to 2
+cycles after a flush completion of its message. At the upper edge, a
+placement of a PSN that the advance brings into the window is then
+dropped as beyond the window (``DROP_WINDOW``, no SACK). A later flush
+completion of that PSN still marks it placed (section 5.3). At the lower
+edge, a placement that the advance has just left behind is handled as in
+the window: its map write changes nothing, since its slot already holds
+its own lap, and its SACK has late = 0. A placement that the advance has
+left more than a window behind is handled as behind (``LATE``, SACK with
+late = 1), where a sequential order would drop it as beyond the window.
 
 5.2 Placements
 --------------
@@ -549,17 +550,22 @@ or resource.
 +------------------------------------------+--------------------------------------------------+
 | Case                                     | Outcome                                          |
 +==========================================+==================================================+
-| placement and flush of one message in    | both take effect; order between them is free     |
-| the same cycle                           |                                                  |
+| placement accepted in the same cycle as  | both take effect; order between them is free     |
+| a flush completion of its message, or up | (section 5.1)                                    |
+| to 2 cycles after it                     |                                                  |
 +------------------------------------------+--------------------------------------------------+
-| flush completion and FLUSH request of    | both take effect; order between them is free     |
-| one message                              |                                                  |
+| flush completion and FLUSH or            | both take effect; order between them is free,    |
+| ATOMIC_WRITE request of one message      | but for the row below; the one that the bank     |
+|                                          | takes second sees the commit PSN and pending     |
+|                                          | state that the first leaves                      |
++------------------------------------------+--------------------------------------------------+
+| FLUSH or ATOMIC_WRITE request accepted 2 | the request sees the commit PSN and pending      |
+| or more cycles after a flush completion  | state that the flush leaves                      |
+| of its message, with no other event      |                                                  |
+| waiting for its bank                     |                                                  |
 +------------------------------------------+--------------------------------------------------+
 | two flushes of one message one or two    | the second sees the first's commit and pending   |
 | cycles apart                             | state (no double response)                       |
-+------------------------------------------+--------------------------------------------------+
-| FLUSH request while a gap-closing flush  | the request sees the new commit PSN              |
-| is in flight                             |                                                  |
 +------------------------------------------+--------------------------------------------------+
 | placement against flush completions and  | their marks go first, so the placement waits     |
 | FLUSH requests of its bank               | while they take every turn; no bound             |

@@ -196,13 +196,18 @@ bank are spaced two cycles apart. Three forwards keep it current.
 
 - In M, the word written in the cycle of its own read (the update four
   cycles ahead) replaces the copy read, when the slots match.
-- In S1, the commit PSN of the update two cycles ahead, registered at its
-  S2, replaces the copy for the search.
+- In M, the new commit PSN of the update two cycles ahead, which that
+  update holds in S2, replaces the copy for the window class, the merge,
+  the mark and the search. The select is a register loaded in R from the
+  slot compare with S1, so it drives the mux from a flop.
 - In S2, the whole word written by the update two cycles ahead replaces
   the copy, so the pending-response update in S3 sees its result.
 
-The placed pipeline uses its context only for the window class and the
-SACK, where a commit PSN a few cycles old is harmless.
+A mark reads the context in the placed R after the update two cycles
+ahead of its flush has written it, so it is classed as its flush was. A
+placement is classed against the context that it reads, which can lack
+the advance of a flush of its message still in S1 to S3 (interface
+specification, section 5.1).
 
 4.5 Pending responses
 ---------------------
