@@ -521,10 +521,12 @@ module sre_bank
   logic                   flushed_issue;
   logic                   s1_valid;
   logic                   s1_write_word;
+  logic                   s1_write_context;
   logic [SLOT_W-1:0]      s1_slot;
   logic                   s2_valid;
   logic                   s2_write_word;
   logic [SLOT_W-1:0]      s2_slot;
+  logic [PSN_W-1:0]       s2_commit;
   logic                   s3_valid;
 
   logic                   flushed_m_request;
@@ -533,6 +535,7 @@ module sre_bank
   logic                   flushed_m_close;
   logic                   flushed_m_bypass;
   logic                   flushed_m_forward;
+  logic                   flushed_m_advance;
   logic [SLOT_W-1:0]      flushed_m_slot;
   logic [PSN_W-1:0]       flushed_m_psn;
 
@@ -586,6 +589,7 @@ module sre_bank
     flushed_m_psn     <= flushed_r_psn;
     flushed_m_bypass  <= s1_valid & s1_write_word & (s1_slot == flushed_r_slot);
     flushed_m_forward <= scanner_write & (scanner_slot == flushed_r_slot);
+    flushed_m_advance <= s1_valid & s1_write_context & (s1_slot == flushed_r_slot);
   end
 
   // ===========================================================================
@@ -608,7 +612,12 @@ module sre_bank
 
   // Context written in the cycle of this update's read
   assign flushed_context      = flushed_m_forward ? written_context : context_read_data;
-  assign flushed_commit       = {flushed_context[CTX_BASE_LO +: 16], flushed_context[CTX_COMMIT_LO +: 8]};
+
+  // The update two ahead writes its context only after this class is made,
+  // so its new commit PSN is taken from stage S2. Without it, an event that
+  // the advance brings into the window would be dropped as beyond it.
+  assign flushed_commit       = flushed_m_advance ? s2_commit :
+                                {flushed_context[CTX_BASE_LO +: 16], flushed_context[CTX_COMMIT_LO +: 8]};
   assign flushed_open_message = flushed_context[CTX_OPEN];
   assign {flushed_in_window, flushed_behind} = window_class(flushed_m_psn, flushed_commit);
   assign flushed_flush        = ~flushed_m_request & ~flushed_m_command;
@@ -719,10 +728,12 @@ module sre_bank
     .word            (flushed_word),
     .s1_valid        (s1_valid),
     .s1_write_word   (s1_write_word),
+    .s1_write_context (s1_write_context),
     .s1_slot         (s1_slot),
     .s2_valid        (s2_valid),
     .s2_write_word   (s2_write_word),
     .s2_slot         (s2_slot),
+    .s2_commit       (s2_commit),
     .s3_valid        (s3_valid),
     .command_done    (command_done),
     .context_write   (scanner_write),

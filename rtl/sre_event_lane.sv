@@ -18,6 +18,7 @@ module sre_event_lane
   input  logic                             in_valid,
   output logic                             in_ready,
   input  logic [IN_W-1:0]                  in_data,
+  input  logic                             in_forward,
 
   // Head of the input register
   output logic [IN_W-1:0]                  head_data,
@@ -43,6 +44,8 @@ module sre_event_lane
   logic                       head_pop;
   logic [BANK_W-1:0]          head_bank;
   logic                       head_bad;
+  logic                       push;
+  logic                       push_bad;
   logic [NUM_BANKS-1:0]       target;
   logic [NUM_BANKS-1:0]       steer;
   logic [NUM_BANKS-1:0]       credit_return;
@@ -140,6 +143,11 @@ module sre_event_lane
   // ---------------------------------------------------------------------------
   // Counter pulses
   // ---------------------------------------------------------------------------
+  // Events are counted as the port takes them, since an event can wait in
+  // the input register for as long as its bank has no credit.
+  assign push     = in_valid & in_ready;
+  assign push_bad = (in_data[EV_MSG_LO+SLOT_W +: BANK_W] >= BANK_W'(NUM_BANKS));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted_pulse  <= 1'b0;
@@ -147,10 +155,10 @@ module sre_event_lane
       bad_id_pulse    <= 1'b0;
       ignored_pulse   <= 1'b0;
     end else begin
-      accepted_pulse  <= in_valid & in_ready;
-      forwarded_pulse <= head_pop & head_forward;
-      bad_id_pulse    <= head_valid & head_forward & head_bad;
-      ignored_pulse   <= head_valid & ~head_forward;
+      accepted_pulse  <= push;
+      forwarded_pulse <= push & in_forward;
+      bad_id_pulse    <= push & in_forward & push_bad;
+      ignored_pulse   <= push & ~in_forward;
     end
   end
 

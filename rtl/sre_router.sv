@@ -56,6 +56,8 @@ module sre_router
   logic [ARRIVAL_W-1:0]         arr_head;
   logic [3:0]                   arr_opcode;
   logic                         arr_request;
+  logic [3:0]                   arr_in_opcode;
+  logic                         arr_in_request;
   logic [EVENT_W-1:0]           plc_head;
   logic [EVENT_W-1:0]           fls_head;
   logic [ROWS-1:0][PSN_W:0]     row_req_payload;
@@ -63,8 +65,10 @@ module sre_router
   // ---------------------------------------------------------------------------
   // Arrivals
   // ---------------------------------------------------------------------------
-  assign arr_opcode  = arr_head[ARR_OP_LO +: 4];
-  assign arr_request = (arr_opcode == OP_FLUSH) | (arr_opcode == OP_ATOMIC_WRITE);
+  assign arr_opcode     = arr_head[ARR_OP_LO +: 4];
+  assign arr_request    = (arr_opcode == OP_FLUSH) | (arr_opcode == OP_ATOMIC_WRITE);
+  assign arr_in_opcode  = arr_data[ARR_OP_LO +: 4];
+  assign arr_in_request = (arr_in_opcode == OP_FLUSH) | (arr_in_opcode == OP_ATOMIC_WRITE);
 
   // The request kind is bit 0 of the opcode (FLUSH 4'h8, ATOMIC_WRITE 4'h9).
   sre_event_lane #(
@@ -78,6 +82,7 @@ module sre_router
     .in_valid        (arr_valid),
     .in_ready        (arr_ready),
     .in_data         (arr_data),
+    .in_forward      (arr_in_request),
     .head_data       (arr_head),
     .head_forward    (arr_request),
     .head_payload    ({arr_opcode[0], arr_head[EV_PSN_LO +: PSN_W]}),
@@ -110,6 +115,7 @@ module sre_router
     .in_valid        (plc_valid),
     .in_ready        (plc_ready),
     .in_data         (plc_data),
+    .in_forward      (1'b1),
     .head_data       (plc_head),
     .head_forward    (1'b1),
     .head_payload    (plc_head[EV_PSN_LO +: PSN_W]),
@@ -137,6 +143,7 @@ module sre_router
     .in_valid        (fls_valid),
     .in_ready        (fls_ready),
     .in_data         (fls_data),
+    .in_forward      (1'b1),
     .head_data       (fls_head),
     .head_forward    (1'b1),
     .head_payload    (fls_head[EV_PSN_LO +: PSN_W]),

@@ -25,10 +25,12 @@ module sre_scanner
   // Stage state
   output logic               s1_valid,
   output logic               s1_write_word,
+  output logic               s1_write_context,
   output logic [SLOT_W-1:0]  s1_slot,
   output logic               s2_valid,
   output logic               s2_write_word,
   output logic [SLOT_W-1:0]  s2_slot,
+  output logic [PSN_W-1:0]   s2_commit,
   output logic               s3_valid,
   output logic               command_done,
 
@@ -82,7 +84,6 @@ module sre_scanner
   logic [PENDING_W-1:0] s1_pending;
   logic                 s1_request;
   logic                 s1_kind;
-  logic                 s1_write_context;
 
   logic [WIN-1:0]       below_commit;
   logic [WIN-1:0]       other_lap;
@@ -99,7 +100,6 @@ module sre_scanner
   logic [PSN_W-1:0]     s2_psn;
   logic [15:0]          s2_base;
   logic [8:0]           s2_commit_offset;
-  logic [PSN_W-1:0]     s2_commit;
   logic [PENDING_W-1:0] s2_pending;
   logic                 s2_request;
   logic                 s2_kind;
@@ -116,14 +116,12 @@ module sre_scanner
     end
   end
 
-  // The update two ahead has its new commit in S2 now, and it replaces the
-  // copy that this update read when both are for the same message.
   always_ff @(posedge clk) begin
     s1_command       <= m_command;
     s1_close         <= m_close;
     s1_slot          <= m_slot;
     s1_psn           <= m_psn;
-    s1_commit        <= (s2_valid & s2_write_context & (s2_slot == m_slot)) ? s2_commit : m_commit;
+    s1_commit        <= m_commit;
     s1_pending       <= m_pending;
     s1_request       <= m_request;
     s1_kind          <= m_kind;
