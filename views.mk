@@ -91,8 +91,10 @@ MODEL_WRAPPER := $(VIEW_CHECKS)/wrapper.v
 # flush, placement and arrival skid registers lower than sta does, so the
 # models ask up to 18 ps more hold on fls_ and arr_ inputs than the flat
 # timing (on release 2.0, arr_valid's AO32x1 falls in 23.7 ps against
-# 38.2 ps at SS). The error is on the safe side and stays.
-MODEL_EXPLAINED := hold:fls_ hold:arr_
+# 38.2 ps at SS). The error is on the safe side and stays. Each entry is
+# figure:group:bound, and every port of the group must lie between the
+# tolerance (10 ps) below the flat figure and the bound in ps above it.
+MODEL_EXPLAINED := hold:fls_:18 hold:arr_:18
 
 $(MODEL_SDC): $(VIEWS)/$(BLOCK)_func.sdc scripts/compare_timing_model.py
 	@mkdir -p $(dir $@)
@@ -117,19 +119,33 @@ compare-models: $(foreach corner,ss tt ff,$(VIEW_CHECKS)/flat_$(corner).tsv $(VI
 	python3 scripts/compare_timing_model.py compare --sdc $(MODEL_SDC) $(MODEL_CORNERS) \
 	  $(addprefix --explained ,$(MODEL_EXPLAINED)) --table $(VIEW_CHECKS)/timing_models.rst
 
-# The comparison must fail on a copy of the SS model whose setup arc on
-# arr_valid asks 15 ps less than the block needs.
+# $(call model_bad_case,NAME,ARC,PS,TEXT): times a copy of the SS model with
+# the ARC arc of arr_valid shifted by PS, and fails unless the comparison
+# fails that figure of arr_.
+define model_bad_case
+	@python3 tests/cases/skew_timing_model.py $(VIEWS)/$(BLOCK)_ss.lib $(VIEW_CHECKS)/bad/$(1).lib --arc $(2) --ps $(3)
+	$(call sta_logged,PORT_CORNER=ss PORT_SDC=$(MODEL_SDC) PORT_OUT=$(VIEW_CHECKS)/bad/$(1).tsv \
+	  PORT_MODEL=$(VIEW_CHECKS)/bad/$(1).lib PORT_WRAPPER=$(MODEL_WRAPPER),scripts/port_timing.tcl,\
+	  $(VIEW_CHECKS)/bad/$(1).log)
+	@if python3 scripts/compare_timing_model.py compare --sdc $(MODEL_SDC) --corner ss $(VIEW_CHECKS)/bad/$(1).lib \
+	  $(VIEW_CHECKS)/flat_ss.tsv $(VIEW_CHECKS)/bad/$(1).tsv $(addprefix --explained ,$(MODEL_EXPLAINED)) \
+	  > $(VIEW_CHECKS)/bad/$(1).txt; then \
+	  echo "compare_timing_model passed $(4)"; exit 1; \
+	elif ! grep -E "^ss +input $(2) +arr_ .*FAIL" $(VIEW_CHECKS)/bad/$(1).txt | grep -F arr_valid; then \
+	  grep FAIL $(VIEW_CHECKS)/bad/$(1).txt; echo "compare_timing_model failed $(4) on another figure"; exit 1; \
+	else echo "compare_timing_model failed $(4), as it must"; fi
+endef
+
+# The comparison must fail on copies of the SS model whose arcs on arr_valid
+# ask 30 ps less setup, 30 ps less hold and 30 ps more hold. Each shift is
+# wider than the tolerance and than the 28 ps window that the explained
+# arr_ hold allows, and larger than any difference of another arr_ port, so
+# the arr_ row fails on arr_valid whatever its difference was before.
 compare-models-bad: $(VIEW_CHECKS)/flat_ss.tsv $(MODEL_SDC) $(MODEL_WRAPPER)
 	@mkdir -p $(VIEW_CHECKS)/bad
-	@python3 tests/cases/skew_timing_model.py $(VIEWS)/$(BLOCK)_ss.lib $(VIEW_CHECKS)/bad/skewed_ss.lib
-	$(call sta_logged,PORT_CORNER=ss PORT_SDC=$(MODEL_SDC) PORT_OUT=$(VIEW_CHECKS)/bad/model_ss.tsv \
-	  PORT_MODEL=$(VIEW_CHECKS)/bad/skewed_ss.lib PORT_WRAPPER=$(MODEL_WRAPPER),scripts/port_timing.tcl,\
-	  $(VIEW_CHECKS)/bad/model_ss.log)
-	@if python3 scripts/compare_timing_model.py compare --sdc $(MODEL_SDC) --corner ss $(VIEW_CHECKS)/bad/skewed_ss.lib \
-	  $(VIEW_CHECKS)/flat_ss.tsv $(VIEW_CHECKS)/bad/model_ss.tsv $(addprefix --explained ,$(MODEL_EXPLAINED)) \
-	  > $(VIEW_CHECKS)/bad/compare.txt; then \
-	  echo "compare_timing_model passed a setup arc 15 ps short"; exit 1; \
-	else grep FAIL $(VIEW_CHECKS)/bad/compare.txt; echo "compare_timing_model failed a setup arc 15 ps short, as it must"; fi
+	$(call model_bad_case,setup_short,setup,-30,arr_valid's setup arc 30 ps short)
+	$(call model_bad_case,hold_short,hold,-30,arr_valid's hold arc 30 ps short)
+	$(call model_bad_case,hold_long,hold,30,arr_valid's hold arc 30 ps long)
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay

@@ -287,11 +287,11 @@ def compare_corner(corner, model, flat):
             both = [name for name in names if name not in missing]
             flat_worst = worst(flat[figure][name] for name in both) if both else None
             model_worst = worst(model[figure][name] for name in both) if both else None
-            largest = max(both, key=lambda name: abs(model[figure][name] - flat[figure][name])) if both else None
-            difference = model[figure][largest] - flat[figure][largest] if both else None
+            differences = {name: model[figure][name] - flat[figure][name] for name in both}
+            largest = max(both, key=lambda name: abs(differences[name])) if both else None
             rows.append({"corner": corner, "figure": figure, "label": label, "group": group, "ports": len(names),
-                         "flat": flat_worst, "model": model_worst, "difference": difference,
-                         "port": largest, "missing": missing})
+                         "flat": flat_worst, "model": model_worst, "difference": differences.get(largest),
+                         "port": largest, "differences": differences, "missing": missing})
     for clock in CLOCKS:
         for side in ("min", "max"):
             key = (clock, side)
@@ -299,8 +299,18 @@ def compare_corner(corner, model, flat):
             difference = model_value - flat_value if flat_value is not None and model_value is not None else None
             rows.append({"corner": corner, "figure": f"insertion_{side}", "label": f"insertion, {side}", "group": clock,
                          "ports": 1, "flat": flat_value, "model": model_value, "difference": difference,
-                         "port": clock, "missing": [] if difference is not None else [clock]})
+                         "port": clock, "differences": {clock: difference} if difference is not None else {},
+                         "missing": [] if difference is not None else [clock]})
     return rows
+
+
+def extremes(row):
+    """The ports of a row whose model figure lies furthest below and
+    furthest above the flat one."""
+    differences = row["differences"]
+    if not differences:
+        return None, None
+    return min(differences, key=differences.get), max(differences, key=differences.get)
 
 
 def number(value):
@@ -310,9 +320,10 @@ def number(value):
     return "0.0" if text == "-0.0" else text
 
 
-def rst_table(rows, corners):
+def rst_table(rows, corners, explained):
     """One line for each figure and group, with the model's worst figure at
-    each corner and its largest difference from the flat timing."""
+    each corner and its largest difference from the flat timing. An
+    explained group gives the range of its ports' differences instead."""
     heads = ["Figure", "Group"] + [f"{corner.upper()} model / diff" for corner in corners]
     keyed = {(row["figure"], row["group"], row["corner"]): row for row in rows}
     lines = []
@@ -321,11 +332,18 @@ def rst_table(rows, corners):
         cells = [label, f"``{group}``"]
         for corner in corners:
             row = keyed.get((figure, group, corner))
-            cells.append(f"{number(row['model'])} / {number(row['difference'])}" if row else "")
+            if not row:
+                cells.append("")
+            elif (figure, group) in explained and row["differences"]:
+                low, high = extremes(row)
+                cells.append(f"{number(row['model'])} / {number(row['differences'][low])} to "
+                             f"{number(row['differences'][high])}")
+            else:
+                cells.append(f"{number(row['model'])} / {number(row['difference'])}")
         lines.append(cells)
     widths = [max(len(cells[column]) for cells in [heads] + lines) for column in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]
+    text = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
     text += ["  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() for cells in lines]
     text.append(rule)
     return "\n".join(text) + "\n"
@@ -346,26 +364,59 @@ def command_compare(args):
             model["insertion"][(clock, side)] = value * derate["early" if side == "min" else "late"]
         rows += compare_corner(corner, model, measured_figures(flat_tsv, sdc_text))
 
+    # An explained group is judged at each of its ports, so that a port
+    # whose model asks too little is not hidden by a larger safe difference
+    # at another port.
+    explained = dict(args.explained)
     failures = 0
     print(f"{'corner':6} {'figure':27} {'group':9} {'ports':>5} {'flat':>9} {'model':>9} {'diff':>7}  largest at")
     for row in rows:
         over = row["difference"] is not None and abs(row["difference"]) > args.tolerance
-        explained = f"{row['figure']}:{row['group']}" in args.explained
-        verdict = "FAIL" if (over and not explained) or row["missing"] else ("over" if over else "pass")
+        bound = explained.get((row["figure"], row["group"]))
+        note = ""
+        if bound is None:
+            outside = over
+        elif row["differences"]:
+            low, high = extremes(row)
+            least, most = row["differences"][low], row["differences"][high]
+            outside = least < -args.tolerance or most > bound
+            note = (f"; from {number(least)} at {low} to {number(most)} at {high},"
+                    f" allowed {number(-args.tolerance)} to {number(bound)}")
+        else:
+            outside = False
+        verdict = "FAIL" if outside or row["missing"] else ("over" if over else "pass")
         failures += verdict == "FAIL"
-        note = f"; missing on one side: {row['missing'][:3]}" if row["missing"] else ""
+        if row["missing"]:
+            note += f"; missing on one side: {row['missing'][:3]}"
         print(f"{row['corner']:6} {row['label']:27} {row['group']:9} {row['ports']:5} {number(row['flat']):>9} "
               f"{number(row['model']):>9} {number(row['difference']):>7}  {row['port']}  {verdict}{note}")
 
     if args.table:
         with open(args.table, "w") as out:
-            out.write(rst_table(rows, corners))
+            out.write(rst_table(rows, corners, explained))
     if failures:
-        print(f"MODEL FAIL: {failures} figures differ by over {args.tolerance} ps or are missing")
+        print(f"MODEL FAIL: {failures} figures differ by over {args.tolerance} ps, "
+              f"lie outside their explained bounds or are missing")
         return 1
+    spans = defaultdict(list)
+    for (figure, group), bound in explained.items():
+        spans[bound].append(f"{figure}:{group}")
+    exceptions = [f"{' and '.join(names)} from {number(-args.tolerance)} to {number(bound)} ps at every port"
+                  for bound, names in spans.items()]
     print(f"MODEL PASS: every figure within {args.tolerance} ps"
-          + (f", except {', '.join(args.explained)} as explained" if args.explained else ""))
+          + (f", except {', '.join(exceptions)} as explained" if exceptions else ""))
     return 0
+
+
+def explanation(text):
+    figure, _, rest = text.partition(":")
+    group, _, bound = rest.partition(":")
+    if figure not in [name for name, _, _ in FIGURES] or group not in GROUPS:
+        raise argparse.ArgumentTypeError(f"{text} names no figure and port group")
+    try:
+        return (figure, group), float(bound)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} gives no bound in ps") from None
 
 
 def main():
@@ -389,8 +440,9 @@ def main():
                          metavar=("NAME", "LIB", "FLAT", "MODEL"),
                          help="corner, its model, and the figures of port_timing.tcl on the netlist and on the model")
     compare.add_argument("--tolerance", type=float, default=10.0, help="largest difference, ps")
-    compare.add_argument("--explained", action="append", default=[], metavar="FIGURE:GROUP",
-                         help="a figure of a group whose difference over the tolerance is explained, such as hold:fls_")
+    compare.add_argument("--explained", action="append", default=[], type=explanation, metavar="FIGURE:GROUP:BOUND",
+                         help="a figure of a group whose model may exceed the flat figure by up to BOUND ps at each "
+                              "port, and fall below it by up to the tolerance, such as hold:fls_:18")
     compare.add_argument("--table", help="write the RST table here")
     compare.set_defaults(run=command_compare)
 
