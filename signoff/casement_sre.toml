@@ -240,3 +240,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/x6_release_2_0_id.patch"
 fails = "bench"
+
+# These patches bring back two faults of the RTL: the window class of the
+# flushed pipeline without the advance of the update just ahead, and the
+# arrival and rejection counts taken at the head of the input stage.
+
+[[fault]]
+patch = "tests/faults/f1_stale_window_class.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f2_count_at_head.patch"
+fails = "bench"
