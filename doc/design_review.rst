@@ -245,16 +245,17 @@ V1    high      The bench still expected release 2.0: its      The bench reads `
                 basic run read ``CTRL`` back as 7, 6 and 4     reads ``ID`` as 32'h5352_4502, and writes      faults ``x4_saturate_not_stored``,
                 where it expected 3, 2 and 0, and no run       ``SATURATE`` both ways under traffic in the    ``x5_stop_without_top`` and
                 wrote ``SATURATE``.                            random ``CTRL`` writes.                        ``x6_release_2_0_id``
-V2    medium    ``rtl/`` holds release 2.1, and nothing        ``make`` lays out release 2.0 from ``rtl/``    ``[frozen]`` of the sign-off configuration;
-                rebuilt release 2.0's database or made the     and ``rtl/release_2_0.patch``, and the metal   ``make metal-compare`` and
-                change on it.                                  stage makes the change on its final database.  ``metal-compare-bad``
+V2    medium    ``rtl/`` holds release 2.1, and nothing        ``make`` lays out release 2.0 from ``rtl/``    at commit ``598b994``, on the metal layout,
+                rebuilt release 2.0's database or made the     and ``rtl/release_2_0.patch``, and the metal   now outside the build: ``[frozen]`` of the
+                change on it.                                  stage makes the change on its final database.  sign-off configuration, ``make metal-compare``
+                                                                                                              and ``metal-compare-bad``
 V3    medium    Every increment gains one or two small spare   Measured on the layout: the stop of each       extracted setup at SS of the metal layout,
-                gates on paths with 59 to 84 ps to spare, and  slow counter takes bit 31 and ``SATURATE``     ``metal/patch_setup_paths.rpt``
-                ``SATURATE`` reaches every counter.            in one gate, and ``SATURATE`` is held in its
+                gates on paths with 59 to 84 ps to spare, and  slow counter takes bit 31 and ``SATURATE``     ``metal/patch_setup_paths.rpt``, at commit
+                ``SATURATE`` reaches every counter.            in one gate, and ``SATURATE`` is held in its   ``598b994`` and now outside the build
                                                                register and eight copies beside its loads.
 V4    low       Three increments share a buffer between the    Only the adder's gates move to the stopped     ``make scan-flush`` and ``scan-flush-bad`` on
-                adder and the next flop's scan input. A gate   increment; the buffer keeps its scan link.     the metal layout
-                at the buffer would put the stop into the
+                adder and the next flop's scan input. A gate   increment; the buffer keeps its scan link.     the metal layout at commit ``598b994``, now
+                at the buffer would put the stop into the                                                     outside the build
                 chain.
 V5    low       ``DROP_WINDOW`` at 32'hFFFF_FFFB taking 10     The interface specification, section 4.5, and  ``make saturate-top``, case of ``SATURATE``
                 events a cycle wraps to 5 on the edge that     the integration notes say that software sets   set near 2^32 with events in flight
@@ -277,12 +278,14 @@ V10   none      ``SATURATE`` toggled while a counter is        none             
 V11   none      The ``CTRL`` write through the crossing: in    none                                           bench, ``+test=suppress``; ``make
                 every acknowledge ``SATURATE`` already held                                                   saturate-top``, top-level bench
                 the new value.
-V12   none      With ``SATURATE`` at 0 the counter is          none                                           ``make release-2-0-proof``; release
-                release 2.0's; ``ID``, ``PARAMS`` and                                                         comparison
-                ``CTRL`` read back as specified.
+V12   none      With ``SATURATE`` at 0 the counter is          none                                           the counter in ``make counter-stop-proof``;
+                release 2.0's; ``ID``, ``PARAMS`` and                                                         ``make release-2-0-proof`` and the release
+                ``CTRL`` read back as specified.                                                              comparison at commit ``598b994``, now outside
+                                                                                                              the build
 V13   none      The patch's size: about 40 to 65 gates, 64     none                                           the metal stage's budget in
-                spare gates that serve as a NOR2 within 12 um                                                 ``metal/patch.txt``; the equivalence checks
-                of the top bits.                                                                              of the metal layout
+                spare gates that serve as a NOR2 within 12 um                                                 ``metal/patch.txt`` and the equivalence
+                of the top bits.                                                                              checks of the metal layout, at commit
+                                                                                                              ``598b994`` and now outside the build
 ====  ========  =============================================  =============================================  ==============================================
 
 As no finding lies in the RTL, the sign-off's fault check plants the
@@ -298,3 +301,29 @@ counter without the stop (``make saturate-top-bad``) and the four of
 ``SATURATE`` holds, let a stopped counter ignore a clearing write, and
 stop ahead of the increment register. The sign-off command's own draw of
 mutants took none in the new logic.
+
+9 Faults of release 2.1
+=======================
+
+Three faults were found in release 2.1 after its review, each by a
+concrete case worked through the RTL or the flow. They are listed below
+with their fix and what covers them.
+
+====  ========  =============================================  =============================================  ==============================================
+Id    Severity  Failing case                                   Fix                                            Covered by
+====  ========  =============================================  =============================================  ==============================================
+F1    high      With ``P+265`` placed beyond the window, the   The flushed pipeline takes the commit PSN of   bench, ``+test=window`` (every event kind, 0
+                flush of ``P`` advances the commit to          the update two cycles ahead from its S2 stage  to 4 cycles after the advance, both parities);
+                ``P+10``. A flush or request of ``P+265`` one  for the class in M (interface specification,   fault ``f1_stale_window_class``
+                or two cycles later is classed against ``P``   section 5.1)
+                and dropped, so ``P+265`` is never marked and
+                no later request is answered.
+F2    medium    With the response and SACK ports held, events  ``ARR_FORWARDED``, ``ARR_IGNORED`` and         bench, ``+test=basic``; fault
+                wait in a port's input stage, and three        ``BAD_ID`` count at the port transfer          ``f2_count_at_head``
+                counters read one or two less than the port
+                accepted.
+F3    medium    The route stage legalized after its repairs    The incremental global route is open across    run 031, section 3
+                and opened the incremental global route only   the repairs and the legalization
+                afterwards, so a moved cell's nets would keep
+                routes to its old pins.
+====  ========  =============================================  =============================================  ==============================================

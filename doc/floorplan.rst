@@ -522,8 +522,8 @@ Every spare instance is named ``spare_GROUP_N_KIND``, for example
 ``spare_regs_3_xor0``. ``scripts/check_spares.py`` counts the spares of a
 layout by cell type and area against this plan, a grid cluster in the area
 of its square's centre, since the site nearest that centre can fall on
-either side of an area's edge (the flow of ``rtl/`` for release 2.1 put
-one south of bank 0's tile where release 2.0 had it inside), and fails where a cluster
+either side of an area's edge (a layout of release 2.1 put one south of
+bank 0's tile where release 2.0 had it inside), and fails where a cluster
 is incomplete, an input is floating or tied elsewhere, an output has a
 functional load, a spare flop is off the ``clk_core`` tree or ``scan_en``,
 or an extra cluster stands more than 10 um from the cells of its unit.

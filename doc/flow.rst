@@ -30,15 +30,10 @@ a stage fails.
 2.1 Layout stages
 -----------------
 
-``make`` runs the stages below in order, from synthesis to the metal
-stage, and ``make STAGE`` stops after the stage named. By default
-(``FLOW=metal``) it lays out release 2.0, which is ``rtl/`` with the
-SATURATE change taken back by ``rtl/release_2_0.patch``, from synthesis to
-the final stage, and the metal stage then makes the change on that final
-database in metal only (section 2.4). This is release 2.1. ``make
-FLOW=rtl`` lays out ``rtl/`` itself from synthesis on, in
-``build/flow/casement_sre_rtl``, as the next full build and CI do. The work
-of each stage is given in the following table.
+``make`` runs the stages below in order, from synthesis to the final
+stage, and ``make STAGE`` stops after the stage named. The final stage's
+DEF and GDS are the released layout. The work of each stage is given in
+the following table.
 
 ==========  ==========================================================================================
 Target      Work
@@ -52,16 +47,13 @@ cts         clock trees, SRAM clock taps chosen by arrival, chains cut again in 
             electrical repair, setup repair, and hold repair that may spend setup only down to the
             clock-tree margin
 route       clock extraction on a trial detailed route that is taken back, global route with the
-            layer adjustments, setup and hold repair with the clock nets on their extraction,
-            incremental global route and antenna repair, saved as ``grt``, then detailed routing, which
-            is refused while setup misses by more than 10 ps
+            layer adjustments, then inside one incremental global route the setup, hold and held-net
+            repair with the clock nets on their extraction and the legalization, then antenna repair,
+            saved as ``grt``, then detailed routing, which is refused while setup misses by more than
+            10 ps
 eco         for the functional mode and then the shift mode, extraction and timing at SS and FF, and
             where a check misses, repair with no margin and the touched nets routed again
 final       fill, final database and netlist, extraction and timing
-resynth     synthesis of ``rtl/`` as the synth stage does it, for the checks against the RTL
-            (``FLOW=metal`` only)
-metal       the SATURATE change mapped onto spare cells of the final database and routed in metal only,
-            then extraction and timing (section 2.4)
 ==========  ==========================================================================================
 
 The nets under case analysis (``scan_en``, ``scan_mode``) are repaired once
@@ -87,10 +79,6 @@ eco                          MODE.spef, MODE_eco.spef, hold_paths_MODE.rpt, extr
                              extracted_setup_slack.tsv, extracted_setup_paths.tsv, path_slack.tsv, drc.rpt
 extract_MODE, eco_MODE       timing.tsv
 final                        casement_sre.v, casement_sre.spef, timing.tsv, setup_paths.rpt, hold_paths.rpt
-metal                        edits.tcl, patch.txt, touched_nets.txt, metal.rpt, casement_sre.v, casement_sre.spef,
-                             timing.tsv, setup_paths.rpt, hold_paths.rpt, patch_setup_paths.rpt,
-                             patch_hold_paths.rpt, drc.rpt, the estimate and extraction tables and SPEF files of
-                             the correlation, path_slack.tsv
 ===========================  =================================================================================
 
 A ``timing.tsv`` holds the worst setup slack, total negative slack and worst
@@ -110,13 +98,13 @@ table.
 ===============  ===========================================================================================
 Target           Result
 ===============  ===========================================================================================
-gds              ``metal/casement_sre.gds`` (``final/`` with ``FLOW=rtl``), streamed by KLayout from the
-                 released DEF with the kit's cell layouts, in which the two fake memories stay empty cells
+gds              ``final/casement_sre.gds``, streamed by KLayout from the final DEF with the kit's cell
+                 layouts, in which the two fake memories stay empty cells
 views            the GDS, the LEF abstract, timing models at SS, TT and FF (one session for each corner,
                  from constraints without the driving cell) and the hand-off SDC of each mode, in ``views/``
-signoff          the GDS, the views and the synthesis of ``rtl/``, the sign-off command on
-                 ``signoff/casement_sre.toml``, then own-checks, scan-flush, xprop, equiv, random-start,
-                 view-checks, release-compare, saturate-top and metal-compare, failing if any part fails
+signoff          the GDS, the views and the synthesis, then the sign-off command on
+                 ``signoff/casement_sre.toml`` with own-checks, scan-flush, xprop, equiv, random-start,
+                 view-checks and saturate-top run beside it, failing if any part fails
                  (``SIGNOFF_ARGS=--record`` writes ``runs/signoff.csv``)
 own-checks       the stage margins, the global-route estimate against extraction, the floorplan,
                  threshold, utilization and M7 targets on the routed DEF, the SRAM clock leads and the
@@ -127,24 +115,18 @@ route-compare    global against detailed routes of the data nets on the worst pa
 pictures         the placed and final layouts and the routed wires, drawn from the DEF files, and the
                  congestion map from the global router's report
 ci-flow          the flow through detailed routing, the gate of the routed layout against the pending list,
-                 the early sign-off run and the floorplan check with its bad case
+                 the early sign-off run, the floorplan check with its bad case, ``check-sram-clocks-bad``,
+                 and the spare check with its bad case on the routed DEF
 early            the sign-off command on the placed DEF, whose best verdict is PARTIAL
-metal-compare    the metal stage's DEF against the final DEF: no cell added, moved or resized but the
-                 renamed spares, fill unchanged, only the touched nets rerouted, and the shapes that each
-                 layer gained and lost; ``metal-compare-bad`` must fail a moved wire and a moved fill cell
 saturate-top     the two near-the-top benches of the counters that stop, on ``rtl/``;
                  ``saturate-top-bad`` must fail both on counters without the stop
-release-compare  release 1.2 and ``rtl/`` side by side in the bench's random, resets, workload and stress
-                 runs with CTRL at 0, failing at the first output that differs
-                 (``release-compare-bad`` must fail a broken release 1.2 and a run that writes CTRL)
 check-floorplan  the floorplan and scan targets on the placed DEF, which ``check-floorplan-bad`` must fail
 check-sram-      each SRAM's clock lead over its partner registers at SS after the tree and on the extracted
 clocks           final layout, against the window of the floorplan and clocking specification, section 7.2;
                  part of own-checks, and ``check-sram-clocks-bad`` must fail it with one SRAM on the root
 check-spares     the spare cells of the released DEF against the plan of the floorplan specification,
-                 section 10, the spares that the metal stage took counted apart; ``check-spares-bad`` must
-                 fail a layout with a spare removed, an input floating and an output loaded, and the metal
-                 layout read without its edit list
+                 section 10; ``check-spares-bad`` must fail a layout with a spare removed, an input floating
+                 and an output loaded
 ===============  ===========================================================================================
 
 2.3 Reruns
@@ -178,11 +160,6 @@ route       cts/casement_sre.odb, flow/stages/route.tcl, the common set
 eco         route/casement_sre.odb, the block's eco.tcl, flow/stages/eco.tcl, constraints/shift.sdc,
             the common set
 final       eco/casement_sre.odb, flow/stages/final.tcl, the common set
-resynth     the RTL files listed in design.json, as synth hashes them
-metal       final/casement_sre.def (the database beside it), metal/edits.tcl (from the final DEF and
-            netlist, eco/extracted_setup_slack.tsv, the block's metal.tcl and scripts/metal_patch.py),
-            the block's metal.tcl, flow/stages/metal.tcl, scripts/metal_splice.py,
-            scripts/compare_metal.py, the common set
 ==========  ==========================================================================================
 
 Note that ``constraints/func.sdc`` is hashed by synthesis and the floorplan
@@ -192,10 +169,19 @@ changed database.
 2.4 Metal-only change
 ---------------------
 
-The metal stage makes the SATURATE change of release 2.1 on the routed
-database of release 2.0 with the spare cells that it carries (floorplan and
-clocking specification, section 10). No cell is added, moved, resized or
-removed, and fill does not change, so only metal and via layers differ.
+The metal stage makes the SATURATE change on the routed database of
+release 2.0 with the spare cells that it carries (floorplan and clocking
+specification, section 10). No cell is added, moved, resized or removed,
+and fill does not change, so only metal and via layers differ.
+
+The stage is not part of the build. It runs with ``make FLOW=metal`` at
+commit ``598b994``, where the comparison with release 1.2
+(``tests/compare/``, ``rtl/release_1_2.patch``) and the proof against
+release 2.0 (``tests/formal/release_2_0.sby``) also run. Its files stay in
+the tree: ``flow/stages/metal.tcl``, ``flow/casement_sre/metal.tcl``,
+``scripts/metal_patch.py``, ``scripts/metal_splice.py``,
+``scripts/compare_metal.py``, ``scripts/merge_register_copies.py`` and
+``scripts/spef_subset.py``.
 
 ``scripts/metal_patch.py`` builds the patch at named nets of the base
 netlist, which the block's ``metal.tcl`` lists with what each one carries,
@@ -270,8 +256,6 @@ flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers, tapped 
 flow/casement_sre/sram_clocks    the SRAMs' planned clock lead and its window, and the report of each
 .tcl                             SRAM's lead over its partner registers
 flow/casement_sre/eco.tcl        repair on extracted parasitics and the nets to route again
-flow/casement_sre/metal.tcl      the nets of the base that the SATURATE patch taps, its layers, the reach
-                                 of a spare and the drive of SATURATE (section 2.4)
 constraints/func.sdc             functional mode, read by every stage
 constraints/shift.sdc            scan-shift mode, read by the ECO
 design.json                      RTL files, clocks, resets, bench, macros

@@ -18,19 +18,10 @@ CASEMENT-SRE interface specification. The layout, supply and clocking are
 given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
-Every figure below names the layout it was measured on. The delivered
-layout is release 2.1 (run 029), release 2.0's layout with the SATURATE
-change made in metal only: its cells, their places and its fill are those
-of release 2.0, and 141 nets are routed again on M1 to M4. Release 2.0
-(run 027) lays out its RTL whole from synthesis on. Its SRAM clock taps
-are chosen by arrival (section 3), and it carries 1,470 spare cells for a
-change in metal only (section 8.4). Figures of run 027 that the metal
-change does not touch (the pins, SRAM clocks and supply) carry over to
-release 2.1. Release 1.3 was
-the change database of run 024 (commit ``c62900d``), the run 021 layout of
-release 1.2 (commit ``0268cfb``) with the CTRL change joined by an ECO.
-Run 017 (commit ``3ec3c72``) is the layout of release 1.1, and run 010 the
-earlier layout that run 011 signed off.
+The delivered layout is release 2.1 (run 031), laid out from synthesis.
+Its SRAM clock taps are chosen by arrival (section 3), and it carries
+1,470 spare cells for a later change in metal only (section 8.4). Every
+figure below was measured on this layout unless another run is named.
 ``make views`` writes the views of the current layout, and ``make
 view-checks`` measures the figures of sections 3, 6, 7 and 8.2 again.
 
@@ -70,7 +61,7 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 027). The least figure is taken from the early
+delivered layout (run 031). The least figure is taken from the early
 arrivals and the greatest from the late ones, as the timing models give
 them. Skew is the greatest less the least. The registers include the 210
 spare flops (section 8.4).
@@ -78,33 +69,33 @@ spare flops (section 8.4).
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 15024  343.2       402.4          59.2
-SS      clk_core  SRAM clock pins           10     257.7       305.2          47.5
-SS      clk_core  register file clock pins  5      270.9       301.5          30.6
-SS      clk_cfg   registers                 79     54.2        58.1           3.8
-TT      clk_core  registers                 15024  253.8       297.0          43.2
-TT      clk_core  SRAM clock pins           10     192.4       226.4          34.0
-TT      clk_core  register file clock pins  5      205.4       227.9          22.5
-TT      clk_cfg   registers                 79     40.7        43.7           3.0
-FF      clk_core  registers                 15024  199.2       238.4          39.2
-FF      clk_core  SRAM clock pins           10     152.9       181.7          28.7
-FF      clk_core  register file clock pins  5      167.4       185.3          17.9
-FF      clk_cfg   registers                 79     33.0        35.6           2.5
+SS      clk_core  registers                 15030  326.0       376.4          50.3
+SS      clk_core  SRAM clock pins           10     244.5       289.0          44.5
+SS      clk_core  register file clock pins  5      259.8       283.3          23.5
+SS      clk_cfg   registers                 79     51.7        55.6           3.9
+TT      clk_core  registers                 15030  245.4       280.1          34.7
+TT      clk_core  SRAM clock pins           10     182.9       221.8          38.9
+TT      clk_core  register file clock pins  5      194.8       214.2          19.5
+TT      clk_cfg   registers                 79     38.8        41.9           3.1
+FF      clk_core  registers                 15030  196.6       225.8          29.2
+FF      clk_core  SRAM clock pins           10     147.5       182.9          35.4
+FF      clk_core  register file clock pins  5      157.3       174.4          17.0
+FF      clk_cfg   registers                 79     31.5        34.1           2.6
 ======  ========  ========================  =====  ==========  =============  =========
 
 Each of the 15 memories is clocked ahead of its partner registers, those
 that launch its inputs or capture its read data, by a lead of about 100 ps
 at SS. Its clock buffer is tapped from the tree net whose arrival comes
 nearest that lead, as the floorplan and clocking specification (section
-7.2) explains. In the delivered layout the leads at SS lie between 86.9
-and 122.8 ps, within the window of 60 to 140 ps (run 027, ``make
-check-sram-clocks``). The memories' insertion therefore lies below that of
-the registers, but no longer far below it. In release 1.3 the taps were
-chosen by depth, two SRAMs hung on the root net, and the least SRAM
-insertion at SS was 132.7 ps (run 024), against 257.7 ps in release 2.0. The timing
-models carry the least and greatest insertion of all sinks of each clock
-as their clock tree delays. The sign-off timer adds a 5% derate to
-late delays and takes 5% off early ones.
+7.2) explains. After extraction the leads at SS lie between 80.6 and
+115.8 ps, within the window of 60 to 140 ps (``make check-sram-clocks``).
+The memories' insertion therefore lies below that of the registers, but
+not far below it. In release 1.3 the taps were chosen by depth, two SRAMs
+hung on the root net, and the least SRAM insertion at SS was 132.7 ps
+(run 024), against 244.5 ps in run 031. The timing models carry the
+least and greatest insertion of all sinks of each clock as their clock
+tree delays. The sign-off timer adds a 5% derate to late delays and takes
+5% off early ones.
 
 4 Resets
 ========
@@ -205,14 +196,16 @@ Ports                               Budget      Meaning for the level above
 ``scan_*`` (shift mode)             5 ns        half of the 10 ns shift period
 ==================================  ==========  ===========================================
 
-Every input is captured by a register near its pin, except ``sack_ready``
-and ``rsp_ready``, which drive the load enables of the SACK and response
-output registers (their setup at the pin is in section 7.2). Every output
-is driven from a register. A ``BUFx2_ASAP7_75t_R`` drive and 3 fF load are
-assumed at each port. The wire from each reset pin to its first
-synchronizer stage is bounded to one period of its clock, with no hold
-check. Every path between the two clocks is bounded to one ``clk_core``
-period, with no hold check.
+Every input is captured by a register, except ``sack_ready`` and
+``rsp_ready``, which drive the load enables of the SACK and response
+output registers (their setup at the pin is in section 7.2). The registers
+need not lie near the pin: in run 031 the skid registers of the arrival
+and placement lanes stand 134 to 158 um from their pins (section 7.2).
+Every output is driven from a register. A ``BUFx2_ASAP7_75t_R`` drive and
+3 fF load are assumed at each port. The wire from each reset pin to its
+first synchronizer stage is bounded to one period of its clock, with no
+hold check. Every path between the two clocks is bounded to one
+``clk_core`` period, with no hold check.
 
 6 Constraints
 =============
@@ -224,27 +217,30 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the run 027 layout these are
-``g_bank[1].u_bank.flushed_word[143]$_DFFE_PP_/CLK`` for ``clk_core`` in
-func mode, ``g_bank[4].u_bank.u_scanner.s3_commit[13]$_DFF_P_/CLK`` for
-``clk_core`` in shift mode and ``u_cfg_cdc.hold_addr[5]$_DFFE_PP_/CLK``
-for ``clk_cfg`` in both. The names change with every layout, so the SDC is
+that mean (``-reference_pin``). In the delivered layout (run 031) these
+are ``g_bank[4].u_bank.u_scanner.s1_psn[13]$_DFF_P_/CLK`` for
+``clk_core`` in func mode,
+``g_bank[1].u_bank.u_scanner.s2_commit[10]$_DFF_P_/CLK`` for ``clk_core``
+in shift mode and ``u_cfg_cdc.hold_wdata[12]$_DFFE_PP_/CLK`` for
+``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
-with that under the project's SDC, on the delivered layout's netlist and
-extraction (run 027, ``make check-handoff-sdc``). The shift mode holds both
-resets inactive, as its constraints have since commit ``0297993``.
+with that under the project's SDC, on the netlist and extraction of the
+delivered layout (run 031, ``make check-handoff-sdc``). The shift mode
+holds both resets inactive, as its constraints have since commit
+``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +48.437              +48.437              +31.494              +31.494
-shift   +4514.360            +4514.360            +31.494              +31.494
+func    +62.658              +62.658              +31.919              +31.919
+shift   +4554.696            +4554.696            +31.919              +31.919
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout can differ from these by a few ps, as they did in run 024.
+same layout differ from these. For run 031 it reports a worst func slack
+at SS of +71.7 ps in setup and +32.2 ps in hold.
 
 7 Timing models
 ===============
@@ -270,7 +266,7 @@ constraints do, by 5% early and late.
 The reset pins carry a setup arc against their clock, since a model
 cannot hold the block's own bound on them (one period from the pin,
 regardless of clock latency). The area in the models is that of the cells
-(28,648 um2 in run 027), not that of the die, which the abstract gives.
+(28,598 um2 in run 031), not that of the die, which the abstract gives.
 
 7.2 Comparison with the block
 -----------------------------
@@ -281,64 +277,67 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 027, ``make compare-models``). Setup and hold are the requirements at
-the pin, counted from the clock edge at the block's clock pin. The insertion
-rows carry the 5% derate.
+(run 031, ``make compare-models``). For the hold of ``arr_`` and ``fls_``
+it gives the smallest and the largest difference over the group's ports.
+Setup and hold are the requirements at the pin, counted from the clock
+edge at the block's clock pin. The insertion rows carry the 5% derate.
 
-=========================  ============  ===============  ===============  ===============
-Figure                     Group         SS model / diff  TT model / diff  FF model / diff
-=========================  ============  ===============  ===============  ===============
-input setup                ``arr_``      -57.6 / 0.6      -73.4 / 0.3      -66.8 / -0.1
-input setup                ``plc_``      -37.2 / 0.5      -24.7 / 0.2      -10.4 / 0.2
-input setup                ``fls_``      -111.0 / 0.4     -78.0 / 0.2      -53.7 / 0.2
-input setup                ``sack_``     42.0 / 0.1       25.5 / 0.0       28.3 / 0.8
-input setup                ``rsp_``      -23.8 / 0.2      -30.4 / 3.8      -28.6 / 2.8
-input setup                ``cfg_``      90.2 / 0.0       54.0 / -0.1      36.2 / 0.0
-input setup                ``scan_``     60.9 / 0.3       36.5 / 0.2       20.8 / -0.1
-input setup                ``rst_``      36.8 / 0.0       18.4 / -0.1      11.0 / -0.1
-input hold                 ``arr_``      308.9 / 15.5     229.2 / 11.2     185.7 / 7.9
-input hold                 ``plc_``      308.9 / 1.3      229.3 / 1.1      185.3 / 0.6
-input hold                 ``fls_``      308.3 / 0.9      231.2 / 1.1      187.2 / 0.6
-input hold                 ``sack_``     310.5 / 0.0      232.7 / 0.0      188.2 / 0.1
-input hold                 ``rsp_``      263.0 / 0.0      202.5 / 0.0      168.4 / 0.0
-input hold                 ``cfg_``      -4.2 / 0.8       3.8 / 0.8        6.0 / 0.2
-input hold                 ``scan_``     294.4 / -0.3     221.9 / 0.1      183.2 / 0.2
-clock to output, latest    ``arr_``      683.4 / 0.6      489.4 / 1.0      380.6 / 0.4
-clock to output, latest    ``plc_``      726.9 / 0.5      516.1 / 0.6      394.2 / 0.3
-clock to output, latest    ``fls_``      657.5 / 0.7      477.9 / 0.5      378.6 / 0.5
-clock to output, latest    ``sack_``     816.6 / 0.8      591.8 / 1.1      461.7 / 0.4
-clock to output, latest    ``rsp_``      609.6 / 0.4      434.5 / 0.2      334.4 / 0.2
-clock to output, latest    ``cfg_``      307.0 / 0.4      203.7 / 0.2      146.2 / 0.2
-clock to output, latest    ``scan_``     682.7 / 0.5      491.1 / 0.9      380.3 / 0.4
-clock to output, earliest  ``arr_``      584.6 / -0.1     426.4 / 0.0      331.7 / 0.0
-clock to output, earliest  ``plc_``      638.2 / -0.2     453.8 / -0.1     346.9 / -0.1
-clock to output, earliest  ``fls_``      566.0 / 0.0      416.5 / 0.0      327.4 / 0.0
-clock to output, earliest  ``sack_``     486.3 / -0.8     348.1 / -0.5     269.2 / -0.3
-clock to output, earliest  ``rsp_``      491.5 / -0.6     354.1 / -0.3     274.8 / -0.2
-clock to output, earliest  ``cfg_``      214.3 / -0.1     148.5 / -0.1     109.7 / 0.0
-clock to output, earliest  ``scan_``     297.6 / -0.7     201.3 / -0.5     145.5 / -0.3
-insertion, min             ``clk_core``  244.8 / -0.1     182.8 / 0.1      145.4 / 0.1
-insertion, max             ``clk_core``  422.5 / 0.0      311.9 / 0.1      250.4 / 0.1
-insertion, min             ``clk_cfg``   51.5 / 0.0       38.7 / 0.0       31.4 / 0.0
-insertion, max             ``clk_cfg``   61.0 / 0.0       45.9 / 0.0       37.3 / 0.0
-=========================  ============  ===============  ===============  ===============
+=========================  ============  ====================  ===================  ===================
+Figure                     Group         SS model / diff       TT model / diff      FF model / diff
+=========================  ============  ====================  ===================  ===================
+input setup                ``arr_``      7.6 / 16.9            3.6 / 11.7           9.2 / 10.4
+input setup                ``plc_``      -34.0 / 8.7           -21.2 / 7.2          -7.7 / 6.7
+input setup                ``fls_``      -60.5 / 2.9           -37.3 / 0.2          -17.6 / 1.4
+input setup                ``sack_``     37.3 / 6.6            37.8 / 4.4           44.1 / 3.4
+input setup                ``rsp_``      24.0 / 6.5            4.1 / 4.3            -1.7 / 3.2
+input setup                ``cfg_``      86.4 / 0.0            51.8 / 0.0           34.8 / 0.0
+input setup                ``scan_``     62.7 / 0.2            37.9 / 0.2           22.1 / 0.2
+input setup                ``rst_``      15.4 / 0.0            4.4 / 0.0            1.8 / 0.1
+input hold                 ``arr_``      265.8 / -0.3 to 1.1   190.8 / 0.0 to 1.0   148.7 / 0.0 to 0.3
+input hold                 ``plc_``      278.1 / 18.9          210.8 / 13.3         174.9 / 10.1
+input hold                 ``fls_``      295.6 / -0.1 to 14.3  221.3 / 0.0 to 10.8  178.0 / -0.1 to 8.8
+input hold                 ``sack_``     266.9 / -0.2          200.1 / -0.1         164.3 / 0.4
+input hold                 ``rsp_``      279.1 / 0.0           210.6 / 0.0          169.8 / 0.0
+input hold                 ``cfg_``      4.1 / 0.7             10.3 / 0.6           11.1 / 0.3
+input hold                 ``scan_``     285.2 / -0.3          204.8 / -0.2         172.5 / -0.1
+clock to output, latest    ``arr_``      672.0 / 0.5           480.6 / 0.9          372.9 / 0.4
+clock to output, latest    ``plc_``      681.1 / 0.4           487.4 / 0.8          376.1 / 0.1
+clock to output, latest    ``fls_``      658.1 / -0.1          471.9 / 0.6          367.1 / 0.1
+clock to output, latest    ``sack_``     770.7 / 0.7           564.3 / 1.0          445.5 / 0.4
+clock to output, latest    ``rsp_``      611.9 / 0.6           432.1 / 0.3          330.4 / 0.2
+clock to output, latest    ``cfg_``      279.0 / 0.3           185.6 / 0.2          133.7 / 0.2
+clock to output, latest    ``scan_``     667.9 / 0.5           479.6 / 0.9          375.0 / 0.3
+clock to output, earliest  ``arr_``      578.7 / -0.2          422.0 / 0.0          326.6 / 0.0
+clock to output, earliest  ``plc_``      595.2 / -0.6          427.0 / -0.4         330.3 / -0.3
+clock to output, earliest  ``fls_``      569.5 / -0.7          413.3 / -0.3         319.7 / -0.2
+clock to output, earliest  ``sack_``     464.9 / -0.8          333.3 / -0.6         257.3 / -0.4
+clock to output, earliest  ``rsp_``      470.8 / -0.6          336.7 / -0.4         259.3 / -0.3
+clock to output, earliest  ``cfg_``      196.5 / -0.2          135.6 / -0.1         100.9 / 0.0
+clock to output, earliest  ``scan_``     261.4 / -0.7          178.0 / -0.5         130.4 / -0.4
+insertion, min             ``clk_core``  232.2 / 0.0           173.7 / 0.0          140.1 / 0.0
+insertion, max             ``clk_core``  395.1 / -0.1          294.0 / 0.0          237.1 / 0.0
+insertion, min             ``clk_cfg``   49.1 / 0.0            36.9 / 0.0           30.0 / 0.0
+insertion, max             ``clk_cfg``   58.3 / 0.0            44.0 / 0.0           35.8 / 0.0
+=========================  ============  ====================  ===================  ===================
 
-Every figure but the hold of ``arr_valid`` agrees within 10 ps. There the
-model asks 15.5 ps more hold than the flat timing at SS, 11.2 ps more at TT
-and 7.9 ps more at FF. The shortest path from ``arr_valid`` passes an
-AO21x1 and an AO32x1 gate into the input skid register of the arrival lane.
-The models are written by the router's timer, which takes the early delay
-of that AO32x1 lower than the sign-off timer (OpenSTA) does: on the run 027
-layout its falling output comes 23.7 ps after its input against 38.2 ps at
-SS. The ``fls_`` inputs differed in the same way in the run 017 layout, by
-21.8 ps at SS. The comparison counts the hold of both groups as explained.
-A model's error of this kind lies on the safe side, since it asks more
-hold than the block needs.
+The comparison passes a figure whose difference is within 10 ps at the
+port where it is largest. For the hold of ``arr_`` and ``fls_`` it judges
+every port of the group and accepts a model that asks up to 18 ps more
+hold than the flat timing, or up to 10 ps less. The models are written by
+the router's timer, which takes the early delay of the AO32x1 gates in
+front of the input skid registers lower than the sign-off timer
+(OpenSTA) does, so the models ask more hold on those inputs than the
+block needs, which is the safe side.
 
-The hold of the ``plc_`` inputs at SS was 291.8 ps in release 1.2 (run
-021) and rose to 325.4 ps in release 1.3 (run 024), where 25 registers of
-the CTRL change joined the clock leaf of the placement lane's skid
-registers. In release 2.0 it is 308.9 ps (run 027).
+In run 031 the comparison fails on two groups, both on the safe side. The
+model asks 18.9 ps more hold than the flat timing on ``plc_data[33]`` at
+SS (13.3 at TT, 10.1 at FF): its AO32x1 falls in 36.0 ps in the router's
+timer against 54.9 ps in OpenSTA, with a 114 ps slew at its input. It asks
+16.9 ps more setup on ``arr_data[9]`` at SS (11.7 at TT, 10.4 at FF): the
+OA331x1 of the bank check that feeds ``BAD_ID`` rises in 66.3 ps against
+49.1 ps, with a 175 ps slew at its input. Both inputs reach their gate
+through a port buffer that drives 17 to 27 fF of wire to registers 134
+to 158 um from the pin. The miss stands in the sign-off pending list.
 
 8 Physical
 ==========
@@ -388,7 +387,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 027) all 1,356
+of a reserved track, and in the delivered layout (run 031) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -421,35 +420,14 @@ the block's feed points to the block's share.
 8.4 Spare cells
 ---------------
 
-From release 2.0 on, the layout carries 105 clusters of spare cells for a
-later change in metal only. Each cluster holds 11 gates, 2 scan flops and
-the tie cell of their inputs, and every instance is named
-``spare_GROUP_N_KIND``. Their content, count and placement are given in the
-CASEMENT-SRE floorplan and clocking specification, section 10. The spares
-of the delivered layout (release 2.1, run 029) are listed by area in the
-following table, which ``scripts/check_spares.py --rst`` writes from the
-metal stage's DEF. The counts by type hold every spare, and the last
-column gives those of each area that release 2.1 took into use.
-
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
-Area            Clusters  INVx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  AOI22x1  XOR2x2  BUFx4  SDFHx1  TIELOx1  Taken
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
-south band      46        92     92       92      46       46       46       46      46     92      46       65
-west band       7         14     14       14      7        7        7        7       7      14      7        0
-east band       7         14     14       14      7        7        7        7       7      14      7        0
-free tile       21        42     42       42      21       21       21       21      21     42      21       0
-tile of bank 0  6         12     12       12      6        6        6        6       6      12      6        0
-tile of bank 1  4         8      8        8       4        4        4        4       4      8       4        0
-tile of bank 2  4         8      8        8       4        4        4        4       4      8       4        0
-tile of bank 3  5         10     10       10      5        5        5        5       5      10      5        0
-tile of bank 4  5         10     10       10      5        5        5        5       5      10      5        0
-total           105       210    210      210     105      105      105      105     105    210     105      65
-==============  ========  =====  =======  ======  =======  =======  =======  ======  =====  ======  =======  =====
-
-The areas are those of the floorplan, and a grid cluster counts in the
-area of its square's centre (floorplan specification, section 10.4). A
-tile's clusters stand in its logic channel, the register block's 16
-clusters in the east part of the south band.
+The layout carries 105 clusters of spare cells for a later change in metal
+only. Each cluster holds 11 gates, 2 scan flops and the tie cell of their
+inputs, and every instance is named ``spare_GROUP_N_KIND``. Their content,
+count and placement are given in the CASEMENT-SRE floorplan and clocking
+specification, section 10. A tile's clusters stand in its logic channel,
+and the register block's 16 clusters in the east part of the south band.
+All 1,470 spares of the delivered layout are free, and ``make
+check-spares`` holds the released DEF to the plan.
 
 A change that uses the spares keeps every cell in place, with its size and
 threshold. Only the routing layers (M1 to M7) and their vias change. A
@@ -471,36 +449,27 @@ reset, so a reset or an enable takes a spare gate on D.
 A spare taken into use is renamed in place. A flop that holds a register
 of the new RTL takes the name that synthesis gives that register, so that
 the equivalence check pairs it, and every other spare in use takes the
-prefix ``metal_`` in place of ``spare_``. The metal stage's edit list names
-them, and the spare check reads it to count them apart from the free ones.
-The equivalence check takes every free spare flop off its copy of the
-netlist, since their only loads are scan inputs, which ``scan_en`` at 0
-masks, and joins each ``metal_`` copy of a register to that register.
-
-Release 2.1 took 65 spares into use for the SATURATE change: 56 gates
-(28 INVx2, 16 OAI21, 9 AOI21, and one each of NAND2, NOR2 and AOI22) and 9
-flops, all in the register block's clusters and two grid clusters beside
-them. The flops hold ``CTRL`` bit 2 and eight copies of it, each beside
-three of the gates that stop a counter, because one small flop driving
-every counter made ``SATURATE`` too late for the counters' paths. The
-implementation flow, section 2.4, gives the patch, and ``metal/patch.txt``
-of a build lists the spares taken. 1,405 spares stay free.
+prefix ``metal_`` in place of ``spare_``. The equivalence check takes every
+flop still named ``spare_`` off its copy of the netlist, since their only
+loads are scan inputs, which ``scan_en`` at 0 masks.
+``scripts/check_spares.py`` counts the renamed spares apart from the free
+ones when it is given the change's edit list (``--taken``).
 
 9 Power
 =======
 
 The power of the block over the sign-off workload of 13.24 us was
-measured at TT by the sign-off command in run 027 on the release 2.0
-layout, as given in the following table.
+measured at TT by the sign-off command on the delivered layout (run 031),
+as given in the following table.
 
 =================  ===============
 Part               Power (mW)
 =================  ===============
 memories           108.9
 sequential         13.4
-combinational      7.3
+combinational      7.7
 clock tree         6.3
-total              135.9
+total              136.3
 =================  ===============
 
 The clock tree draws 0.9 mW more than in release 1.3 (run 024), since it
@@ -512,8 +481,8 @@ straps as the sources.
 ======  ===========  =============  ====================  ==================
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
-VDD     0.70         194            11.7, 1.67%           1.3
-VSS     0            194            11.0, 1.57%           1.1
+VDD     0.70         195            12.3, 1.76%           1.3
+VSS     0            195            11.0, 1.57%           1.2
 ======  ===========  =============  ====================  ==================
 
 10 Test
@@ -524,14 +493,13 @@ runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The 210 spare
 flops (section 8.4) are stitched into the ``clk_core`` chains with the
-other registers. The chains of the delivered layout (run 027, ``make
+other registers. The chains of the delivered layout (run 031, ``make
 scan-flush``) are given in the following table.
 
 ==============================  ============  =====  =============
 Chains                          Registers     Flops  Polarity
 ==============================  ============  =====  =============
-0, 1, 3, 5, 6, 8, 10, 11, 13    clk_core      1002   non-inverting
-2, 4, 7, 9, 12, 14              clk_core      1001   inverting
+0 to 14                         clk_core      1002   non-inverting
 15                              clk_cfg       79     inverting
 ==============================  ============  =====  =============
 
