@@ -78,3 +78,4 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 028,release,5,58.8,0.0,12.5,0,0,,84950,8df32da,signoff run --release on the run 027 build: SIGNOFF PASS 31 checks (lock and record 19 of 19 among them); release 2.0 becomes the base; not signed off (slack correlation pending)
 029,metal,5,8.2,0.0,12.6,0,0,,84950,1d67473,release 2.1: SATURATE change in metal on release 2.0 (65 spares, 141 nets on M2-M4); whole run stopped after 44 min: parasitics failed on the renamed register's nets (name with bare brackets)
 030,signoff,5,11.1,0.0,12.5,0,0,,84950,d9fd73b,release 2.1 whole run from a fresh clone: SIGNOFF FAIL 28 passed; size/equiv/gatesim found no resynthesized netlist (make recipe race); those three pass with --only on the same build; own slack correlation fails (61 of 1000); every other own check passes; exit 2 after 6490 s
+031,signoff,5,71.7,0.0,12.3,0,0,,84697,ef6c659,release 2.1 laid out from synthesis with the window-class and counter mends; whole run from a fresh clone: SIGNOFF PASS 30 checks (faults 18 of 18); own checks fail on the slack correlation (62 of 1000) and the model comparison (arr_ setup 16.9 and plc_ hold 18.9 ps over 10); route stage before and after its incremental-route mend byte-identical (legalization moved no cell); exit 2 after 5246 s
