@@ -561,8 +561,13 @@ or resource.
 +------------------------------------------+--------------------------------------------------+
 | FLUSH or ATOMIC_WRITE request accepted 2 | the request sees the commit PSN and pending      |
 | or more cycles after a flush completion  | state that the flush leaves                      |
-| of its message, with no other event      |                                                  |
-| waiting for its bank                     |                                                  |
+| of its message, where, when the flush    |                                                  |
+| completion is accepted, every queue of   |                                                  |
+| the block is empty (no event, SACK or    |                                                  |
+| response waiting) and no write of        |                                                  |
+| ``CMD`` to its bank is in progress       |                                                  |
+| (``cfg_req`` raised, ``cfg_ack`` not yet |                                                  |
+| raised)                                  |                                                  |
 +------------------------------------------+--------------------------------------------------+
 | two flushes of one message one or two    | the second sees the first's commit and pending   |
 | cycles apart                             | state (no double response)                       |
@@ -591,6 +596,14 @@ or resource.
 +------------------------------------------+--------------------------------------------------+
 | SATURATE write against counted events    | section 4.5                                      |
 +------------------------------------------+--------------------------------------------------+
+
+When a bank has waited for room for its responses, or for a command, it
+takes its waiting flush completions and requests in turn rather than in
+acceptance order, so a request accepted after a flush completion of its
+message can be taken first. That request is classed against the commit
+PSN from before the flush and handled as section 5.4 gives, so a request
+that the flush would have covered is held pending instead of answered at
+once.
 
 The SACK collector takes the two banks of a tile row in turn when both
 have a SACK waiting, and takes the rows in turn at the east merge. The

@@ -11,11 +11,10 @@ messages and 15 SRAMs.
 
 ![Layout of release 2.1, run 031: SRAM tiles in three rows named by bank, standard cells coloured by unit, the spare clusters in pink, pins on the west, east and south edges](doc/layout.png)
 
-**Status: not signed off.** Release 2.1 (`rtl/`: the SATURATE bit of
-`CTRL` and `ID` 32'h5352_4502, with the window class of the flushed
-pipeline and the arrival counters mended) is laid out from synthesis by
-`make`. Its whole run, run 031 (commit `ef6c659`, a fresh clone with an
-empty build folder and the locked limits beside the checkout), gave
+**Status: not signed off.** Release 2.1 (`rtl/`: `ID` 32'h5352_4502,
+with the SATURATE bit of `CTRL`) is laid out from synthesis by `make`.
+Its whole run, run 031 (commit `ef6c659`, a fresh clone with an empty
+build folder and the locked limits beside the checkout), gave
 `SIGNOFF PASS` from the sign-off command (30 checks passed; frozen,
 antenna, levels and record not applicable). Two of the project's own
 checks stay open in `signoff/pending`: the slack correlation (62 of the
@@ -57,7 +56,7 @@ SRAM is an estimate. Run 031 gives each figure against release 2.0 (run
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 100% and 99.0% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| faults: review findings R1 to R5, S1 to S4 and C1, the changes' X1 to X6, and the mended faults F1 and F2 | each fails the bench | 18 of 18 caught | sign-off, faults |
+| faults: review findings R1 to R5, S1 to S4 and C1, the changes' X1 to X6, and the faults F1 and F2 (review table, section 9) | each fails the bench | 18 of 18 caught | sign-off, faults |
 | equivalence, scan shift, four-state and random-start resets | pass | pass (16 chains) | own checks |
 | hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract and SDC checks pass; **model comparison fails** on arr_ setup (16.9 ps) and plc_ hold (18.9 ps) | sign-off, rebuilt; view checks |
 | power at the workload | recorded | 136.3 mW (TT) | sign-off, power |
@@ -73,12 +72,14 @@ Closed: the specification, its review table and the two protocol models;
 the RTL of release 2.1, with the SATURATE change reviewed apart from its
 making (review table, section 8), the near-the-top benches of the
 counters that stop, four mutants of the stop killed near the top and
-induction proofs of the stop for each event width; the window class of
-the flushed pipeline, which now takes the commit PSN of the update just
-ahead, and the arrival and rejection counters, which now count at the
-port, each with a bench test that fails on the RTL before its mend and a
-fault patch that brings it back; the route stage's incremental global
-route, which now stays open across its repairs and the legalization;
+induction proofs of the stop for each event width; the class of a flush
+completion or request against the commit PSN that every earlier update of
+its message in the bank leaves (interface specification, section 5.1;
+bench test `window_advance`), and the arrival and rejection counters,
+counted from the word that the port takes (section 4.1; bench test
+`counters_backed_up`), each with a fault patch that the bench catches;
+the route stage's incremental global route, open across its repairs and
+the legalization;
 every check of the sign-off command on release 2.1 (run 031), including 18 faults; a proof that suppression never changes a bank's
 memory writes; equivalence of the synthesized and final netlists to the
 RTL; scan shift through all 16 chains; random-start simulations; the
@@ -115,8 +116,14 @@ Listed misses and weaknesses:
   slack correlation.
 - A placement accepted up to 2 cycles after a flush completion of its
   message can be classed before that flush's advance (interface
-  specification, section 5.1); the RTL keeps that lag, which the
-  specification now states, rather than waiting for the advance.
+  specification, section 5.1).
+- A FLUSH or ATOMIC_WRITE request accepted 2 or more cycles after a flush
+  completion of its message is sure to see that flush only where the
+  block's queues were empty and no command of its bank was in progress as the flush was
+  accepted (interface specification, section 5.5). A bank that has waited
+  for response room or for a command takes flush completions and requests
+  in turn, so such a request can be classed before the flush and held
+  pending where it would have been answered at once.
 - The bench's window run takes 100.5 us of its 150 us watchdog. The
   requests that the design takes before the flush of the same message
   (accepted 0 or 1 cycles after it) are checked to be dropped and never
