@@ -6,13 +6,12 @@
 # die, 130 to 180 um from the pins, so that each port buffer drives a long
 # wire at high slew. Each register of the three lanes' input stage (head and
 # skid entries, valid and ready) and each counter pulse that is decoded from
-# the port's word is therefore set in the band, on the row of the mean of the
-# pins that reach it, and held there through global placement. The placer
-# then draws their input logic to them. They are released before
-# legalization, which moves them by a few sites at most.
+# the port's word is therefore moved into the band after global placement, on
+# the row of the mean of the pins that reach it, together with the logic in
+# front of it that serves the input stage alone. Every other cell keeps its
+# global placement, and legalization then finds sites for the moved cells.
 #
-# Sourced by the placement stage before global placement, with
-# input_registers_hold, and after it, with input_registers_release.
+# Sourced by the placement stage after global placement.
 
 set ::input_lanes     {u_router.u_arr_lane u_router.u_plc_lane u_router.u_fls_lane}
 set ::input_stages    {u_skid. accepted_pulse forwarded_pulse bad_id_pulse ignored_pulse}
@@ -73,7 +72,50 @@ proc input_pins_behind {inst levels} {
   return [lsort -unique $pins]
 }
 
-proc input_registers_hold {} {
+# Logic cells in front of the moved registers whose every load is a moved
+# register or another such cell, found level by level
+proc input_logic {registers} {
+  set moved [dict create]
+  foreach inst $registers { dict set moved [$inst getName] 1 }
+  set logic {}
+  set frontier $registers
+  for {set level 0} {$level < $::input_levels} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set cell [$driver getInst]
+          if {[dict exists $moved [$cell getName]] || [input_is_register $cell]} continue
+          if {[[$cell getMaster] isBlock]} continue
+          set serves 1
+          foreach out [$cell getITerms] {
+            if {![$out isOutputSignal]} continue
+            set out_net [$out getNet]
+            if {$out_net eq "NULL"} continue
+            if {[llength [$out_net getBTerms]] > 0} { set serves 0 }
+            foreach sink [$out_net getITerms] {
+              if {[$sink isOutputSignal]} continue
+              if {![dict exists $moved [[$sink getInst] getName]]} { set serves 0 }
+            }
+          }
+          if {$serves} {
+            dict set moved [$cell getName] 1
+            lappend logic $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $logic
+}
+
+proc input_registers_move {} {
   set design [ord::get_db_block]
   set core   [$design getCoreArea]
   set row0   [lindex [$design getRows] 0]
@@ -85,7 +127,7 @@ proc input_registers_hold {} {
   }
   set x0   [expr {[$core xMin] + [ord::microns_to_dbu $::input_band_edge]}]
   set used [dict create]
-  set held {}
+  set registers {}
   set unpinned 0
   foreach inst [input_registers] {
     set pins [input_pins_behind $inst $::input_levels]
@@ -101,23 +143,41 @@ proc input_registers_hold {} {
     set y [expr {$sum / [llength $pins]}]
     set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_h) * $row_h}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - $row_h))}]
-    set x [expr {[dict exists $used $y] ? [dict get $used $y] : $x0}]
-    dict set used $y [expr {$x + [[$inst getMaster] getWidth] + $site_w}]
-    $inst setOrient [dict get $rows $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+    lappend registers [list $inst $y]
   }
-  set ::input_held $held
-  puts [format "Input registers: %d held in the west band, %d with no input pin in reach" \
-          [llength $held] $unpinned]
-  if {[llength $held] == 0} {
+  if {[llength $registers] == 0} {
     error "no input register of the lanes was found"
   }
-}
-
-proc input_registers_release {} {
-  foreach inst $::input_held {
-    $inst setPlacementStatus PLACED
+  # Registers first, each logic cell then on the row of the first register
+  # that it serves
+  set row_of [dict create]
+  foreach entry $registers {
+    lassign $entry inst y
+    dict set row_of [$inst getName] $y
   }
+  set placed {}
+  foreach entry $registers { lappend placed $entry }
+  set logic [input_logic [lmap entry $registers {lindex $entry 0}]]
+  foreach cell $logic {
+    set y ""
+    foreach out [$cell getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach sink [[$out getNet] getITerms] {
+        set name [[$sink getInst] getName]
+        if {$y eq "" && [dict exists $row_of $name]} { set y [dict get $row_of $name] }
+      }
+    }
+    if {$y eq ""} continue
+    dict set row_of [$cell getName] $y
+    lappend placed [list $cell $y]
+  }
+  foreach entry $placed {
+    lassign $entry inst y
+    set x [expr {[dict exists $used $y] ? [dict get $used $y] : $x0}]
+    dict set used $y [expr {$x + [[$inst getMaster] getWidth]}]
+    $inst setOrient [dict get $rows $y]
+    $inst setLocation $x $y
+  }
+  puts [format "Input registers: %d registers and %d cells of their input logic moved to the west band, %d registers with no input pin in reach" \
+          [llength $registers] [expr {[llength $placed] - [llength $registers]}] $unpinned]
 }

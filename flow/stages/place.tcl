@@ -10,12 +10,12 @@ set report_dir $::block(build)/place
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-# The lanes' input registers are held in the west band beside their pins
-# while the rest is placed.
-source flow/$::block(name)/input_registers.tcl
-input_registers_hold
 global_placement -timing_driven -density $::block(place_density)
-input_registers_release
+
+# The lanes' input registers and their input logic move to the west band,
+# beside their pins.
+source flow/$::block(name)/input_registers.tcl
+input_registers_move
 
 # ------------------------------------------------------------------------------
 # Spare cells
