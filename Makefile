@@ -48,8 +48,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(TECH) $(TECH_RC) $(BLOCK_SETUP) 
 # Every layout stage reads the technology and block set-up, the functional
 # constraints and the hooks.
 HOOKS            := $(TECH) $(TECH_RC) $(BLOCK_SETUP) constraints/func.sdc $(wildcard tools/hooks/*.tcl)
-PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/$(BLOCK)/input_registers.tcl flow/$(BLOCK)/spares.tcl \
-                    flow/scan/stitch.tcl \
+PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/$(BLOCK)/spares.tcl flow/scan/stitch.tcl \
                     flow/stages/place.tcl $(HOOKS)
 CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/sram_clocks.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)

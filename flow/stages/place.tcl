@@ -12,11 +12,6 @@ set report_dir $::block(build)/place
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $::block(place_density)
 
-# The lanes' input registers and their input logic move to the west band,
-# beside their pins.
-source flow/$::block(name)/input_registers.tcl
-input_registers_move
-
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
