@@ -101,6 +101,12 @@ east band       x 237.68 to 255.96 um                SACK collector, release uni
 south band      y 0 to 30.048 um, full width         registers, crossing, reset synchronizers
 ==============  ===================================  ========================================
 
+The areas are a plan for the placer, which holds no cell to them. In the
+delivered layout (run 031) the lanes' input registers stand mostly in the
+free tile, 114 to 177 um east of the core's west edge, where their pins
+are; holding them in the west band was tried in run 032 and not kept
+(integration notes, section 7.2).
+
 Rows of cells keep 2 um from every macro edge. The context file splits its
 channel's rows over its 28 um height into a west and an east part of about
 16 um each.

@@ -338,6 +338,9 @@ OA331x1 of the bank check that feeds ``BAD_ID`` rises in 66.3 ps against
 49.1 ps, with a 175 ps slew at its input. Both inputs reach their gate
 through a port buffer that drives 17 to 27 fF of wire to registers 134
 to 158 um from the pin. The miss stands in the sign-off pending list.
+Run 032 put those registers beside their pins in two ways: each closed the
+comparison but lost the slack correlation and stage margin, so neither is
+in the delivered layout.
 
 8 Physical
 ==========

@@ -79,3 +79,5 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 029,metal,5,8.2,0.0,12.6,0,0,,84950,1d67473,release 2.1: SATURATE change in metal on release 2.0 (65 spares, 141 nets on M2-M4); whole run stopped after 44 min: parasitics failed on the renamed register's nets (name with bare brackets)
 030,signoff,5,11.1,0.0,12.5,0,0,,84950,d9fd73b,release 2.1 whole run from a fresh clone: SIGNOFF FAIL 28 passed; size/equiv/gatesim found no resynthesized netlist (make recipe race); those three pass with --only on the same build; own slack correlation fails (61 of 1000); every other own check passes; exit 2 after 6490 s
 031,signoff,5,71.7,0.0,12.3,0,0,,84697,ef6c659,release 2.1 laid out from synthesis with the window-class and counter mends; whole run from a fresh clone: SIGNOFF PASS 30 checks (faults 18 of 18); own checks fail on the slack correlation (62 of 1000) and the model comparison (arr_ setup 16.9 and plc_ hold 18.9 ps over 10); route stage before and after its incremental-route mend byte-identical (legalization moved no cell); exit 2 after 5246 s
+032,eco,5,38.0,0.0,11.7,0,0,,86423,0c89b6c,trial 1: lanes' input registers held in the west band through global placement; model comparison passes; slack correlation 103 of 1000; two SRAM clock leads outside the window; clock skew 93.7 and port skew 40.7 ps at sign-off's clocks check; margins +120.7/+56.4/+28.8/+38.0; not taken
+032,eco,5,38.9,0.0,11.9,0,0,,85187,75d4123,trial 2: the same registers and 685 cells of their input logic moved to the west band after global placement; model comparison passes; slack correlation 593 of 1000 (context read nets); margins +116.0/+42.0/+21.6/+38.9; not taken

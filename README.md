@@ -106,12 +106,16 @@ Open, in `signoff/pending`:
   AO32x1 whose inputs arrive at 175 and 114 ps slew from port buffers that
   drive 17 to 27 fF of wire (integration notes, section 7.2). Both errors
   lie on the safe side. The hold of `arr_` and `fls_` lies within its
-  explained bounds.
+  explained bounds. Two ways of putting the lanes' input registers beside their
+  pins (run 032) each closed the comparison but lost the slack
+  correlation (103 and 593 of 1,000), stage margin and, in the first, two
+  SRAM clock leads, so neither was kept.
 
 Listed misses and weaknesses:
 
 - The skid registers of the arrival and placement lanes stand 134 to 158
-  um from their pins, behind buffers that drive long wires at high slew.
+  um from their pins, behind buffers that drive long wires at high slew,
+  and not in the west band that the floorplan specification plans for them.
   That is the cause of the model comparison's miss and of 11 paths of the
   slack correlation.
 - A placement accepted up to 2 cycles after a flush completion of its
