@@ -52,7 +52,7 @@ PLACE_INPUTS     := $(BUILD)/floorplan/$(BLOCK).odb flow/$(BLOCK)/spares.tcl flo
                     flow/stages/place.tcl $(HOOKS)
 CTS_INPUTS       := $(BUILD)/place/$(BLOCK).odb flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/sram_clocks.tcl flow/scan/order.tcl \
                     flow/stages/cts.tcl $(HOOKS)
-ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/stages/route.tcl $(HOOKS)
+ROUTE_INPUTS     := $(BUILD)/cts/$(BLOCK).odb flow/$(BLOCK)/port_drivers.tcl flow/stages/route.tcl $(HOOKS)
 ECO_INPUTS       := $(BUILD)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl flow/stages/eco.tcl \
                     constraints/shift.sdc $(HOOKS)
 FINAL_INPUTS     := $(BUILD)/eco/$(BLOCK).odb flow/stages/final.tcl flow/$(BLOCK)/sram_clocks.tcl $(HOOKS)

@@ -52,6 +52,7 @@ estimate_parasitics -global_routing
 read_spef $clock_spef
 report_worst_slack -max -digits 1
 global_route -start_incremental
+source flow/$::block(name)/port_drivers.tcl
 repair_timing -setup -setup_margin $::tech(setup_margin,grt)
 repair_timing -hold -hold_margin $::tech(hold_margin) -setup_margin $::tech(setup_margin,grt)
 repair_held_nets
