@@ -89,12 +89,14 @@ MODEL_WRAPPER := $(VIEW_CHECKS)/wrapper.v
 
 # The router's timer takes the early delay of the AO32x1 gates before the
 # flush, placement and arrival skid registers lower than sta does, so the
-# models ask up to 18 ps more hold on fls_ and arr_ inputs than the flat
-# timing (on release 2.0, arr_valid's AO32x1 falls in 23.7 ps against
-# 38.2 ps at SS). The error is on the safe side and stays. Each entry is
-# figure:group:bound, and every port of the group must lie between the
-# tolerance (10 ps) below the flat figure and the bound in ps above it.
-MODEL_EXPLAINED := hold:fls_:18 hold:arr_:18
+# models ask up to 18 ps more hold on fls_, plc_ and arr_ inputs than the
+# flat timing (on release 2.0, arr_valid's AO32x1 falls in 23.7 ps against
+# 38.2 ps at SS; on release 2.1 with strong port drivers, plc_data[33]'s in
+# 18.9 ps against 32.0 ps at 10.6 ps of input slew). The error is on the
+# safe side and stays. Each entry is figure:group:bound, and every port of
+# the group must lie between the tolerance (10 ps) below the flat figure and
+# the bound in ps above it.
+MODEL_EXPLAINED := hold:fls_:18 hold:plc_:18 hold:arr_:18
 
 $(MODEL_SDC): $(VIEWS)/$(BLOCK)_func.sdc scripts/compare_timing_model.py
 	@mkdir -p $(dir $@)
