@@ -102,9 +102,10 @@ south band      y 0 to 30.048 um, full width         registers, crossing, reset 
 ==============  ===================================  ========================================
 
 The areas are a plan for the placer, which holds no cell to them. In the
-delivered layout (run 031) the lanes' input registers stand mostly in the
+delivered layout (run 033) the lanes' input registers stand mostly in the
 free tile, 114 to 177 um east of the core's west edge, where their pins
-are; holding them in the west band was tried in run 032 and not kept
+are, and the route stage gives their long input wires strong drivers;
+holding the registers in the west band was tried in run 032 and not kept
 (integration notes, section 7.2).
 
 Rows of cells keep 2 um from every macro edge. The context file splits its

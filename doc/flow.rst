@@ -47,8 +47,9 @@ cts         clock trees, SRAM clock taps chosen by arrival, chains cut again in 
             electrical repair, setup repair, and hold repair that may spend setup only down to the
             clock-tree margin
 route       clock extraction on a trial detailed route that is taken back, global route with the
-            layer adjustments, then inside one incremental global route the setup, hold and held-net
-            repair with the clock nets on their extraction and the legalization, then antenna repair,
+            layer adjustments, then inside one incremental global route the lanes' strong port
+            drivers and repeaters, the setup, hold and held-net repair with the clock nets on their
+            extraction and the legalization, then antenna repair,
             saved as ``grt``, then detailed routing, which is refused while setup misses by more than
             10 ps
 eco         for the functional mode and then the shift mode, extraction and timing at SS and FF, and
@@ -255,6 +256,9 @@ flow/casement_sre/pdn.tcl        supply mesh and macro stacks
 flow/casement_sre/clock.tcl      clock trees and the SRAM clock buffers, tapped by arrival
 flow/casement_sre/sram_clocks    the SRAMs' planned clock lead and its window, and the report of each
 .tcl                             SRAM's lead over its partner registers
+flow/casement_sre/port_drivers   strong drivers on the event lanes' long input wires, with repeaters where
+.tcl                             such a wire reaches a gate of logic more than 40 um away (integration
+                                 notes, section 7.2)
 flow/casement_sre/eco.tcl        repair on extracted parasitics and the nets to route again
 constraints/func.sdc             functional mode, read by every stage
 constraints/shift.sdc            scan-shift mode, read by the ECO

@@ -18,7 +18,7 @@ CASEMENT-SRE interface specification. The layout, supply and clocking are
 given in the CASEMENT-SRE floorplan and clocking specification. This
 document gives what the level above must provide and may rely on.
 
-The delivered layout is release 2.1 (run 031), laid out from synthesis.
+The delivered layout is release 2.1 (run 033), laid out from synthesis.
 Its SRAM clock taps are chosen by arrival (section 3), and it carries
 1,470 spare cells for a later change in metal only (section 8.4). Every
 figure below was measured on this layout unless another run is named.
@@ -61,7 +61,7 @@ memory array, and the chip's DRC and LVS check none.
 Each clock enters on one pin of the south edge and drives its own tree of
 LVT buffers. The insertion delay from the block's clock pin, with an ideal
 edge at the pin and no derate, is given in the following table for the
-delivered layout (run 031). The least figure is taken from the early
+delivered layout (run 033). The least figure is taken from the early
 arrivals and the greatest from the late ones, as the timing models give
 them. Skew is the greatest less the least. The registers include the 210
 spare flops (section 8.4).
@@ -69,17 +69,17 @@ spare flops (section 8.4).
 ======  ========  ========================  =====  ==========  =============  =========
 Corner  Clock     Sinks                     Count  Least (ps)  Greatest (ps)  Skew (ps)
 ======  ========  ========================  =====  ==========  =============  =========
-SS      clk_core  registers                 15030  326.0       376.4          50.3
-SS      clk_core  SRAM clock pins           10     244.5       289.0          44.5
-SS      clk_core  register file clock pins  5      259.8       283.3          23.5
-SS      clk_cfg   registers                 79     51.7        55.6           3.9
-TT      clk_core  registers                 15030  245.4       280.1          34.7
-TT      clk_core  SRAM clock pins           10     182.9       221.8          38.9
-TT      clk_core  register file clock pins  5      194.8       214.2          19.5
+SS      clk_core  registers                 15030  325.7       375.9          50.2
+SS      clk_core  SRAM clock pins           10     244.2       287.9          43.7
+SS      clk_core  register file clock pins  5      259.6       283.3          23.7
+SS      clk_cfg   registers                 79     51.6        55.5           3.9
+TT      clk_core  registers                 15030  245.0       279.0          34.0
+TT      clk_core  SRAM clock pins           10     182.7       221.1          38.4
+TT      clk_core  register file clock pins  5      194.6       214.3          19.7
 TT      clk_cfg   registers                 79     38.8        41.9           3.1
-FF      clk_core  registers                 15030  196.6       225.8          29.2
-FF      clk_core  SRAM clock pins           10     147.5       182.9          35.4
-FF      clk_core  register file clock pins  5      157.3       174.4          17.0
+FF      clk_core  registers                 15030  196.2       224.9          28.7
+FF      clk_core  SRAM clock pins           10     147.5       182.4          34.9
+FF      clk_core  register file clock pins  5      157.3       174.5          17.2
 FF      clk_cfg   registers                 79     31.5        34.1           2.6
 ======  ========  ========================  =====  ==========  =============  =========
 
@@ -87,12 +87,12 @@ Each of the 15 memories is clocked ahead of its partner registers, those
 that launch its inputs or capture its read data, by a lead of about 100 ps
 at SS. Its clock buffer is tapped from the tree net whose arrival comes
 nearest that lead, as the floorplan and clocking specification (section
-7.2) explains. After extraction the leads at SS lie between 80.6 and
-115.8 ps, within the window of 60 to 140 ps (``make check-sram-clocks``).
+7.2) explains. After extraction the leads at SS lie between 81.4 and
+114.9 ps, within the window of 60 to 140 ps (``make check-sram-clocks``).
 The memories' insertion therefore lies below that of the registers, but
 not far below it. In release 1.3 the taps were chosen by depth, two SRAMs
 hung on the root net, and the least SRAM insertion at SS was 132.7 ps
-(run 024), against 244.5 ps in run 031. The timing models carry the
+(run 024), against 244.2 ps in run 033. The timing models carry the
 least and greatest insertion of all sinks of each clock as their clock
 tree delays. The sign-off timer adds a 5% derate to late delays and takes
 5% off early ones.
@@ -199,8 +199,9 @@ Ports                               Budget      Meaning for the level above
 Every input is captured by a register, except ``sack_ready`` and
 ``rsp_ready``, which drive the load enables of the SACK and response
 output registers (their setup at the pin is in section 7.2). The registers
-need not lie near the pin: in run 031 the skid registers of the arrival
-and placement lanes stand 134 to 158 um from their pins (section 7.2).
+need not lie near the pin: in the delivered layout the input registers of
+the three event lanes stand 114 to 177 um from their pins, fed through
+strong buffers (section 7.2).
 Every output is driven from a register. A ``BUFx2_ASAP7_75t_R`` drive and
 3 fF load are assumed at each port. The wire from each reset pin to its
 first synchronizer stage is bounded to one period of its clock, with no
@@ -217,30 +218,29 @@ Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off SDC gives them as delays from the clock at the register nearest
-that mean (``-reference_pin``). In the delivered layout (run 031) these
-are ``g_bank[4].u_bank.u_scanner.s1_psn[13]$_DFF_P_/CLK`` for
-``clk_core`` in func mode,
-``g_bank[1].u_bank.u_scanner.s2_commit[10]$_DFF_P_/CLK`` for ``clk_core``
-in shift mode and ``u_cfg_cdc.hold_wdata[12]$_DFFE_PP_/CLK`` for
-``clk_cfg`` in both. The names change with every layout, so the SDC is
+that mean (``-reference_pin``). In the delivered layout (run 033) these
+are ``g_bank[1].u_bank.u_scanner.s1_psn[23]$_DFF_P_/CLK`` for
+``clk_core`` in func mode, ``u_regs.u_late.value[0]$_DFF_P_/CLK`` for
+``clk_core`` in shift mode and ``u_cfg_cdc.cfg_rdata[21]$_DFFE_PP_/CLK``
+for ``clk_cfg`` in both. The names change with every layout, so the SDC is
 always taken from the same build as the netlist.
 
 The following table compares the worst slack at SS under the hand-off SDC
 with that under the project's SDC, on the netlist and extraction of the
-delivered layout (run 031, ``make check-handoff-sdc``). The shift mode
+delivered layout (run 033, ``make check-handoff-sdc``). The shift mode
 holds both resets inactive, as its constraints have since commit
 ``0297993``.
 
 ======  ===================  ===================  ===================  ===================
 Mode    Setup, project (ps)  Setup, hand-off      Hold, project (ps)   Hold, hand-off
 ======  ===================  ===================  ===================  ===================
-func    +62.658              +62.658              +31.919              +31.919
-shift   +4554.696            +4554.696            +31.919              +31.919
+func    +64.175              +64.175              +32.040              +32.040
+shift   +4551.197            +4551.197            +32.040              +32.040
 ======  ===================  ===================  ===================  ===================
 
 The sign-off command extracts the layout itself, so its figures for the
-same layout differ from these. For run 031 it reports a worst func slack
-at SS of +71.7 ps in setup and +32.2 ps in hold.
+same layout differ from these. For run 033 it reports a worst func slack
+at SS of +71.3 ps in setup and +32.3 ps in hold.
 
 7 Timing models
 ===============
@@ -266,7 +266,7 @@ constraints do, by 5% early and late.
 The reset pins carry a setup arc against their clock, since a model
 cannot hold the block's own bound on them (one period from the pin,
 regardless of clock latency). The area in the models is that of the cells
-(28,598 um2 in run 031), not that of the die, which the abstract gives.
+(28,626 um2 in run 033), not that of the die, which the abstract gives.
 
 7.2 Comparison with the block
 -----------------------------
@@ -277,70 +277,72 @@ constraints: no driving cell, every port delay zero at its clock pin and
 a 3 fF load. The following table gives, for each port group, the worst
 figure of the model and the largest difference from the flat timing at
 any port of the group (model less flat), in ps, for the delivered layout
-(run 031, ``make compare-models``). For the hold of ``arr_`` and ``fls_``
-it gives the smallest and the largest difference over the group's ports.
+(run 033, ``make compare-models``). For the hold of ``arr_``, ``plc_`` and
+``fls_`` it gives the smallest and the largest difference over the group's
+ports.
 Setup and hold are the requirements at the pin, counted from the clock
 edge at the block's clock pin. The insertion rows carry the 5% derate.
 
 =========================  ============  ====================  ===================  ===================
 Figure                     Group         SS model / diff       TT model / diff      FF model / diff
 =========================  ============  ====================  ===================  ===================
-input setup                ``arr_``      7.6 / 16.9            3.6 / 11.7           9.2 / 10.4
-input setup                ``plc_``      -34.0 / 8.7           -21.2 / 7.2          -7.7 / 6.7
-input setup                ``fls_``      -60.5 / 2.9           -37.3 / 0.2          -17.6 / 1.4
-input setup                ``sack_``     37.3 / 6.6            37.8 / 4.4           44.1 / 3.4
-input setup                ``rsp_``      24.0 / 6.5            4.1 / 4.3            -1.7 / 3.2
-input setup                ``cfg_``      86.4 / 0.0            51.8 / 0.0           34.8 / 0.0
-input setup                ``scan_``     62.7 / 0.2            37.9 / 0.2           22.1 / 0.2
-input setup                ``rst_``      15.4 / 0.0            4.4 / 0.0            1.8 / 0.1
-input hold                 ``arr_``      265.8 / -0.3 to 1.1   190.8 / 0.0 to 1.0   148.7 / 0.0 to 0.3
-input hold                 ``plc_``      278.1 / 18.9          210.8 / 13.3         174.9 / 10.1
-input hold                 ``fls_``      295.6 / -0.1 to 14.3  221.3 / 0.0 to 10.8  178.0 / -0.1 to 8.8
-input hold                 ``sack_``     266.9 / -0.2          200.1 / -0.1         164.3 / 0.4
-input hold                 ``rsp_``      279.1 / 0.0           210.6 / 0.0          169.8 / 0.0
-input hold                 ``cfg_``      4.1 / 0.7             10.3 / 0.6           11.1 / 0.3
-input hold                 ``scan_``     285.2 / -0.3          204.8 / -0.2         172.5 / -0.1
-clock to output, latest    ``arr_``      672.0 / 0.5           480.6 / 0.9          372.9 / 0.4
-clock to output, latest    ``plc_``      681.1 / 0.4           487.4 / 0.8          376.1 / 0.1
-clock to output, latest    ``fls_``      658.1 / -0.1          471.9 / 0.6          367.1 / 0.1
-clock to output, latest    ``sack_``     770.7 / 0.7           564.3 / 1.0          445.5 / 0.4
-clock to output, latest    ``rsp_``      611.9 / 0.6           432.1 / 0.3          330.4 / 0.2
-clock to output, latest    ``cfg_``      279.0 / 0.3           185.6 / 0.2          133.7 / 0.2
-clock to output, latest    ``scan_``     667.9 / 0.5           479.6 / 0.9          375.0 / 0.3
-clock to output, earliest  ``arr_``      578.7 / -0.2          422.0 / 0.0          326.6 / 0.0
-clock to output, earliest  ``plc_``      595.2 / -0.6          427.0 / -0.4         330.3 / -0.3
-clock to output, earliest  ``fls_``      569.5 / -0.7          413.3 / -0.3         319.7 / -0.2
-clock to output, earliest  ``sack_``     464.9 / -0.8          333.3 / -0.6         257.3 / -0.4
-clock to output, earliest  ``rsp_``      470.8 / -0.6          336.7 / -0.4         259.3 / -0.3
-clock to output, earliest  ``cfg_``      196.5 / -0.2          135.6 / -0.1         100.9 / 0.0
-clock to output, earliest  ``scan_``     261.4 / -0.7          178.0 / -0.5         130.4 / -0.4
-insertion, min             ``clk_core``  232.2 / 0.0           173.7 / 0.0          140.1 / 0.0
-insertion, max             ``clk_core``  395.1 / -0.1          294.0 / 0.0          237.1 / 0.0
-insertion, min             ``clk_cfg``   49.1 / 0.0            36.9 / 0.0           30.0 / 0.0
+input setup                ``arr_``      -10.6 / 3.5           -2.8 / 2.3           6.9 / 1.8
+input setup                ``plc_``      -29.8 / 6.0           -21.4 / 4.3          -7.9 / 3.7
+input setup                ``fls_``      -62.6 / 0.2           -49.3 / 0.2          -29.6 / 0.3
+input setup                ``sack_``     40.4 / 4.9            35.2 / 0.1           42.4 / 0.0
+input setup                ``rsp_``      23.3 / 6.5            3.5 / 4.3            -2.2 / 3.2
+input setup                ``cfg_``      86.7 / 0.0            52.0 / 0.0           34.9 / 0.0
+input setup                ``scan_``     50.4 / 0.2            29.8 / 0.2           17.1 / 0.1
+input setup                ``rst_``      15.3 / 0.0            4.3 / 0.0            1.7 / 0.1
+input hold                 ``arr_``      287.1 / -0.2 to 0.6   209.5 / 0.0 to 0.7   164.5 / 0.0 to 0.2
+input hold                 ``plc_``      287.4 / -0.1 to 13.6  214.7 / -0.1 to 9.4  172.7 / -0.1 to 6.8
+input hold                 ``fls_``      297.3 / -0.1 to 10.6  220.8 / -0.1 to 7.6  176.1 / -0.1 to 5.6
+input hold                 ``sack_``     261.2 / -0.1          198.2 / 0.5          164.3 / 1.1
+input hold                 ``rsp_``      277.9 / 0.0           209.8 / 0.0          168.7 / 0.1
+input hold                 ``cfg_``      4.0 / 0.7             10.2 / 0.6           11.1 / 0.3
+input hold                 ``scan_``     283.8 / -0.3          205.6 / -0.2         173.3 / -0.2
+clock to output, latest    ``arr_``      679.2 / 0.6           490.9 / 0.8          384.4 / 0.1
+clock to output, latest    ``plc_``      679.4 / 0.4           486.5 / 0.8          375.7 / 0.3
+clock to output, latest    ``fls_``      645.6 / -0.1          461.9 / 0.0          359.6 / 0.1
+clock to output, latest    ``sack_``     776.6 / 0.8           563.2 / 1.0          441.5 / 0.4
+clock to output, latest    ``rsp_``      612.2 / 0.6           432.4 / 0.3          330.8 / 0.2
+clock to output, latest    ``cfg_``      275.0 / 0.2           183.0 / 0.2          131.8 / 0.2
+clock to output, latest    ``scan_``     669.3 / 0.4           481.2 / 0.9          375.5 / 0.3
+clock to output, earliest  ``arr_``      586.8 / -0.1          431.5 / 0.0          335.5 / 0.0
+clock to output, earliest  ``plc_``      593.8 / -0.6          426.2 / -0.4         329.6 / -0.3
+clock to output, earliest  ``fls_``      557.7 / -0.7          404.9 / -0.3         313.5 / -0.3
+clock to output, earliest  ``sack_``     463.9 / -0.9          332.7 / -0.6         256.8 / -0.4
+clock to output, earliest  ``rsp_``      470.0 / -0.5          336.2 / -0.4         258.9 / -0.3
+clock to output, earliest  ``cfg_``      201.2 / -0.2          138.5 / -0.1         102.6 / 0.0
+clock to output, earliest  ``scan_``     260.2 / -0.7          177.4 / -0.4         130.2 / -0.3
+insertion, min             ``clk_core``  232.0 / 0.0           173.6 / 0.0          140.1 / 0.0
+insertion, max             ``clk_core``  394.6 / -0.1          292.9 / 0.0          236.1 / 0.0
+insertion, min             ``clk_cfg``   49.1 / 0.0            36.8 / 0.0           29.9 / 0.0
 insertion, max             ``clk_cfg``   58.3 / 0.0            44.0 / 0.0           35.8 / 0.0
 =========================  ============  ====================  ===================  ===================
 
 The comparison passes a figure whose difference is within 10 ps at the
-port where it is largest. For the hold of ``arr_`` and ``fls_`` it judges
-every port of the group and accepts a model that asks up to 18 ps more
-hold than the flat timing, or up to 10 ps less. The models are written by
-the router's timer, which takes the early delay of the AO32x1 gates in
-front of the input skid registers lower than the sign-off timer
-(OpenSTA) does, so the models ask more hold on those inputs than the
-block needs, which is the safe side.
+port where it is largest. For the hold of ``arr_``, ``plc_`` and ``fls_``
+it judges every port of the group and accepts a model that asks up to 18
+ps more hold than the flat timing, or up to 10 ps less. The models are
+written by the router's timer, which takes the early delay of the AO32x1
+gates in front of the input skid registers lower than the sign-off timer
+(OpenSTA) does, whatever the slew at their inputs, so the models ask more
+hold on those inputs than the block needs, which is the safe side. In the
+delivered layout the largest such gap is 13.6 ps, on ``plc_data[33]`` at
+SS: its AO32x1 falls in 18.9 ps in the router's timer against 32.0 ps in
+OpenSTA, at 10.6 ps of input slew.
 
-In run 031 the comparison fails on two groups, both on the safe side. The
-model asks 18.9 ps more hold than the flat timing on ``plc_data[33]`` at
-SS (13.3 at TT, 10.1 at FF): its AO32x1 falls in 36.0 ps in the router's
-timer against 54.9 ps in OpenSTA, with a 114 ps slew at its input. It asks
-16.9 ps more setup on ``arr_data[9]`` at SS (11.7 at TT, 10.4 at FF): the
-OA331x1 of the bank check that feeds ``BAD_ID`` rises in 66.3 ps against
-49.1 ps, with a 175 ps slew at its input. Both inputs reach their gate
-through a port buffer that drives 17 to 27 fF of wire to registers 134
-to 158 um from the pin. The miss stands in the sign-off pending list.
-Run 032 put those registers beside their pins in two ways: each closed the
-comparison but lost the slack correlation and stage margin, so neither is
-in the delivered layout.
+The lanes' input registers stand 114 to 177 um from their pins. The route
+stage gives each buffer on a lane input's way to them the strong size
+where its wire spans more than 30 um, and a repeater at the centre of the
+loads where such a wire reaches a gate of logic more than 40 um away
+(flow document, section 3), so that the gates in front of the registers
+see the slew of a short wire. Without that, the bank check's OA331x1 saw
+175 ps of slew, at which the router's timer gives it 17 ps more delay
+than OpenSTA, and the comparison failed on the setup of ``arr_`` (run
+031). Holding the registers themselves beside their pins also closed the
+comparison, but lost the slack correlation and stage margin (run 032).
 
 8 Physical
 ==========
@@ -390,7 +392,7 @@ In the run 010 layout two reserved tracks were not free over their whole
 height: where rows of cells end under an M9 strap, the supply stacks stood
 11 nm from the wire of the reserved track beside them (x = 14.800 and
 204.112 um). The reservation now removes every stack within the M7 spacing
-of a reserved track, and in the delivered layout (run 031) all 1,356
+of a reserved track, and in the delivered layout (run 033) all 1,356
 reserved tracks are free over the full height of the abstract.
 
 8.3 Supply
@@ -462,7 +464,7 @@ ones when it is given the change's edit list (``--taken``).
 =======
 
 The power of the block over the sign-off workload of 13.24 us was
-measured at TT by the sign-off command on the delivered layout (run 031),
+measured at TT by the sign-off command on the delivered layout (run 033),
 as given in the following table.
 
 =================  ===============
@@ -470,9 +472,9 @@ Part               Power (mW)
 =================  ===============
 memories           108.9
 sequential         13.4
-combinational      7.7
+combinational      7.9
 clock tree         6.3
-total              136.3
+total              136.5
 =================  ===============
 
 The clock tree draws 0.9 mW more than in release 1.3 (run 024), since it
@@ -485,7 +487,7 @@ straps as the sources.
 Rail    Voltage (V)  Current (mA)   Worst drop (mV, %)    Mean drop (mV)
 ======  ===========  =============  ====================  ==================
 VDD     0.70         195            12.3, 1.76%           1.3
-VSS     0            195            11.0, 1.57%           1.2
+VSS     0            195            11.1, 1.59%           1.2
 ======  ===========  =============  ====================  ==================
 
 10 Test
@@ -496,7 +498,7 @@ runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 In functional use both are tied to 0. The scan flops have only an
 inverting output, so a chain of an odd length inverts. The 210 spare
 flops (section 8.4) are stitched into the ``clk_core`` chains with the
-other registers. The chains of the delivered layout (run 031, ``make
+other registers. The chains of the delivered layout (run 033, ``make
 scan-flush``) are given in the following table.
 
 ==============================  ============  =====  =============

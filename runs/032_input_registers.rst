@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 032_input_registers.rst : the lanes' input registers beside their pins
+.. 032_input_registers.rst : the lanes' input registers and their wires
 .. ============================================================================
 
-===============================================================
-Run 032: the lanes' input registers beside their pins (trials)
-===============================================================
+=======================================================================
+Run 032: the lanes' input registers, beside their pins or strongly fed
+=======================================================================
 
 1 Setting
 =========
@@ -18,7 +18,9 @@ the south band and 12 in the channel of banks 1 and 3), so each port buffer
 drives a long wire at 106 to 175 ps of slew into the gate in front of its
 register, where the router's timer and the sign-off timer differ by up to
 19 ps. The floorplan specification places the input registers in the west
-band. Run 032 tried two ways of putting them there.
+band. Run 032 tried two ways of putting them there (trials 1 and 2), and
+then two ways of leaving them where they are and driving their wires
+strongly (trials 3 and 4, section 4).
 
 Each trial was a build of its own commit in a work tree of its own, at the
 flow's 8 threads, from the synthesis and floorplan of the working build of
@@ -108,10 +110,59 @@ the 417 ps mean arrival that the port budgets count from, and two hold
 buffers (56 ps) stand in the path, so the port paths become the margin's
 limit at global route.
 
-4 Outcome
+4 Strong drivers (trials 3 and 4)
+=================================
+
+Trials 3 and 4 leave the placement and the tree of run 031 as they are and
+change only the route stage, inside its incremental global route and ahead
+of its repairs, from the working build's tree stage. Trial 3 gives each
+buffer or inverter of a lane input's chain whose net spans more than 30 um
+the strong size of its kind and threshold (245 resized to BUFx6f or
+INVx5, 18 already strong) and keeps them from later resizing; it was a
+scratch edit of the adopted script, not committed. Trial 4 adds a BUFx6f
+at the centre of the loads of each such net that reaches a gate of logic
+more than 40 um from its driver (107 repeaters); it is commit ``c3fff4c``.
+A first form of trial 4, with a repeater on every such net whose loads'
+centre lay more than 40 um away (255 repeaters), raised the slack
+correlation to 146 of 1,000 and was dropped.
+
+=================================  ==========================  ==========================
+Figure                             Trial 3                     Trial 4
+=================================  ==========================  ==========================
+stage margins                      +138.5 +58.5                +138.5 +58.5
+                                   +42.3 +56.1                 +42.3 +54.1
+final hold, SS and FF              +31.9 +12.3                 +32.0 +12.3
+model comparison                   fails: ``arr_`` setup 10.8  passes with ``plc_`` hold
+                                   (SS), 11.4 (TT), 10.7 (FF)  explained (up to 13.6)
+slack correlation, paths over 25   47 (median +0.5)            60 (median -1.6)
+capacitance median                 1.062                       1.064
+SRAM clock leads                   all in 60 to 140            all in 60 to 140
+placed cells, SLVT share           84,712, 4.7%                84,811, 4.6%
+=================================  ==========================  ==========================
+
+With the strong drivers alone, ``arr_data[9]``'s path was timed alike in
+both timers up to the bank check's OA331x1, whose B1 input now saw 100.5
+ps of slew at the end of 30 ps of wire; there the router's timer gave the
+gate 54.3 ps and OpenSTA 43.6 ps, 10.7 ps apart. With the repeater beside
+it, ``arr_`` setup lies within 3.5 ps at every corner. The hold of ``plc_``
+then reads 13.6 ps at SS on ``plc_data[33]``: its path runs through a
+repeater into an AO32x1 whose A2 input sees 10.6 ps of slew, and the
+router's timer gives its fall 18.9 ps against OpenSTA's 32.0 ps. That is
+the gap already explained for the AO32x1 in front of the flush and
+arrival lanes' skid registers, and it does not shrink with the slew.
+
+Writing the models with OpenSTA's own ``write_timing_model`` was also tried
+on run 031's layout, one corner a session: its models were 10 to 21 ps
+off the flat timing on 65 figures, nearly every group, so the
+router's timer stays the model writer.
+
+5 Outcome
 =========
 
-Neither trial is kept: each closes the model comparison at the cost of the
-slack correlation and of margins that run 031 holds, and trial 1 also of
-two SRAM clock leads. The model comparison stays in the sign-off pending
-list with run 031's figures.
+Trials 1 and 2 are not kept: each closes the model comparison at the cost
+of the slack correlation and of margins that run 031 holds, and trial 1
+also of two SRAM clock leads. Trial 4 is kept (commit ``c3fff4c``), with
+the hold of ``plc_`` added to the explained groups of the model comparison
+(commit ``67c501b``), since its cause is the AO32x1 gap that the other two
+lanes' entries already carry. Run 033 is the whole sign-off run of that
+layout.

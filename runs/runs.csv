@@ -81,3 +81,6 @@ run,stage,banks,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 031,signoff,5,71.7,0.0,12.3,0,0,,84697,ef6c659,release 2.1 laid out from synthesis with the window-class and counter mends; whole run from a fresh clone: SIGNOFF PASS 30 checks (faults 18 of 18); own checks fail on the slack correlation (62 of 1000) and the model comparison (arr_ setup 16.9 and plc_ hold 18.9 ps over 10); route stage before and after its incremental-route mend byte-identical (legalization moved no cell); exit 2 after 5246 s
 032,eco,5,38.0,0.0,11.7,0,0,,86423,0c89b6c,trial 1: lanes' input registers held in the west band through global placement; model comparison passes; slack correlation 103 of 1000; two SRAM clock leads outside the window; clock skew 93.7 and port skew 40.7 ps at sign-off's clocks check; margins +120.7/+56.4/+28.8/+38.0; not taken
 032,eco,5,38.9,0.0,11.9,0,0,,85187,75d4123,trial 2: the same registers and 685 cells of their input logic moved to the west band after global placement; model comparison passes; slack correlation 593 of 1000 (context read nets); margins +116.0/+42.0/+21.6/+38.9; not taken
+032,eco,5,56.1,0.0,12.3,0,0,,84712,63b0a91+,trial 3: strong sizes (BUFx6f/INVx5) for the lanes' input buffers on wires over 30 um at the route stage; model comparison fails only on arr_ setup (10.8/11.4/10.7 ps); slack correlation 47 of 1000; not taken
+032,eco,5,54.1,0.0,12.3,0,0,,84811,c3fff4c,trial 4: trial 3 with 107 repeaters where such a wire reaches logic over 40 um away; arr_ setup within 3.5 ps; plc_ hold 13.6 ps (AO32x1 gap); slack correlation 60 of 1000; kept
+033,signoff,5,71.3,0.0,12.2,0,0,,84811,9bba38a,release 2.1 with strong drivers on the lanes' input wires; whole run from a fresh clone: SIGNOFF PASS 30 checks (faults 18 of 18); model comparison passes (plc_ hold explained); own check fails on the slack correlation (60 of 1000); exit 2 after 5816 s

@@ -9,57 +9,55 @@ earlier packet of the message is persistent. The block is one flat level,
 `casement_sre`, on ASAP7 at 1.05 GHz, with `NUM_BANKS` = 5 banks of 64
 messages and 15 SRAMs.
 
-![Layout of release 2.1, run 031: SRAM tiles in three rows named by bank, standard cells coloured by unit, the spare clusters in pink, pins on the west, east and south edges](doc/layout.png)
+![Layout of release 2.1, run 033: SRAM tiles in three rows named by bank, standard cells coloured by unit, the spare clusters in pink, pins on the west, east and south edges](doc/layout.png)
 
 **Status: not signed off.** Release 2.1 (`rtl/`: `ID` 32'h5352_4502,
 with the SATURATE bit of `CTRL`) is laid out from synthesis by `make`.
-Its whole run, run 031 (commit `ef6c659`, a fresh clone with an empty
+Its whole run, run 033 (commit `9bba38a`, a fresh clone with an empty
 build folder and the locked limits beside the checkout), gave
 `SIGNOFF PASS` from the sign-off command (30 checks passed; frozen,
-antenna, levels and record not applicable). Two of the project's own
-checks stay open in `signoff/pending`: the slack correlation (62 of the
-1,000 worst paths over 25 ps) and the timing-model comparison (arr_ setup
-and plc_ hold differ by 16.9 and 18.9 ps, with the models asking more than
-the block needs).
+antenna, levels and record not applicable). One of the project's own
+checks stays open in `signoff/pending`: the slack correlation (60 of the
+1,000 worst paths over 25 ps).
 
 ## Targets and results
 
-The figures come from run 031, the whole sign-off run of commit
-`ef6c659` from a fresh clone with an empty `build/`, on the layout
+The figures come from run 033, the whole sign-off run of commit
+`9bba38a` from a fresh clone with an empty `build/`, on the layout
 of release 2.1. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and
 10% on the SRAMs, whose Liberty is typical only, so every path through an
-SRAM is an estimate. Run 031 gives each figure against release 2.0 (run
-027).
+SRAM is an estimate. Run 033 gives each figure against run 031, the
+same layout before the route stage's strong port drivers.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +71.7 / +153.4 / +189.6 ps | sign-off, slack |
-| hold at SS / TT / FF, both modes | 8 ps uncertainty | +32.2 / +20.4 / +12.3 ps | sign-off, slack |
-| scan shift at 100 MHz, setup at SS | 10 ns | +4.55 ns | sign-off, slack |
-| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +138.5, +58.5, +42.3, +56.6 ps | own check |
-| SRAM clock lead over its partner registers at SS | 60 to 140 ps | 80.6 to 115.8 ps after extraction | own check |
-| port budgets, drivers, loads, clock skew | locked limits | met (clock skew 38.3 ps, port skew 17.4 ps) | sign-off, sdc and clocks |
-| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.3% at start with the spares, 66.8% final; die 45,539 um2 | sign-off, goals and placement |
+| clk_core setup, functional, SS / TT / FF | 952 ps, 30 ps uncertainty | +71.3 / +157.3 / +196.1 ps | sign-off, slack |
+| hold at SS / TT / FF, both modes | 8 ps uncertainty | +32.3 / +20.3 / +12.2 ps | sign-off, slack |
+| scan shift at 100 MHz, setup at SS | 10 ns | +4.54 ns | sign-off, slack |
+| setup margin after placement, CTS, global route, extraction | +70, +40, +20, 0 ps | +138.5, +58.5, +42.3, +54.1 ps | own check |
+| SRAM clock lead over its partner registers at SS | 60 to 140 ps | 81.4 to 114.9 ps after extraction | own check |
+| port budgets, drivers, loads, clock skew | locked limits | met (clock skew 38.9 ps, port skew 17.8 ps) | sign-off, sdc and clocks |
+| outline | 3:2 at 61%, die 45,310 to 45,770 um2 | 255.96 x 170.64 um core, 61.3% at start with the spares, 66.9% final; die 45,539 um2 | sign-off, goals and placement |
 | spare cells | the floorplan specification's plan | 105 clusters, 1,470 cells, every input tied | own check |
 | pin sides, macro orientation, chains | floorplan plan | met (16 chains of 79 to 1,002 flops) | own checks |
 | M7: one track in three kept empty | 1,356 tracks | 1,356 empty in the layout and open in the abstract | own checks |
 | signal layers | M1 to M7 | met | sign-off, routing |
 | static IR drop | 2.5% per rail | 1.76% | sign-off, ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off, electrical |
-| SLVT share | at most 25% | 4.7% | own check |
-| global-route capacitance against extraction | median within 10% | 1.063 (12,170 nets over 20 um) | own check |
-| slack against extraction, 1,000 worst paths | within 25 ps | **62 paths over** (median +1.3, largest +65.4 ps); release 2.0: 63; release 1.3: 5 | own check |
+| SLVT share | at most 25% | 4.6% | own check |
+| global-route capacitance against extraction | median within 10% | 1.064 (12,178 nets over 20 um) | own check |
+| slack against extraction, 1,000 worst paths | within 25 ps | **60 paths over** (median -1.6, largest +69.2 ps); run 031: 62; release 2.0: 63; release 1.3: 5 | own check |
 | global-route overflow | no edge over the reduced capacity | 0 edges | router |
 | placements and flushes per 1,000 cycles | 1000 each | 1000 and 1000 | bench, workload |
 | placement to SACK, flush to response | 8 and 10 cycles | 7 and 9 | bench, latency |
-| placed instances | about 80,000 | 84,697 placed cells (1,470 of them spares) and 15 macros | sign-off, placement |
+| placed instances | about 80,000 | 84,811 placed cells (1,470 of them spares) and 15 macros | sign-off, placement |
 | router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | coverage | 90% lines and branches | 100% and 99.0% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
 | faults: review findings R1 to R5, S1 to S4 and C1, the changes' X1 to X6, and the faults F1 and F2 (review table, section 9) | each fails the bench | 18 of 18 caught | sign-off, faults |
 | equivalence, scan shift, four-state and random-start resets | pass | pass (16 chains) | own checks |
-| hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract and SDC checks pass; **model comparison fails** on arr_ setup (16.9 ps) and plc_ hold (18.9 ps) | sign-off, rebuilt; view checks |
-| power at the workload | recorded | 136.3 mW (TT) | sign-off, power |
+| hand-off views | rebuilt equal, checked | 4 of 4 rebuilt equal; abstract, SDC and model checks pass (the hold of arr_, plc_ and fls_ within its explained bound, up to 13.6 ps) | sign-off, rebuilt; view checks |
+| power at the workload | recorded | 136.5 mW (TT) | sign-off, power |
 
 The bank count was set from the first synthesis: 8 banks gave 110,600
 synthesized cells and about 142,000 placed instances, so 5 banks were
@@ -79,45 +77,44 @@ bench test `window_advance`), and the arrival and rejection counters,
 counted from the word that the port takes (section 4.1; bench test
 `counters_backed_up`), each with a fault patch that the bench catches;
 the route stage's incremental global route, open across its repairs and
-the legalization;
-every check of the sign-off command on release 2.1 (run 031), including 18 faults; a proof that suppression never changes a bank's
+the legalization, and its strong drivers and repeaters on the event lanes'
+long input wires; every check of the sign-off command on release 2.1 (run
+033), including 18 faults; a proof that suppression never changes a bank's
 memory writes; equivalence of the synthesized and final netlists to the
 RTL; scan shift through all 16 chains; random-start simulations; the
 stage margins, SRAM clock leads, spare cells, SLVT share, utilization, M7
 reservation and capacitance correlation; the hand-off views with the
-abstract and SDC checks; the integration notes and the flow document.
+abstract, SDC and timing-model checks; the integration notes and the flow
+document.
 
 Open, in `signoff/pending`:
 
-- The slack correlation between global route and extraction: 62 of the
-  1,000 worst paths on release 2.1 (run 031), 63 on release 2.0 (run
-  027), 5 on release 1.3's change database (run 024) and 7 on release 1.2
-  (run 021). The misses are nets that many of the worst paths share (15
-  of the 62 run from a bank's `flushed_m_psn` into its flushed words, 11
-  from `arr_data` pins into the arrival lane's skid registers), whose
-  extracted capacitance and via count lie between 0.74 and 1.10 of the
-  estimate from one layout to the next, so a whole group crosses 25 ps
-  together. Seven attempts (runs 012 to 026) each helped at one or two of
-  the placement densities 0.68, 0.70 and 0.72 and lost at the others.
-- The timing-model comparison: the models ask 16.9 ps more setup on
-  `arr_data[9]` and 18.9 ps more hold on `plc_data[33]` than the flat
-  timing at SS, over its 10 ps tolerance. The router's timer, which
-  writes the models, and the sign-off timer differ on an OA331x1 and an
-  AO32x1 whose inputs arrive at 175 and 114 ps slew from port buffers that
-  drive 17 to 27 fF of wire (integration notes, section 7.2). Both errors
-  lie on the safe side. The hold of `arr_` and `fls_` lies within its
-  explained bounds. Two ways of putting the lanes' input registers beside their
-  pins (run 032) each closed the comparison but lost the slack
-  correlation (103 and 593 of 1,000), stage margin and, in the first, two
-  SRAM clock leads, so neither was kept.
+- The slack correlation between global route and extraction: 60 of the
+  1,000 worst paths on release 2.1 (run 033), 62 on the same layout
+  before the strong port drivers (run 031), 63 on release 2.0 (run 027),
+  5 on release 1.3's change database (run 024) and 7 on release 1.2 (run
+  021). The misses are nets that many of the worst paths share (19 of the
+  60 run from a bank's `flushed_m_psn` into its flushed words, 13 from the
+  SACK builder's commit copies into its head entries), whose extracted
+  capacitance and via count lie between 0.74 and 1.10 of the estimate from
+  one layout to the next, so a whole group crosses 25 ps together. Seven
+  attempts (runs 012 to 026) each helped at one or two of the placement
+  densities 0.68, 0.70 and 0.72 and lost at the others. The strong port
+  drivers took the misses on the lanes' port paths from 20 to 4.
 
 Listed misses and weaknesses:
 
-- The skid registers of the arrival and placement lanes stand 134 to 158
-  um from their pins, behind buffers that drive long wires at high slew,
-  and not in the west band that the floorplan specification plans for them.
-  That is the cause of the model comparison's miss and of 11 paths of the
-  slack correlation.
+- The lanes' input registers stand 114 to 177 um from their pins, not in
+  the west band that the floorplan specification plans for them; the
+  route stage drives their wires with strong buffers and repeaters
+  instead. Holding them in the west band closed the model comparison too,
+  but lost the slack correlation and stage margin (run 032).
+- The timing models are written by the router's timer, which takes the
+  early delay of the AO32x1 in front of each lane's skid registers up to
+  13 ps lower than the sign-off timer, so they ask up to 13.6 ps more hold
+  on `arr_`, `plc_` and `fls_` inputs than the block needs (safe side;
+  the comparison accepts up to 18 ps there, integration notes, section
+  7.2).
 - A placement accepted up to 2 cycles after a flush completion of its
   message can be classed before that flush's advance (interface
   specification, section 5.1).
@@ -145,14 +142,15 @@ Listed misses and weaknesses:
 
 ## Release
 
-Release 2.1 is the layout that `make` builds from this checkout, run 031.
-It is **not signed off**, since two project checks stay open. Release 2.0
+Release 2.1 is the layout that `make` builds from this checkout, run 033.
+It is **not signed off**, since a project check stays open. Release 2.0
 (runs 027 and 028, `SIGNOFF PASS` from the sign-off command, with the
 slack correlation open) was the best database before it.
 
 | Release | Commit | Built by | Layout |
 |---|---|---|---|
-| 2.1 | `ef6c659` and later | `make`: `rtl/` from synthesis to the final stage | run 031 |
+| 2.1 | `c3fff4c` and later | `make`: `rtl/` from synthesis to the final stage, with the strong port drivers | run 033 |
+| 2.1, before the port drivers | `ef6c659` to `63b0a91`, but for the trials `0c89b6c` and `75d4123` | `make` on those commits | run 031 |
 | 2.1, metal only (not delivered) | `598b994` | `make` on that commit: release 2.0's final database, then the metal stage | runs 029 and 030 |
 | 2.0 | `8df32da` to `b2fafdb` | `make` on those commits: `rtl/` of release 2.0 from synthesis, with the SRAM taps by arrival and the spare cells | run 027 |
 | 1.3 | `c62900d` | `make` on that commit: release 1.2 laid out from `rtl/` and `rtl/release_1_2.patch`, then the change stage | change database, run 024 |
@@ -171,7 +169,7 @@ with `make` at commit `598b994`.
 
 Views: `views/casement_sre.lef` and `views/casement_sre_{ss,tt,ff}.lib`
 of release 2.1, committed and compared with the rebuild by the sign-off
-command (run 031); the GDS, netlist, SPEF and the hand-off SDC of each
+command (run 033); the GDS, netlist, SPEF and the hand-off SDC of each
 mode come from `make views` and are not committed. The integration notes
 give their use and the register map.
 
